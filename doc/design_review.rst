@@ -42,9 +42,11 @@ R5   Merge k overlapped estimate k+1, so the The next capture starts after the b
 R6   A ring reset alone let the qtr end see  Both handshake ends are reset by  bench ``test=resets`` with each reset
      a second request and write register 0.  either reset through a            alone in each cycle of a ring access
                                               synchronizer in each clock.
-R7   Dividers stopped during reset, so no    Dividers reset for two clk_core   bench ``test=resets`` at the minimum
-     clk_half or clk_qtr flop saw a reset    cycles, then run; minimum reset   length from a random start state; the
-     edge.                                    length covers two clk_qtr edges.  four-state run
+R7   Dividers stopped during reset, so no    Dividers restart one clk_core     bench ``test=resets`` at the minimum
+     clk_half or clk_qtr flop saw a reset    cycle before the core logic       length from a random start state; the
+     edge.                                    leaves reset; the divided         four-state run
+                                              domains take two reset edges
+                                              from then on.
 R8   Four facing pairs of capture SRAMs      Two columns of two facing pairs,  floorplan script and the CI check of
      needed 168 um of the 100 um foot.        about 55 x 88 um.                 the placed design
 R9   Two samples per stream per clk_half     One sample per stream per cycle,  cell count of the first synthesis,

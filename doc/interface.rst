@@ -483,11 +483,11 @@ each reset must reach.
 ========== ================ ==================================================
 Reset      Minimum length   Reached by the reset
 ========== ================ ==================================================
-rst_core_n 36 clk_core      2 clk_core cycles of divider reset, then two
-           cycles (32 ns)   clk_qtr edges with reset at every clk_qtr flop,
-                            gated groups included (4 clk_core cycles each),
-                            and two clk_ring edges at the ring end of the
-                            handshake (up to 30 ns with the synchronizer)
+rst_core_n 36 clk_core      two clk_ring edges at the ring end of the
+           cycles (32 ns)   handshake (up to 30 ns with the synchronizer);
+                            the divided domains take their reset edges after
+                            the release, since the dividers are held during
+                            the reset and restart with it
 rst_ring_n 3 clk_ring       two clk_ring edges at the ring node and two
            cycles (30 ns)   clk_qtr edges at the core end of the handshake
 ========== ================ ==================================================

@@ -121,10 +121,14 @@ clk_half and clk_qtr. rst_ring_n resets the ring node. Both ends of the
 ring handshake are reset by either reset. Each reset is asserted
 asynchronously at its synchronizers only, and every other flop takes a
 synchronized reset synchronously, because ASAP7 has no scan flop with an
-asynchronous reset. The dividers are reset for the first two clk_core cycles
-of a core reset and then run, so that every clk_half and clk_qtr flop sees
-clock edges with its reset asserted. Every clock gate of the estimator is
-forced open by its domain's reset. The minimum lengths are derived in the
+asynchronous reset. The dividers are held while the core reset lasts and
+restart from a known phase one clk_core cycle before the core logic leaves
+reset. Every clk_half and clk_qtr flop then sees at least two clock edges with
+its reset asserted, the first of them before any clk_core flop leaves reset,
+so no stale request from a divided domain reaches the core logic. Holding the
+dividers avoids a counter of reset cycles, which would itself start unknown
+at power-up. Every clock gate of the estimator is forced open by its domain's
+reset, so a gated group sees those edges too. The minimum lengths are derived in the
 interface specification, section 7.3.
 
 3.4 Modes

@@ -107,8 +107,8 @@ rising edge of clk_half. The divider flops are ``u_div_half`` and
 ``u_div_qtr``, and the clock muxes ``u_mux_core``, ``u_mux_half``,
 ``u_mux_qtr`` and ``u_mux_ring``.
 
-iqmc_rstgen drives ``div_rst`` (1 for the first two clk_core cycles of a core
-reset, and while ``test_mode`` is 1), ``rst_core``, ``rst_half``, ``rst_qtr``,
+iqmc_rstgen drives ``div_rst`` (1 while the core reset lasts, released one
+clk_core cycle before ``rst_core``, and 1 while ``test_mode`` is 1), ``rst_core``, ``rst_half``, ``rst_qtr``,
 ``rst_ring``, ``rst_handshake_ring`` (either reset, in clk_ring) and
 ``rst_handshake_qtr`` (either reset, in clk_qtr), and ``core_reset_ring``
 (the core reset seen in clk_ring, held 60 ns past its release at most).

@@ -1,0 +1,29 @@
+// ============================================================================
+// iqmc_clock_mux.sv    Static clock select between function and scan
+// ============================================================================
+
+module iqmc_clock_mux (
+  input  logic clk_func,
+  input  logic clk_test,
+  input  logic select_test,
+  output logic clk_out
+);
+
+  logic select_func;
+
+  // AO22 passes either clock non-inverted with matched rise and fall arcs,
+  // and the x2 drive suits a tree root. The select is static, so no glitch.
+  INVx1_ASAP7_75t_L u_select_inv (
+    .A (select_test),
+    .Y (select_func)
+  );
+
+  AO22x2_ASAP7_75t_L u_mux (
+    .A1 (clk_func),
+    .A2 (select_func),
+    .B1 (clk_test),
+    .B2 (select_test),
+    .Y  (clk_out)
+  );
+
+endmodule

@@ -1,0 +1,27 @@
+// ============================================================================
+// fakeram7_256x32.sv    Simulation model of the fakeram7_256x32 macro
+// ============================================================================
+
+module fakeram7_256x32 (
+  output logic [31:0] rd_out,
+  input  logic [7:0]  addr_in,
+  input  logic        we_in,
+  input  logic [31:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  logic [31:0] memory [256];
+
+  // A write replaces the word and leaves rd_out unchanged, and rd_out also
+  // holds while ce_in is low. The contents start unknown after power-up.
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in) begin
+      memory[addr_in] <= wd_in;
+    end
+    if (ce_in && !we_in) begin
+      rd_out <= memory[addr_in];
+    end
+  end
+
+endmodule
