@@ -68,7 +68,15 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=taps",
+      "+test=resets",
+      "+test=ring",
+      "+test=capture",
+      "+test=reconfig",
+      "+test=estimate_short",
+      "+test=estimate_full",
+      "+test=closed_loop"
     ]
   },
   "spec": "doc/interface.rst",

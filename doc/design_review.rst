@@ -97,7 +97,7 @@ S3   A ring access and the merge or freeze   The estimator has priority. A     b
      copy could meet on one single-port      ring access to an SRAM in use is  during a merge and frozen reads during
      SRAM, losing a write or corrupting the  refused with ERR_BUSY and has no  the freeze and merge get ERR_BUSY and
      taps.                                    effect, so no wait is needed.     change nothing
-S4   Regular gaps restarted every capture    A capture needs a gap-free run of bench ``test=capture_gaps``: periodic
+S4   Regular gaps restarted every capture    A capture needs a gap-free run of bench ``test=capture``: periodic
      and the estimator waited forever with   1,024 samples. A restart limit    gaps reach the limit, CAPTURE_FAIL
      no report.                               ends the estimate with            is set and RUN cleared, and a new
                                               CAPTURE_FAIL; restarts are        start is accepted

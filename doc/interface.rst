@@ -297,8 +297,11 @@ capture measures the taps in force.
 
 A write to CARRIER_EN or to any FREQ register during phases 1 to 4 aborts the
 estimate: nothing more is written to the frozen SRAMs, the response table or
-the shadow taps, EVENTS.ABORTED is set, and if CTRL.RUN is 1 a new estimate
-starts with the new configuration. In phases 5 and 6 the write takes effect
+the shadow taps, and EVENTS.ABORTED is set. If CTRL.RUN is 1 at the abort, a
+new estimate follows with the configuration in force when it starts, even if
+RUN is cleared meanwhile. It starts once a pass or freeze copy that was
+running has drained, which takes at most 600 clk_qtr cycles. While it waits,
+STATUS.BUSY is 1 and STATUS.PHASE is 0. In phases 5 and 6 the write takes effect
 for the next estimate and the current one completes. Writes to the other
 configuration registers take effect at the start of the next estimate.
 
@@ -361,9 +364,10 @@ and the last byte of its response is dropped.
 5.2 Resets and the ring
 -----------------------
 
-While the ring node is in reset, ``ring_out_valid`` is 0 and frames are lost.
-Frames are accepted from the third rising clk_ring edge after the edge at
-which ``rst_ring_n`` is first seen high.
+From the first rising clk_ring edge after ``rst_ring_n`` falls,
+``ring_out_valid`` is 0 and frames are lost. Let e0 be the rising clk_ring
+edge at which ``rst_ring_n`` is first seen high. Frames are accepted from e3
+on.
 
 While ``rst_core_n`` is low, and for up to 60 ns after it rises, a request
 executed here is answered with ERR_RESET. A request executed later is served
@@ -427,7 +431,7 @@ Address         Name     Type Fields (reset value)
 TAP[k] exists for k below NUM_TAPS; the other TAP addresses are unmapped.
 
 STATUS.BUSY is 1 from the start of an estimate until it completes, aborts or
-fails. STATUS.LOAD_PENDING is 1 from a load request until the filter has
+fails, and while a new estimate waits after an abort (section 4.8). STATUS.LOAD_PENDING is 1 from a load request until the filter has
 taken the taps. COUNTS.ESTIMATES counts completed estimates and wraps.
 COUNTS.RESTARTS counts the restarts of the current or last capture and stops
 at 65535. An EVENTS bit is set by its event and cleared by writing 1 to it.
@@ -464,13 +468,15 @@ every clock tree carries ``scan_clk`` and the dividers are held.
 status registers, the shadow and active taps, and the core end of the ring
 handshake. It does not clear the SRAMs. ``rst_ring_n`` resets only the ring
 node and, through a synchronizer in each clock, both ends of the ring
-handshake. Each reset is asserted asynchronously and released synchronously
+handshake. Each reset is asserted asynchronously at its synchronizers and released synchronously
 in each clock.
 
-While ``rst_core_n`` is low, ``tx_out_valid`` is 0 and no sample is taken
-from ``tx_in`` or ``obs_in``. Samples are accepted from the fourth rising
-clk_core edge after the edge at which ``rst_core_n`` is first seen high, so
-the first three edges take nothing. A core reset alone leaves the ring node
+The flops take their reset on clock edges, so the outputs follow a reset at
+the first rising edge of their clock after it is asserted. From the first
+rising clk_core edge after ``rst_core_n`` falls, ``tx_out_valid`` is 0 and no
+sample is taken from ``tx_in`` or ``obs_in``. Let e0 be the rising clk_core
+edge at which ``rst_core_n`` is first seen high. Edges e0 to e3 take no
+sample, and samples are accepted from e4 on. A core reset alone leaves the ring node
 running (section 5.2). A ring reset alone leaves the transmit path and the
 estimator running.
 

@@ -66,7 +66,8 @@ module iqmc_sequencer (
     SEQ_LOAD        = 4'd9,
     SEQ_LOAD_WAIT   = 4'd10,
     SEQ_SETTLE      = 4'd11,
-    SEQ_STOP        = 4'd12
+    SEQ_STOP        = 4'd12,
+    SEQ_RESTART     = 4'd13
   } sequence_t;
 
   sequence_t state;
@@ -264,8 +265,10 @@ module iqmc_sequencer (
     end
   end
 
-  assign estimate_begin = ((state == SEQ_IDLE) | (state == SEQ_SETTLE & settle_count == 16'd0))
-                        & config_run & datapath_quiet;
+  // After an abort with RUN set, the new estimate is owed whatever RUN does
+  // while the aborted pass or copy drains.
+  assign estimate_begin = (((state == SEQ_IDLE) | (state == SEQ_SETTLE & settle_count == 16'd0)) & config_run
+                        | (state == SEQ_RESTART)) & datapath_quiet;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -295,12 +298,12 @@ module iqmc_sequencer (
       event_capture_fail <= 1'b0;
 
       if (abort) begin
-        state         <= SEQ_IDLE;
+        state         <= config_run ? SEQ_RESTART : SEQ_IDLE;
         capture_arm   <= 1'b0;
         event_aborted <= 1'b1;
       end else begin
         case (state)
-          SEQ_IDLE: begin
+          SEQ_IDLE, SEQ_RESTART: begin
             if (estimate_begin) begin
               capture_index <= 4'd0;
               state         <= SEQ_ARM;
