@@ -94,9 +94,10 @@ S2   The half-to-qtr multicycle was based on No multicycle: data and toggle    t
      clk_qtr edge, and the strobe spacing    The spacing is 8 clk_half cycles.
      was 8 clk_half cycles, not 4.
 S3   A ring access and the merge or freeze   The estimator has priority. A     bench ``test=ring``: basis writes
-     copy could meet on one single-port      ring access to an SRAM in use is  during a merge and frozen reads during
-     SRAM, losing a write or corrupting the  refused with ERR_BUSY and has no  the freeze and merge get ERR_BUSY and
-     taps.                                    effect, so no wait is needed.     change nothing
+     copy could meet on one single-port      ring access to an SRAM in use is  and frozen and response reads during
+     SRAM, losing a write or corrupting the  refused with ERR_BUSY and has no  a merge get ERR_BUSY and change
+     taps.                                    effect, so no wait is needed.     nothing; a read inside the short
+                                                                                freeze phase is hit only by chance
 S4   Regular gaps restarted every capture    A capture needs a gap-free run of bench ``test=capture``: periodic
      and the estimator waited forever with   1,024 samples. A restart limit    gaps reach the limit, CAPTURE_FAIL
      no report.                               ends the estimate with            is set and RUN cleared, and a new
