@@ -3,7 +3,7 @@
 // ============================================================================
 
 module iqmc #(
-  parameter int NUM_TAPS = 4
+  parameter int NUM_TAPS = 3
 ) (
   input  logic        clk_core,
   input  logic        clk_ring,

@@ -518,7 +518,11 @@ module iqmc_merge #(
         shadow_taps[32*k +: 32] <= {g_i[k][15:0], g_q[k][15:0]};
       end
     end else if (ring_go && access_write && is_tap) begin
-      shadow_taps[32*access_tap +: 32] <= access_wdata[63:32];
+      for (int k = 0; k < NUM_TAPS; k++) begin
+        if (access_tap == 3'(k)) begin
+          shadow_taps[32*k +: 32] <= access_wdata[63:32];
+        end
+      end
     end else if (ring_go && access_write && is_dc) begin
       shadow_dc <= access_wdata[63:32];
     end

@@ -183,8 +183,10 @@ module iqmc_regs #(
       if (is_restart_limit) begin
         config_restart_limit <= local_wdata[7:0];
       end
-      if (is_freq) begin
-        config_freq[16*local_addr[1:0] +: 16] <= local_wdata[15:0];
+      for (int c = 0; c < 4; c++) begin
+        if (is_freq && local_addr[1:0] == 2'(c)) begin
+          config_freq[16*c +: 16] <= local_wdata[15:0];
+        end
       end
     end
   end

@@ -892,6 +892,7 @@ module iqmc_tb;
     logic [31:0] dc;
     longint requested;
     bit poll;
+    int idle_reads;
     forever begin
       wait (helper_issued != helper_served);
       deadline = $realtime + helper_timeout;
@@ -911,6 +912,7 @@ module iqmc_tb;
         end
         OP_WAIT_IDLE: begin
           read_status();
+          idle_reads = 0;
           poll = 1;
         end
         OP_TAP_LOAD: begin
@@ -954,12 +956,15 @@ module iqmc_tb;
             fail($sformatf("event mask %0h not seen within %0.0f ns", helper_arg, helper_timeout));
           poll = 1;
         end
+        // BUSY can fall between the EVENTS read and the STATUS read, so the events are read once more after it
         if (helper_op == OP_WAIT_IDLE) begin
           read_status();
           if (busy_now) begin
             if ($realtime > deadline) fail($sformatf("estimator still busy after %0.0f ns", helper_timeout));
+            idle_reads = 0;
             poll = 1;
-          end else if (events != 0 && clear_events) begin
+          end else if ((events != 0 && clear_events) || idle_reads == 0) begin
+            idle_reads++;
             poll = 1;
           end
         end
