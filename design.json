@@ -76,7 +76,8 @@
       "+test=reconfig",
       "+test=estimate_short",
       "+test=estimate_full",
-      "+test=closed_loop"
+      "+test=closed_loop",
+      "+test=settle"
     ]
   },
   "spec": "doc/interface.rst",

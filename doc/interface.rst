@@ -132,7 +132,10 @@ Value Phase     Action
 Phases 1 and 2 repeat once for each capture (CAPTURES.COUNT+1 times). After
 the settle phase the estimate is complete: EVENTS.DONE is set and
 COUNTS.ESTIMATES is incremented. If CTRL.RUN is still 1 the next estimate
-starts at once, otherwise the sequencer returns to idle. Clearing CTRL.RUN
+starts at once and STATUS.BUSY stays 1 across the change, otherwise the
+sequencer returns to idle. A configuration write that lands in the clk_qtr
+cycle in which an estimate starts belongs wholly to that estimate or wholly to
+the next one. Clearing CTRL.RUN
 never cuts an estimate short.
 
 4.2 Capture
@@ -367,7 +370,8 @@ and the last byte of its response is dropped.
 From the first rising clk_ring edge after ``rst_ring_n`` falls,
 ``ring_out_valid`` is 0 and frames are lost. Let e0 be the rising clk_ring
 edge at which ``rst_ring_n`` is first seen high. Frames are accepted from e3
-on.
+on. A frame whose first byte arrives before e3 has no effect, and is dropped or
+answered with ERR_FRAME.
 
 While ``rst_core_n`` is low, and for up to 60 ns after it rises, a request
 executed here is answered with ERR_RESET. A request executed later is served

@@ -250,6 +250,18 @@ module iqmc_tb;
     else if (ring_high_edges < 1000) ring_high_edges++;
   end
 
+  // Times of the last clk_core rise and clk_ring fall, for runs that place a request between the clocks
+  real core_edge_time = 0.0;
+  real core_period = 0.0;
+  real ring_fall_time = 0.0;
+
+  always @(posedge clk_core) begin
+    if (core_edge_time > 0.0) core_period = $realtime - core_edge_time;
+    core_edge_time = $realtime;
+  end
+
+  always @(negedge clk_ring) ring_fall_time = $realtime;
+
   // ==========================================================================
   // Transmit and observation stimulus
   // ==========================================================================
@@ -1637,6 +1649,48 @@ module iqmc_tb;
     wait (!ring_in_valid);
   endtask
 
+  // A frame whose first byte meets the edge before the first accepting one is lost
+  task automatic frame_before_ring_release();
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    old_value = expect_reg[ADDR_SETTLE];
+    new_value = (old_value ^ 32'h0000_5A5A) & rw_mask(ADDR_SETTLE);
+    ring_idle(2);
+    clear_of_edges();
+    pulse_reset(2);
+    @(negedge clk_ring);
+    while (ring_high_edges < 1) @(negedge clk_ring);
+    if (ring_high_edges != 1) fail($sformatf("missed the clk_ring edge after release (%0d edges)", ring_high_edges));
+    ring_access_raw(1, ADDR_SETTLE, new_value);
+    if (rs != ST_NONE && rs != ST_FRAME)
+      fail($sformatf("a write that started one clk_ring edge before frames are accepted was answered with %0d", rs));
+    rx_frames.delete();
+    ring_idle(2);
+    expect_rd(ADDR_SETTLE, old_value, "SETTLE after a write that started before frames are accepted");
+  endtask
+
+  // A pass that starts soon after a core reset, then an abort that must drain it
+  task automatic estimate_after_core_reset();
+    real start;
+    ring_idle(2);
+    clear_of_edges();
+    pulse_reset(1);
+    events_seen = 0;
+    while ($realtime < core_release_time + 60.0) @(negedge clk_ring);
+    wr(ADDR_CARRIER_EN, 32'h1);
+    wr(ADDR_CTRL, 32'h1);
+    wait_phase(2, 5000.0);
+    if (verbose) $display("first pass %0.1f ns after the core reset", $realtime - core_release_time);
+    wr(ADDR_FREQ, 32'd1000);
+    start = $realtime;
+    wait_phase(1, 600.0 * 4.0 * period_ns + 200.0);
+    if (verbose) $display("new estimate %0.1f ns after the abort", $realtime - start);
+    wr(ADDR_CTRL, 32'h0);
+    wr(ADDR_FREQ, 32'd0);
+    wait_idle(5000.0);
+    if (events_seen != EV_ABORTED) fail($sformatf("events %0h seen around two aborts", events_seen));
+  endtask
+
   task automatic run_resets();
     tx_mode = TX_RANDOM;
     gap_permille = 0;
@@ -1666,6 +1720,9 @@ module iqmc_tb;
         tap_load_during_reset(kind, offset + rnd_range(0, 4));
       end
     end
+    frame_before_ring_release();
+    estimate_after_core_reset();
+    frame_before_ring_release();
     gap_permille = 0;
     ring_idle(20);
     check_records();
@@ -1891,6 +1948,156 @@ module iqmc_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // back-to-back estimates and the settle phase
+  // --------------------------------------------------------------------------
+
+  // Each estimate takes its pairs from a chosen clk_core edge in one fixed clk_qtr phase, and a STATUS read is
+  // placed at a chosen offset after that edge. The read then samples a known clk_qtr cycle of the sequence, so
+  // the single cycle after the settle phase can be read on its own.
+  real capture_edge_time = 0.0;
+  real probe_offset = 0.0;
+
+  task automatic capture_at(input longint first_cycle, input int pairs = 1024);
+    file_tx.delete();
+    file_obs.delete();
+    for (int i = 0; i < pairs; i++) begin
+      file_tx.push_back(rnd());
+      file_obs.push_back(rnd());
+    end
+    file_position = 0;
+    @(negedge clk_core);
+    if (core_cycle > first_cycle - 2) fail("capture start scheduled too late");
+    while (core_cycle < first_cycle - 2) @(negedge clk_core);
+    #0.05;
+    file_left = pairs;
+  endtask
+
+  // Aligned clk_core edge at or before a time, counted like core_cycle
+  function automatic longint aligned_cycle(input real time_ns);
+    longint cycle;
+    cycle = core_cycle + longint'($floor((time_ns - core_edge_time) / core_period + 1.0e-6));
+    return cycle - (cycle % 4);
+  endfunction
+
+  function automatic real cycle_time(input longint cycle);
+    return core_edge_time + real'(cycle - core_cycle) * core_period;
+  endfunction
+
+  task automatic check_running(input string what);
+    if (!busy_now || phase_now == 0)
+      fail($sformatf("%s: STATUS %0d/%0d with CTRL.RUN at 1 between estimates", what, busy_now, phase_now));
+  endtask
+
+  // One estimate with a single STATUS read at the offset, as near as the clocks allow and never before it
+  task automatic probe_estimate(input real offset);
+    real first_fall;
+    real issue;
+    real best_issue;
+    real best_error;
+    real error;
+    longint cycle;
+    longint best_cycle;
+    wait_phase(1, 20000.0);
+    @(negedge clk_core);
+    first_fall = ring_fall_time + 10.0 * $ceil(($realtime + 60.0 + offset - ring_fall_time) / 10.0);
+    best_error = 1.0e9;
+    best_issue = 0.0;
+    best_cycle = 0;
+    for (int n = 0; n < 16; n++) begin
+      issue = first_fall + 10.0 * n;
+      cycle = aligned_cycle(issue - offset);
+      error = issue - cycle_time(cycle) - offset;
+      if (error < best_error) begin
+        best_error = error;
+        best_issue = issue;
+        best_cycle = cycle;
+      end
+    end
+    capture_edge_time = cycle_time(best_cycle);
+    probe_offset = best_issue - capture_edge_time;
+    capture_at(best_cycle);
+
+    // The master drives the first byte at the clk_ring fall after the request
+    if (best_issue - 9.0 < $realtime) fail("STATUS read scheduled too late");
+    #(best_issue - 9.0 - $realtime);
+    read_status();
+    check_running($sformatf("read %0.2f ns after the capture start", probe_offset));
+  endtask
+
+  // Offset of the first read that sees the next estimate, from a polled estimate and a bisection
+  task automatic find_next_start(output real low, output real high);
+    bit seen_late;
+    real issue;
+    probe_estimate(20.0);
+    wait (file_left == 0);
+    low = 0.0;
+    high = 0.0;
+    seen_late = 0;
+    while (high == 0.0) begin
+      @(negedge clk_ring);
+      #1.0;
+      issue = $realtime + 9.0;
+      if (issue - capture_edge_time > 20000.0) fail("no next estimate within 20 us of a capture");
+      read_status();
+      check_running("polling after a capture");
+      if (phase_now >= 2) begin
+        low = issue - capture_edge_time;
+        seen_late = 1;
+      end else if (seen_late) begin
+        high = issue - capture_edge_time;
+      end
+    end
+    for (int i = 0; i < 16 && high - low > 0.4; i++) begin
+      probe_estimate((low + high) / 2.0);
+      if (probe_offset >= high) break;
+      if (phase_now >= 2) low = probe_offset;
+      else high = probe_offset;
+    end
+    if (verbose) $display("next estimate seen from %0.2f ns after the capture start (%0.2f ns before)", high, low);
+  endtask
+
+  task automatic run_settle();
+    real low;
+    real high;
+    real first_high;
+    tx_mode = TX_IDLE;
+    obs_mode = OBS_OFF;
+    wr(ADDR_CARRIER_EN, 32'h0);
+    wr(ADDR_LAGS, 32'h0000_0000);
+    wr(ADDR_SETTLE, 32'd40);
+    wr(ADDR_CTRL, 32'h1);
+
+    // The read just after the boundary sees the next estimate, with BUSY never low in between
+    find_next_start(low, high);
+    first_high = high;
+    probe_estimate(high + 0.2);
+    probe_estimate(high + 1.5);
+    probe_estimate(high + 2.8);
+
+    // The boundary moves by exactly the added settle cycles
+    wait_phase(1, 20000.0);
+    wr(ADDR_SETTLE, 32'd140);
+    probe_estimate(2000.0);
+    find_next_start(low, high);
+    if (high - first_high < 100.0 * 4.0 * core_period - 1.5 || high - first_high > 100.0 * 4.0 * core_period + 1.5)
+      fail($sformatf("100 more SETTLE.CYCLES moved the next estimate by %0.2f ns, %0.2f ns expected", high - first_high,
+                     100.0 * 4.0 * core_period));
+
+    // Two captures with no pass between them, and LAST below FIRST
+    wait_phase(1, 20000.0);
+    wr(ADDR_CAPTURES, 32'h1);
+    wr(ADDR_LAGS, 32'h0000_0205);
+    probe_estimate(2000.0);
+    wait_phase(1, 20000.0);
+    wr(ADDR_CTRL, 32'h0);
+    capture_at(core_cycle + 8, 2200);
+    wait_idle(20000.0);
+    rd(ADDR_COUNTS);
+    if (rv[31:16] != 16'd0) fail($sformatf("COUNTS.RESTARTS is %0d after gap-free captures", rv[31:16]));
+    check_records();
+  endtask
+
+  // --------------------------------------------------------------------------
   // estimates against the reference model
   // --------------------------------------------------------------------------
 
@@ -1914,6 +2121,7 @@ module iqmc_tb;
     string folder;
     logic [31:0] config_words [$];
     logic [31:0] expect_words [$];
+    logic [31:0] frozen_words [$];
     logic [31:0] address;
     int carriers;
     int first;
@@ -1926,7 +2134,9 @@ module iqmc_tb;
     read_hex({folder, "tx.hex"}, file_tx);
     read_hex({folder, "obs.hex"}, file_obs);
     read_hex({folder, "expect.hex"}, expect_words);
+    read_hex({folder, "frozen.hex"}, frozen_words);
     if (config_words.size() % 2 != 0) fail("config.hex holds an odd number of lines");
+    if (frozen_words.size() % 16 != 0) fail("frozen.hex does not hold whole correlation words");
 
     tx_mode = TX_RANDOM;
     gap_permille = 20;
@@ -1986,7 +2196,18 @@ module iqmc_tb;
       if (shadow_taps[32*k +: 32] !== expect_words[k])
         fail($sformatf("%s: new tap %0d is %08x, the model gives %08x", name, k, shadow_taps[32*k +: 32],
                        expect_words[k]));
-    $display("%s: %0d taps and %0d response words match the model", name, num_taps, index - num_taps);
+
+    // Raw correlation sums of every pass carrier and lag
+    for (int i = 0; i < frozen_words.size(); i += 2) begin
+      address = frozen_words[i];
+      rd(address[15:0]);
+      if (rv !== frozen_words[i + 1])
+        fail($sformatf("%s: frozen word %0d of carrier %0d, bits %0d to %0d, is %08x, the model gives %08x", name,
+                       address[8:3], address[10:9], 32 * address[2:0] + 31, 32 * address[2:0], rv,
+                       frozen_words[i + 1]));
+    end
+    $display("%s: %0d taps, %0d response words and %0d frozen words match the model", name, num_taps, index - num_taps,
+             frozen_words.size() / 16);
     gap_permille = 0;
     ring_idle(10);
     check_records();
@@ -2105,6 +2326,7 @@ module iqmc_tb;
       "estimate_short": run_case("estimate_short");
       "estimate_full":  run_case("estimate_full");
       "closed_loop":    run_closed_loop();
+      "settle":         run_settle();
       default:          fail($sformatf("unknown run %s", test_name));
     endcase
 
