@@ -162,52 +162,69 @@ module iqmc_filter #(
   // Final adders
   // ==========================================================================
 
-  // bits below the rounding point only feed the carry
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [WIDTH-1:0] inphase_total;
-  logic [WIDTH-1:0] quadrature_total;
-  /* verilator lint_on UNUSEDSIGNAL */
+  // The addition is split at the rounding point over two stages, because one
+  // 35-bit carry path missed clk_core by about 190 ps after placement. The bits
+  // below the point only give their carry.
+  logic [POINT:0]   inphase_low;
+  logic [POINT:0]   quadrature_low;
+  logic             inphase_low_carry;
+  logic             quadrature_low_carry;
+  logic [UPPER-1:0] inphase_high_sum;
+  logic [UPPER-1:0] inphase_high_carry;
+  logic [UPPER-1:0] quadrature_high_sum;
+  logic [UPPER-1:0] quadrature_high_carry;
+
+  assign inphase_low = {1'b0, inphase_sum[POINT-1:0]} + {1'b0, inphase_carry[POINT-1:0]};
+  assign quadrature_low = {1'b0, quadrature_sum[POINT-1:0]} + {1'b0, quadrature_carry[POINT-1:0]};
+
+  always_ff @(posedge clk) begin
+    inphase_low_carry <= inphase_low[POINT];
+    quadrature_low_carry <= quadrature_low[POINT];
+    inphase_high_sum <= inphase_sum[WIDTH-1:POINT];
+    inphase_high_carry <= inphase_carry[WIDTH-1:POINT];
+    quadrature_high_sum <= quadrature_sum[WIDTH-1:POINT];
+    quadrature_high_carry <= quadrature_carry[WIDTH-1:POINT];
+  end
+
+  logic [UPPER-1:0] inphase_total;
+  logic [UPPER-1:0] quadrature_total;
 
   iqmc_filter_adder #(
-    .WIDTH (WIDTH)
+    .WIDTH (UPPER)
   ) u_adder_inphase (
-    .augend (inphase_sum),
-    .addend (inphase_carry),
-    .total  (inphase_total)
+    .augend   (inphase_high_sum),
+    .addend   (inphase_high_carry),
+    .carry_in (inphase_low_carry),
+    .total    (inphase_total)
   );
 
   iqmc_filter_adder #(
-    .WIDTH (WIDTH)
+    .WIDTH (UPPER)
   ) u_adder_quadrature (
-    .augend (quadrature_sum),
-    .addend (quadrature_carry),
-    .total  (quadrature_total)
+    .augend   (quadrature_high_sum),
+    .addend   (quadrature_high_carry),
+    .carry_in (quadrature_low_carry),
+    .total    (quadrature_total)
   );
 
   logic [UPPER-1:0] inphase_rounded;
   logic [UPPER-1:0] quadrature_rounded;
 
   always_ff @(posedge clk) begin
-    inphase_rounded <= inphase_total[WIDTH-1:POINT];
-    quadrature_rounded <= quadrature_total[WIDTH-1:POINT];
+    inphase_rounded <= inphase_total;
+    quadrature_rounded <= quadrature_total;
   end
 
   // ==========================================================================
   // Saturation and output
   // ==========================================================================
 
-  logic [31:0] corrected;
-
-  always_ff @(posedge clk) begin
-    corrected <= {saturate(inphase_rounded), saturate(quadrature_rounded)};
-  end
-
-  // The corrected word crosses the south band in this last stage.
+  // Saturation shares the last stage with the crossing of the south band.
   always_ff @(posedge clk) begin
     if (rst) begin
       tx_out_data <= '0;
     end else if (valid_pipe[4]) begin
-      tx_out_data <= corrected;
+      tx_out_data <= {saturate(inphase_rounded), saturate(quadrature_rounded)};
     end else begin
       tx_out_data <= '0;
     end

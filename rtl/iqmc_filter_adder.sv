@@ -11,6 +11,7 @@ module iqmc_filter_adder #(
 ) (
   input  logic [WIDTH-1:0] augend,
   input  logic [WIDTH-1:0] addend,
+  input  logic             carry_in,
   output logic [WIDTH-1:0] total
 );
 
@@ -82,12 +83,11 @@ module iqmc_filter_adder #(
     end
   end
 
-  // The carry into the adder is 0, so a group that propagates throughout
-  // passes no carry.
-  assign block_carry[0] = 1'b0;
+  // A group that propagates throughout passes the carry in
+  assign block_carry[0] = carry_in;
 
   for (genvar b = 1; b < BLOCKS; b++) begin : g_carry
-    assign block_carry[b] = ~group_propagate[LEVELS][b-1] & group_originate[LEVELS][b-1];
+    assign block_carry[b] = group_propagate[LEVELS][b-1] ? carry_in : group_originate[LEVELS][b-1];
   end
 
   assign total = padded_total[WIDTH-1:0];

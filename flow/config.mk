@@ -1,0 +1,40 @@
+# ==============================================================================
+# config.mk    ORFS synthesis settings for iqmc
+# ==============================================================================
+
+IQMC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+export DESIGN_NAME     = iqmc
+export DESIGN_NICKNAME = iqmc
+export PLATFORM        = asap7
+
+# ------------------------------------------------------------------------------
+# Sources
+# ------------------------------------------------------------------------------
+
+# The RTL list comes from design.json; IQMC_RTL overrides it for trial runs.
+IQMC_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(IQMC_ROOT)/design.json"))["files"]))' 2>/dev/null)
+export VERILOG_FILES      = $(foreach file,$(IQMC_RTL),$(if $(filter /%,$(file)),$(file),$(IQMC_ROOT)/$(file)))
+export SDC_FILE           = $(IQMC_ROOT)/constraints/iqmc_func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 889
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+IQMC_MACROS = fakeram7_256x32 fakeram7_64x256 fakeram_256x64
+
+export ADDITIONAL_LEFS = $(foreach macro,$(IQMC_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(IQMC_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+export CORNER             = WC
+export ASAP7_USE_VT       = LVT RVT SLVT
+export SYNTH_HDL_FRONTEND = slang
+export ADDER_MAP_FILE     =
+export SYNTH_ARGS         = -noabc
+export SYNTH_HIER_SEPARATOR = .
+export SKIP_REPORT_METRICS  = 1
