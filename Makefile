@@ -44,12 +44,13 @@ mutants:
 # ------------------------------------------------------------------------------
 
 include flow/flow.mk
+include flow/checks.mk
 
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-ci: mutants ci-flow
+ci: mutants check-fourstate ci-flow
 
 clean:
 	rm -rf build/iqmc build/signoff build/orfs

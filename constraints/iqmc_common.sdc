@@ -51,7 +51,8 @@ set_false_path -hold -from [get_ports rst_ring_n]
 
 # The pack register loads only on the clk_core edge after a clk_half edge, so the
 # word is stable for one more clk_core cycle after each capture edge. Setup stays
-# at one clk_core period and hold is relaxed by one clk_core cycle.
+# at one clk_core period and hold is relaxed by one clk_core cycle. The
+# assertion pack_phase in iqmc_gearbox checks the load phase.
 set_multicycle_path -hold 1 -start \
     -from [get_pins {u_gearbox.pack_*/CLK}] -to [get_clocks clk_half]
 
@@ -60,7 +61,8 @@ set_multicycle_path -hold 1 -start \
 # ------------------------------------------------------------------------------
 
 # The shadow taps and DC term are stable for four clk_core cycles before and
-# during the one-cycle load enable, which is the only way they reach the taps
+# during the one-cycle load enable, which is the only way they reach the taps.
+# The assertions in iqmc_tap_ctrl check the stable shadow and the single enable.
 set shadow_registers [get_pins {u_merge.shadow_taps*/CLK u_merge.shadow_dc*/CLK}]
 set active_registers [get_pins {u_tap_ctrl.active_taps*/D u_tap_ctrl.active_dc*/D}]
 set_multicycle_path -setup 4 -end -from $shadow_registers -to $active_registers

@@ -220,7 +220,12 @@ foreach chain $chains {
     set tie_net  [$scan_out getNet]
     $scan_out disconnect
     $scan_out connect $net
-    if {$tie_net ne "NULL"} { remove_unloaded $tie_net }
+    # Synthesis may have shared the port's tie net with other constant loads,
+    # so the net loses the port's name, or written netlists short it to the port
+    if {$tie_net ne "NULL"} {
+        $tie_net rename "scan_tie_$index"
+        remove_unloaded $tie_net
+    }
     buffer_input "scan_in\[$index\]"
     buffer_output "scan_out\[$index\]"
 

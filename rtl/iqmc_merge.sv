@@ -344,7 +344,7 @@ module iqmc_merge #(
               carrier <= carrier_first;
               lag     <= merge_lag_first;
               tap     <= 3'd0;
-              merge   <= (merge_carriers == 4'd0) ? MERGE_UPDATE : MERGE_ENTRY;
+              merge   <= merge_t'((merge_carriers == 4'd0) ? MERGE_UPDATE : MERGE_ENTRY);
             end
           end
 

@@ -298,7 +298,7 @@ module iqmc_sequencer (
       event_capture_fail <= 1'b0;
 
       if (abort) begin
-        state         <= config_run ? SEQ_RESTART : SEQ_IDLE;
+        state         <= sequence_t'(config_run ? SEQ_RESTART : SEQ_IDLE);
         capture_arm   <= 1'b0;
         event_aborted <= 1'b1;
       end else begin

@@ -1,0 +1,90 @@
+# ==============================================================================
+# checks.mk    Project checks beyond the sign-off command
+# ==============================================================================
+
+IQMC_BUILD           ?= build/iqmc
+CHECK_OPENROAD        = openroad -exit -no_init -threads 2
+CHECK_LOGS           := build/checks/logs
+
+SCAN_DATABASE        ?= $(IQMC_BUILD)/6_final.odb
+SCAN_CHAINS          ?= $(IQMC_BUILD)/scan_chains.txt
+CLOCK_DATABASE       ?= $(IQMC_BUILD)/6_final.odb
+CLOCK_SPEF           ?=
+SLVT_DATABASE        ?= $(IQMC_BUILD)/6_final.odb
+UTILIZATION_DATABASE ?= $(IQMC_BUILD)/8_detail_place.odb
+UTILIZATION_BAND     ?= 50 56
+
+SCAN_RUN        = CHECK_DATABASE=$(SCAN_DATABASE) CHECK_CHAINS=$(SCAN_CHAINS) \
+                  $(CHECK_OPENROAD) scripts/scan_shift_sim.tcl
+FOURSTATE_RUN   = tclsh scripts/fourstate.tcl
+CLOCK_RUN       = CHECK_DATABASE=$(CLOCK_DATABASE) CHECK_SPEF=$(CLOCK_SPEF) \
+                  $(CHECK_OPENROAD) scripts/clock_tree.tcl
+SLVT_RUN        = CHECK_DATABASE=$(SLVT_DATABASE) $(CHECK_OPENROAD) scripts/slvt_share.tcl
+UTILIZATION_RUN = CHECK_DATABASE=$(UTILIZATION_DATABASE) CHECK_BAND="$(UTILIZATION_BAND)" \
+                  $(CHECK_OPENROAD) scripts/utilization.tcl
+
+.PHONY: checks check-scan check-fourstate check-clocks check-slvt check-utilization check-cases
+
+# Each check uses up to two threads, so they run one at a time
+.NOTPARALLEL: checks
+checks: check-fourstate check-scan check-clocks check-slvt check-utilization
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+check-scan:
+	$(SCAN_RUN)
+
+check-fourstate:
+	$(FOURSTATE_RUN)
+
+check-clocks:
+	$(CLOCK_RUN)
+
+check-slvt:
+	$(SLVT_RUN)
+
+check-utilization:
+	$(UTILIZATION_RUN)
+
+# ------------------------------------------------------------------------------
+# Bad cases
+# ------------------------------------------------------------------------------
+
+# A case must fail on a finding of its own. One whose input could not be read
+# or run shows nothing about the check, so it fails the target too.
+define expect_failure
+expect() { \
+    local check=$$1 input=$$2 log=$(CHECK_LOGS)/$$1_$$(basename $${2%.*}).log result; \
+    shift 2; \
+    if env "$$@" > $$log 2>&1; then echo "$$input: passed, but must fail"; return 1; fi; \
+    result=$$(grep -m1 "^$$check: " $$log || true); \
+    case "$$result" in \
+        ""|*"cannot "*|*"compilation failed"*|*"did not finish"*|*"without a verdict"*) \
+            echo "$$input: did not run ($${result:-no summary line}), see $$log"; return 1;; \
+    esac; \
+    echo "$$input: $$result"; \
+}
+endef
+
+check-cases:
+	@mkdir -p $(CHECK_LOGS)
+	@$(expect_failure); \
+	missed=0; \
+	for input in tests/cases/fourstate/*.patch; do \
+	    expect fourstate $$input CHECK_PATCH=$$input $(FOURSTATE_RUN) || missed=1; \
+	done; \
+	for input in tests/cases/scan_shift_sim/*.tcl; do \
+	    expect scan_shift_sim $$input CHECK_EDIT=$$input $(SCAN_RUN) || missed=1; \
+	done; \
+	for input in tests/cases/clock_tree/*.tcl; do \
+	    expect clock_tree $$input CHECK_EDIT=$$input $(CLOCK_RUN) || missed=1; \
+	done; \
+	for input in tests/cases/slvt_share/*.tcl; do \
+	    expect slvt_share $$input CHECK_EDIT=$$input $(SLVT_RUN) || missed=1; \
+	done; \
+	for input in tests/cases/utilization/*.tcl; do \
+	    expect utilization $$input CHECK_EDIT=$$input $(UTILIZATION_RUN) || missed=1; \
+	done; \
+	exit $$missed
