@@ -22,17 +22,17 @@ ring master.
 ``make views`` builds the hand-off views from the routed database. The
 following table lists them.
 
-============================== ==============================================
-View                           Use
-============================== ==============================================
-GDS                            layout, with the kit's cells and fakeram macros
-LEF                            abstract with pins on their edges and the notch
-Liberty, one per corner        timing model, each written with one corner
-Netlist                        final netlist with scan
-SPEF                           extracted parasitics
-SDC, one per mode              ``func`` and ``shift`` constraints
-Pin order file                 ``flow/iqmc.pins``
-============================== ==============================================
+======================= ===============================================
+View                    Use
+======================= ===============================================
+GDS                     layout, with the kit's cells and fakeram macros
+LEF                     abstract with pins on their edges and the notch
+Liberty, one per corner timing model, each written with one corner
+Netlist                 final netlist with scan
+SPEF                    extracted parasitics
+SDC, one per mode       ``func`` and ``shift`` constraints
+Pin order file          ``flow/iqmc.pins``
+======================= ===============================================
 
 3 Timing at the boundary
 ========================
@@ -40,16 +40,16 @@ Pin order file                 ``flow/iqmc.pins``
 Port budgets at the slow corner count from the mean clock arrival at the
 block's registers. The following table gives them.
 
-=================== ============ ============ =================================
-Ports               Clock        Budget       Note
-=================== ============ ============ =================================
-tx_in_*             clk_core     355 ps in    minimum 0
-obs_in_*            clk_core     445 ps in    minimum 0
-tx_out_*            clk_core     400 ps out   minimum 0
-ring_in_*           clk_ring     4.0 ns in    minimum 0
-ring_out_*          clk_ring     4.0 ns out   minimum 0
-scan_in*, scan_out* scan_clk     4.0 ns       shift mode only
-=================== ============ ============ =================================
+=================== ======== ========== ===============
+Ports               Clock    Budget     Note
+=================== ======== ========== ===============
+tx_in_*             clk_core 355 ps in  minimum 0
+obs_in_*            clk_core 445 ps in  minimum 0
+tx_out_*            clk_core 400 ps out minimum 0
+ring_in_*           clk_ring 4.0 ns in  minimum 0
+ring_out_*          clk_ring 4.0 ns out minimum 0
+scan_in*, scan_out* scan_clk 4.0 ns     shift mode only
+=================== ======== ========== ===============
 
 Inputs are taken as driven by BUFx2_ASAP7_75t_R and clock ports by
 BUFx4_ASAP7_75t_R. Outputs drive 5 fF. No port is on a divided clock, so the

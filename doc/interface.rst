@@ -34,29 +34,29 @@ It is readable in the PARAMS register.
 The ports, their clocks and their direction are listed in the following table.
 No port is on a divided clock.
 
-================== ===== ======= ==========================================
-Port               Dir   Clock   Function
-================== ===== ======= ==========================================
-tx_in_data[31:0]   in    clk_core transmit sample from crest-factor reduction
-tx_in_valid        in    clk_core tx_in_data holds a sample
-tx_out_data[31:0]  out   clk_core corrected sample to predistortion
-tx_out_valid       out   clk_core tx_out_data holds a sample
-obs_in_data[31:0]  in    clk_core observation sample from the feedback receiver
-obs_in_valid       in    clk_core obs_in_data holds a sample
-ring_in_data[7:0]  in    clk_ring register ring byte from the upstream node
-ring_in_valid      in    clk_ring ring_in_data holds a frame byte
-ring_out_data[7:0] out   clk_ring register ring byte to the downstream node
-ring_out_valid     out   clk_ring ring_out_data holds a frame byte
-clk_core           in            1.125 GHz main clock
-clk_ring           in            100 MHz ring clock, asynchronous to clk_core
-scan_clk           in            100 MHz scan shift clock
-rst_core_n         in    async   core reset, active low
-rst_ring_n         in    async   ring reset, active low
-test_mode          in    static  1 selects scan_clk on every clock tree
-scan_en            in    scan_clk 1 shifts the scan chains
-scan_in[15:0]      in    scan_clk scan chain inputs
-scan_out[15:0]     out   scan_clk scan chain outputs
-================== ===== ======= ==========================================
+================== === ======== =============================================
+Port               Dir Clock    Function
+================== === ======== =============================================
+tx_in_data[31:0]   in  clk_core transmit sample from crest-factor reduction
+tx_in_valid        in  clk_core tx_in_data holds a sample
+tx_out_data[31:0]  out clk_core corrected sample to predistortion
+tx_out_valid       out clk_core tx_out_data holds a sample
+obs_in_data[31:0]  in  clk_core observation sample from the feedback receiver
+obs_in_valid       in  clk_core obs_in_data holds a sample
+ring_in_data[7:0]  in  clk_ring register ring byte from the upstream node
+ring_in_valid      in  clk_ring ring_in_data holds a frame byte
+ring_out_data[7:0] out clk_ring register ring byte to the downstream node
+ring_out_valid     out clk_ring ring_out_data holds a frame byte
+clk_core           in           1.125 GHz main clock
+clk_ring           in           100 MHz ring clock, asynchronous to clk_core
+scan_clk           in           100 MHz scan shift clock
+rst_core_n         in  async    core reset, active low
+rst_ring_n         in  async    ring reset, active low
+test_mode          in  static   1 selects scan_clk on every clock tree
+scan_en            in  scan_clk 1 shifts the scan chains
+scan_in[15:0]      in  scan_clk scan chain inputs
+scan_out[15:0]     out scan_clk scan chain outputs
+================== === ======== =============================================
 
 In functional mode ``test_mode`` and ``scan_en`` are 0. ``scan_out`` carries
 no function in that mode and is 0 in the RTL, before scan insertion.
@@ -117,17 +117,17 @@ Writing CTRL.RUN to 1 starts an estimate. The configuration registers are
 copied at the start of each estimate, and the estimate runs on that copy. An
 estimate has these phases, shown in STATUS.PHASE:
 
-===== ========= =============================================================
-Value Phase     Action
-===== ========= =============================================================
-0     idle      nothing runs
-1     capture   captures 1,024 samples of the reference and the observation
-2     passes    replays the capture once for each pass carrier and lag
-3     freeze    copies the live correlation words into the frozen copy
-4     merge     computes the image response and the new taps
-5     load      loads the new taps into the filter
-6     settle    waits SETTLE clk_qtr cycles
-===== ========= =============================================================
+===== ======= ===========================================================
+Value Phase   Action
+===== ======= ===========================================================
+0     idle    nothing runs
+1     capture captures 1,024 samples of the reference and the observation
+2     passes  replays the capture once for each pass carrier and lag
+3     freeze  copies the live correlation words into the frozen copy
+4     merge   computes the image response and the new taps
+5     load    loads the new taps into the filter
+6     settle  waits SETTLE clk_qtr cycles
+===== ======= ===========================================================
 
 Phases 1 and 2 repeat once for each capture (CAPTURES.COUNT+1 times). After
 the settle phase the estimate is complete: EVENTS.DONE is set and
@@ -320,32 +320,32 @@ separated by at least one cycle with valid at 0. A request frame starts with
 a header byte, followed by the 16-bit word address, high byte first, and for
 a write by the 32-bit data, high byte first.
 
-===== ======== ============================================================
-Byte  Bits     Request
-===== ======== ============================================================
-0     7        0 (request)
-0     6        1 for a write, 0 for a read
-0     5:0      HOP, the number of nodes still to pass
-1     7:0      address[15:8]
-2     7:0      address[7:0]
-3-6   7:0      write data[31:24] to data[7:0] (writes only)
-===== ======== ============================================================
+==== ==== ============================================
+Byte Bits Request
+==== ==== ============================================
+0    7    0 (request)
+0    6    1 for a write, 0 for a read
+0    5:0  HOP, the number of nodes still to pass
+1    7:0  address[15:8]
+2    7:0  address[7:0]
+3-6  7:0  write data[31:24] to data[7:0] (writes only)
+==== ==== ============================================
 
 A read request has 3 bytes and a write request 7. The node forwards, with a
 latency of one clk_ring cycle, every response frame unchanged and every
 request frame whose HOP is not 0 with HOP decreased by one. It executes a
 request frame whose HOP is 0 and answers it with a 7-byte response frame.
 
-===== ======== ============================================================
-Byte  Bits     Response
-===== ======== ============================================================
-0     7        1 (response)
-0     6        copy of the request's write bit
-0     5:3      0
-0     2:0      STATUS code
-1-2   7:0      copy of the request's address
-3-6   7:0      read data[31:24] to data[7:0]; 0 for writes and errors
-===== ======== ============================================================
+==== ==== ======================================================
+Byte Bits Response
+==== ==== ======================================================
+0    7    1 (response)
+0    6    copy of the request's write bit
+0    5:3  0
+0    2:0  STATUS code
+1-2  7:0  copy of the request's address
+3-6  7:0  read data[31:24] to data[7:0]; 0 for writes and errors
+==== ==== ======================================================
 
 The STATUS codes are:
 
@@ -388,15 +388,15 @@ The estimator has priority over the ring for its SRAMs and the shadow taps.
 A ring access that would meet the estimator is refused with ERR_BUSY, has no
 effect, and can be repeated.
 
-======================= ======================================================
-Resource                Ring access refused with ERR_BUSY
-======================= ======================================================
-TAP[k], DC (writes)     while STATUS.BUSY or STATUS.LOAD_PENDING is 1
-TAP_LOAD (writes)       while STATUS.BUSY or STATUS.LOAD_PENDING is 1
-BASIS (reads, writes)   in phase 4 (merge)
-RESPONSE (reads)        in phase 4 (merge)
-FROZEN (reads)          in phases 3 and 4 (freeze, merge)
-======================= ======================================================
+===================== =============================================
+Resource              Ring access refused with ERR_BUSY
+===================== =============================================
+TAP[k], DC (writes)   while STATUS.BUSY or STATUS.LOAD_PENDING is 1
+TAP_LOAD (writes)     while STATUS.BUSY or STATUS.LOAD_PENDING is 1
+BASIS (reads, writes) in phase 4 (merge)
+RESPONSE (reads)      in phase 4 (merge)
+FROZEN (reads)        in phases 3 and 4 (freeze, merge)
+===================== =============================================
 
 Reads of the shadow taps and of every other register are never refused. A tap
 load requested while one is pending is refused, so the shadow taps cannot
@@ -408,29 +408,29 @@ change between a load request and its completion.
 The registers are 32 bits wide, at 16-bit word addresses. Unused bits read
 as 0 and are ignored on writes. The following table lists the map.
 
-=============== ======== ==== =============================================
-Address         Name     Type Fields (reset value)
-=============== ======== ==== =============================================
-0x0000          ID       RO   0x49514D43
-0x0001          PARAMS   RO   [3:0] NUM_TAPS; [8:4] F, the basis field width
-0x0002          CTRL     RW   [0] RUN (0)
-0x0003          STATUS   RO   [0] BUSY; [1] LOAD_PENDING; [6:4] PHASE
-0x0004          EVENTS   W1C  [0] DONE; [1] LOADED; [2] ABORTED; [3] CAPTURE_FAIL (0)
-0x0005          COUNTS   RO   [15:0] ESTIMATES; [31:16] RESTARTS (0)
-0x0008          CARRIER_EN RW [3:0] (0)
-0x0009          LAGS     RW   [5:0] FIRST (0); [13:8] LAST (63)
-0x000A          CAPTURES RW   [3:0] COUNT, captures minus one (0)
-0x000B          STEP     RW   [3:0] MU (4)
-0x000C          SETTLE   RW   [15:0] CYCLES (256)
-0x000D          RESTART_LIMIT RW [7:0] COUNT (16)
-0x0010-0x0013   FREQ[c]  RW   [15:0] (0)
-0x0020-0x0025   TAP[k]   RW   [31:16] I, [15:0] Q of shadow tap k (0)
-0x0028          DC       RW   [31:16] I, [15:0] Q of the shadow DC term (0)
-0x0029          TAP_LOAD RW   write [0]=1 requests a load; read [0] LOAD_PENDING
-0x1000-0x10FF   RESPONSE RO   response table word {c, L}
-0x2000-0x21FF   BASIS    RW   basis table, two addresses per word
-0x4000-0x47FF   FROZEN   RO   frozen correlation words, eight addresses per word
-=============== ======== ==== =============================================
+============= ============= ==== =======================================================
+Address       Name          Type Fields (reset value)
+============= ============= ==== =======================================================
+0x0000        ID            RO   0x49514D43
+0x0001        PARAMS        RO   [3:0] NUM_TAPS; [8:4] F, the basis field width
+0x0002        CTRL          RW   [0] RUN (0)
+0x0003        STATUS        RO   [0] BUSY; [1] LOAD_PENDING; [6:4] PHASE
+0x0004        EVENTS        W1C  [0] DONE; [1] LOADED; [2] ABORTED; [3] CAPTURE_FAIL (0)
+0x0005        COUNTS        RO   [15:0] ESTIMATES; [31:16] RESTARTS (0)
+0x0008        CARRIER_EN    RW   [3:0] (0)
+0x0009        LAGS          RW   [5:0] FIRST (0); [13:8] LAST (63)
+0x000A        CAPTURES      RW   [3:0] COUNT, captures minus one (0)
+0x000B        STEP          RW   [3:0] MU (4)
+0x000C        SETTLE        RW   [15:0] CYCLES (256)
+0x000D        RESTART_LIMIT      RW [7:0] COUNT (16)
+0x0010-0x0013 FREQ[c]       RW   [15:0] (0)
+0x0020-0x0025 TAP[k]        RW   [31:16] I, [15:0] Q of shadow tap k (0)
+0x0028        DC            RW   [31:16] I, [15:0] Q of the shadow DC term (0)
+0x0029        TAP_LOAD      RW   write [0]=1 requests a load; read [0] LOAD_PENDING
+0x1000-0x10FF RESPONSE      RO   response table word {c, L}
+0x2000-0x21FF BASIS         RW   basis table, two addresses per word
+0x4000-0x47FF FROZEN        RO   frozen correlation words, eight addresses per word
+============= ============= ==== =======================================================
 
 TAP[k] exists for k below NUM_TAPS; the other TAP addresses are unmapped.
 
@@ -490,17 +490,17 @@ estimator running.
 Every clock must run during a reset. The minimum lengths follow from what
 each reset must reach.
 
-========== ================ ==================================================
-Reset      Minimum length   Reached by the reset
-========== ================ ==================================================
-rst_core_n 36 clk_core      two clk_ring edges at the ring end of the
-           cycles (32 ns)   handshake (up to 30 ns with the synchronizer);
-                            the divided domains take their reset edges after
-                            the release, since the dividers are held during
-                            the reset and restart with it
-rst_ring_n 3 clk_ring       two clk_ring edges at the ring node and two
-           cycles (30 ns)   clk_qtr edges at the core end of the handshake
-========== ================ ==================================================
+========== ============== ================================================
+Reset      Minimum length Reached by the reset
+========== ============== ================================================
+rst_core_n 36 clk_core    two clk_ring edges at the ring end of the
+           cycles (32 ns) handshake (up to 30 ns with the synchronizer);
+                          the divided domains take their reset edges after
+                          the release, since the dividers are held during
+                          the reset and restart with it
+rst_ring_n 3 clk_ring     two clk_ring edges at the ring node and two
+           cycles (30 ns) clk_qtr edges at the core end of the handshake
+========== ============== ================================================
 
 The clock gates of the estimator are forced open while their domain is in
 reset, so a group that was disabled when the reset came still sees its reset

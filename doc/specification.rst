@@ -2,9 +2,9 @@
 .. specification.rst    Nausori-IQMC design specification
 .. ============================================================================
 
-================================
+=================================
 Nausori-IQMC design specification
-================================
+=================================
 
 1 Design
 ========
@@ -33,24 +33,24 @@ unit partition in the units document.
 The main sizes follow from the sample format and the estimate. The following
 table derives them.
 
-============================== =========== ====================================
-Quantity                       Value       Derivation
-============================== =========== ====================================
-Filter latency                 6 cycles    input, 3 arithmetic stages, transport,
-                                           output; 8 allowed
+============================== ============ ======================================
+Quantity                       Value        Derivation
+============================== ============ ======================================
+Filter latency                 6 cycles     input, 3 arithmetic stages, transport,
+                                            output; 8 allowed
 Filter multipliers             4 x NUM_TAPS 16 x 16, conjugate complex products
-Capture words per stream       512         2 samples per clk_half word
-Capture time                   0.91 us     1,024 clk_core cycles, no gap
-Decimated samples per pass     128 - L     (1024 - 8L) / 8
-Pass time, lag L               1.78 us x   (1024 - 8L) clk_half cycles
+Capture words per stream       512          2 samples per clk_half word
+Capture time                   0.91 us      1,024 clk_core cycles, no gap
+Decimated samples per pass     128 - L      (1024 - 8L) / 8
+Pass time, lag L               1.78 us x    (1024 - 8L) clk_half cycles
                                (1 - L/128)
-Passes per capture, 4 carriers 256         4 pass carriers x 64 lags
-Capture and passes, 64 lags    351 us      256 passes, 772 samples on average
-Largest pass sum               2^38        128 x 2 x 2^15 x 2^15
-Stored scale                   2^-12       sum of 16 captures below 2^30
-Accumulator width              40 bits     2^38 with sign and one guard bit
-Response scale                 1/(128 - L) RECIP(L) = 2^23 / (128 - L)
-============================== =========== ====================================
+Passes per capture, 4 carriers 256          4 pass carriers x 64 lags
+Capture and passes, 64 lags    351 us       256 passes, 772 samples on average
+Largest pass sum               2^38         128 x 2 x 2^15 x 2^15
+Stored scale                   2^-12        sum of 16 captures below 2^30
+Accumulator width              40 bits      2^38 with sign and one guard bit
+Response scale                 1/(128 - L)  RECIP(L) = 2^23 / (128 - L)
+============================== ============ ======================================
 
 3 Clocks
 ========
@@ -61,17 +61,17 @@ Response scale                 1/(128 - L) RECIP(L) = 2^23 / (128 - L)
 The clock names below are the SDC names. Uncertainty is 3% of each period for
 setup and 8 ps for hold.
 
-========= ========================= ========== ========== ====================
-Clock     Source                    Period     Setup unc. Reaches
-========= ========================= ========== ========== ====================
-clk_core  port                      0.8889 ns  27 ps      filter, tap load,
-                                                          gearbox, dividers
-clk_half  divide-by-2 of clk_core   1.7778 ns  53 ps      capture, channelizer
-clk_qtr   divide-by-4 of clk_core   3.5556 ns  107 ps     correlator, merge,
-                                                          sequencer, registers
-clk_ring  port, asynchronous        10 ns      300 ps     ring node
-scan_clk  port, shift mode only     10 ns      300 ps     every scanned flop
-========= ========================= ========== ========== ====================
+======== ======================= ========= ========== ====================
+Clock    Source                  Period    Setup unc. Reaches
+======== ======================= ========= ========== ====================
+clk_core port                    0.8889 ns 27 ps      filter, tap load,
+                                                      gearbox, dividers
+clk_half divide-by-2 of clk_core 1.7778 ns 53 ps      capture, channelizer
+clk_qtr  divide-by-4 of clk_core 3.5556 ns 107 ps     correlator, merge,
+                                                      sequencer, registers
+clk_ring port, asynchronous      10 ns     300 ps     ring node
+scan_clk port, shift mode only   10 ns     300 ps     every scanned flop
+======== ======================= ========= ========== ====================
 
 The dividers are two flops in iqmc_clkgen, clocked by clk_core ahead of the
 core tree. They are clock sources only. The core logic takes the clk_half
@@ -85,29 +85,29 @@ generated clocks are defined on the mux outputs.
 Every path among clk_core, clk_half and clk_qtr is timed. The following table
 gives the treatment of each crossing.
 
-============== ========================== =====================================
-From, to       Signals                    Treatment
-============== ========================== =====================================
-core to half   gearbox word and address   loaded only on the clk_core edge after
-                                          a clk_half edge; setup at one clk_core
-                                          period, hold relaxed by one clk_core
-                                          cycle; assertion of the load phase
-half to qtr    decimated samples, toggle  data and toggle change on one clk_half
-                                          edge and are held for 8 clk_half
-                                          cycles; timed as single-cycle paths
-qtr to half    pass control               held during a pass; single-cycle
-qtr to core    shadow taps and DC term    enable-qualified by the tap load;
-                                          setup multicycle 4, hold 3; assertion
-                                          that the shadow is stable
-qtr to core,   load request, acknowledge, single bits or held levels;
-core to qtr    capture arm and status     single-cycle
-ring and qtr   address, data, toggles     two-flop synchronizer on each toggle,
-                                          data held until acknowledged;
-                                          set_max_delay of 3.556 ns with
-                                          set_false_path -hold
-resets         rst_core_n, rst_ring_n     asynchronous assertion, synchronized
-                                          release in each clock
-============== ========================== =====================================
+============ ========================== ======================================
+From, to     Signals                    Treatment
+============ ========================== ======================================
+core to half gearbox word and address   loaded only on the clk_core edge after
+                                        a clk_half edge; setup at one clk_core
+                                        period, hold relaxed by one clk_core
+                                        cycle; assertion of the load phase
+half to qtr  decimated samples, toggle  data and toggle change on one clk_half
+                                        edge and are held for 8 clk_half
+                                        cycles; timed as single-cycle paths
+qtr to half  pass control               held during a pass; single-cycle
+qtr to core  shadow taps and DC term    enable-qualified by the tap load;
+                                        setup multicycle 4, hold 3; assertion
+                                        that the shadow is stable
+qtr to core, load request, acknowledge, single bits or held levels;
+core to qtr  capture arm and status     single-cycle
+ring and qtr address, data, toggles     two-flop synchronizer on each toggle,
+                                        data held until acknowledged;
+                                        set_max_delay of 3.556 ns with
+                                        set_false_path -hold
+resets       rst_core_n, rst_ring_n     asynchronous assertion, synchronized
+                                        release in each clock
+============ ========================== ======================================
 
 The decimated samples take no multicycle. A multicycle based on the strobe
 spacing would cover how long the data stays after the strobe but not how long
@@ -156,22 +156,22 @@ area before freeze, keeping the ratios.
 
 The regions follow the data flow, as the following table shows.
 
-============ ===================== ===========================================
-Region       Place (um)            Holds
-============ ===================== ===========================================
-South band   x 0-200, y 0-40       filter from the TX in pins (west) to the TX
-                                   out pins (east), tap control, clk_core root
-                                   and dividers at x 100, ring node
-Foot         x 120-200, y 40-140   gearbox at the inside corner beside the
-                                   observation pins, 8 capture SRAMs as two
-                                   columns of two facing pairs flush with the
-                                   east edge, channelizer mixers
-West column  x 0-120, y 40-280     decimators at its foot, 4 correlation pairs
-                                   flush with the west edge, live macro
-                                   mirrored facing its frozen twin across an
-                                   18 um channel, response and basis tables,
-                                   correlator, merge, sequencer, registers
-============ ===================== ===========================================
+=========== =================== ===========================================
+Region      Place (um)          Holds
+=========== =================== ===========================================
+South band  x 0-200, y 0-40     filter from the TX in pins (west) to the TX
+                                out pins (east), tap control, clk_core root
+                                and dividers at x 100, ring node
+Foot        x 120-200, y 40-140 gearbox at the inside corner beside the
+                                observation pins, 8 capture SRAMs as two
+                                columns of two facing pairs flush with the
+                                east edge, channelizer mixers
+West column x 0-120, y 40-280   decimators at its foot, 4 correlation pairs
+                                flush with the west edge, live macro
+                                mirrored facing its frozen twin across an
+                                18 um channel, response and basis tables,
+                                correlator, merge, sequencer, registers
+=========== =================== ===========================================
 
 The gearbox (core to half) and the tap load (qtr to core) both cross the
 inside corner of the L.
@@ -182,17 +182,17 @@ inside corner of the L.
 The pins are placed by side from the project's pin order file, as the
 following table shows.
 
-=================== ============================================================
-Interface           Edge
-=================== ============================================================
-TX in               west, y 4 to 36
-TX out              east, y 4 to 36, below the notch
-Observation in      the notch's south and west edges, within 40 um of the
-                    inside corner
-Ring in and out     south, west half
-Clocks and resets   south, clk_core at x 100
-Test                south, east half
-=================== ============================================================
+================= =====================================================
+Interface         Edge
+================= =====================================================
+TX in             west, y 4 to 36
+TX out            east, y 4 to 36, below the notch
+Observation in    the notch's south and west edges, within 40 um of the
+                  inside corner
+Ring in and out   south, west half
+Clocks and resets south, clk_core at x 100
+Test              south, east half
+================= =====================================================
 
 4.4 Power
 ---------

@@ -12,27 +12,27 @@ Units and their interfaces
 The block is one level, ``iqmc``. The top instantiates the units below and the
 18 SRAM wrappers, and holds no logic of its own.
 
-======================= ======== ============================================
-Unit                    Clock    Function
-======================= ======== ============================================
-iqmc_filter             core     input register, delay line, conjugate taps,
-                                 one compression tree, final adder, rounding,
-                                 saturation, output register
-iqmc_tap_ctrl           core     active taps and DC term, one-cycle load enable
-iqmc_gearbox            core     capture sample counter, gap restart, packing
-                                 of two reference and two observation samples
-iqmc_capture            half     capture SRAM writes and pass replay
-iqmc_channelizer        half     two oscillators, mixers, boxcar decimators
-iqmc_correlator         qtr      four complex sums, live SRAM write or
-                                 read-modify-write, freeze copy
-iqmc_merge              qtr      image response, projection, step update,
-                                 shadow taps, frozen, response and basis SRAMs
-iqmc_sequencer          qtr      pairing, phase order, abort, handshakes
-iqmc_regs               qtr      register map, core end of the ring handshake
-iqmc_ring_node          ring     frame receive, forward and response
-iqmc_clkgen             core     dividers, clock muxes, clk_half phase register
-iqmc_rstgen             all      reset synchronizers and distribution
-======================= ======== ============================================
+================ ===== ==============================================
+Unit             Clock Function
+================ ===== ==============================================
+iqmc_filter      core  input register, delay line, conjugate taps,
+                       one compression tree, final adder, rounding,
+                       saturation, output register
+iqmc_tap_ctrl    core  active taps and DC term, one-cycle load enable
+iqmc_gearbox     core  capture sample counter, gap restart, packing
+                       of two reference and two observation samples
+iqmc_capture     half  capture SRAM writes and pass replay
+iqmc_channelizer half  two oscillators, mixers, boxcar decimators
+iqmc_correlator  qtr   four complex sums, live SRAM write or
+                       read-modify-write, freeze copy
+iqmc_merge       qtr   image response, projection, step update,
+                       shadow taps, frozen, response and basis SRAMs
+iqmc_sequencer   qtr   pairing, phase order, abort, handshakes
+iqmc_regs        qtr   register map, core end of the ring handshake
+iqmc_ring_node   ring  frame receive, forward and response
+iqmc_clkgen      core  dividers, clock muxes, clk_half phase register
+iqmc_rstgen      all   reset synchronizers and distribution
+================ ===== ==============================================
 
 2 Conventions
 =============
@@ -55,16 +55,16 @@ is a level of a handshake that tolerates one cycle more or less.
 Kit cells and macros are reached only through these wrappers in ``rtl/mem``
 and ``rtl/cells``.
 
-===================== ====================================================
-Wrapper               Ports
-===================== ====================================================
-iqmc_sram_256x32      clk, ce, we, addr[7:0], wdata[31:0], rdata[31:0]
-iqmc_sram_64x256      clk, ce, we, addr[5:0], wdata[255:0], rdata[255:0]
-iqmc_sram_256x64      clk, ce, we, addr[7:0], wdata[63:0], rdata[63:0]
-iqmc_clock_gate       clk, enable, test_enable, gated_clk
-iqmc_clock_mux        clk_func, clk_test, select_test, clk_out
-iqmc_sync_bit         clk, rst_n (asynchronous, clears the chain), d, q
-===================== ====================================================
+================ ==================================================
+Wrapper          Ports
+================ ==================================================
+iqmc_sram_256x32 clk, ce, we, addr[7:0], wdata[31:0], rdata[31:0]
+iqmc_sram_64x256 clk, ce, we, addr[5:0], wdata[255:0], rdata[255:0]
+iqmc_sram_256x64 clk, ce, we, addr[7:0], wdata[63:0], rdata[63:0]
+iqmc_clock_gate  clk, enable, test_enable, gated_clk
+iqmc_clock_mux   clk_func, clk_test, select_test, clk_out
+iqmc_sync_bit    clk, rst_n (asynchronous, clears the chain), d, q
+================ ==================================================
 
 An SRAM reads on the rising edge with ``ce`` at 1 and ``we`` at 0, and
 ``rdata`` holds that word until the next read. A write with ``ce`` and ``we``
@@ -80,16 +80,16 @@ The clock gate's enable is latched while ``clk`` is low. ``test_enable`` is
 
 The top instantiates the wrappers under these names.
 
-========================== ================ ====== ==========================
-Instances                  Wrapper          Clock  Owner
-========================== ================ ====== ==========================
-u_cap_ref_0 to u_cap_ref_3 iqmc_sram_256x32 half   iqmc_capture
-u_cap_obs_0 to u_cap_obs_3 iqmc_sram_256x32 half   iqmc_capture
-u_corr_live_0 to _3        iqmc_sram_64x256 qtr    iqmc_correlator
-u_corr_frozen_0 to _3      iqmc_sram_64x256 qtr    iqmc_merge
-u_resp_table               iqmc_sram_256x32 qtr    iqmc_merge
-u_basis_table              iqmc_sram_256x64 qtr    iqmc_merge
-========================== ================ ====== ==========================
+========================== ================ ===== ===============
+Instances                  Wrapper          Clock Owner
+========================== ================ ===== ===============
+u_cap_ref_0 to u_cap_ref_3 iqmc_sram_256x32 half  iqmc_capture
+u_cap_obs_0 to u_cap_obs_3 iqmc_sram_256x32 half  iqmc_capture
+u_corr_live_0 to _3        iqmc_sram_64x256 qtr   iqmc_correlator
+u_corr_frozen_0 to _3      iqmc_sram_64x256 qtr   iqmc_merge
+u_resp_table               iqmc_sram_256x32 qtr   iqmc_merge
+u_basis_table              iqmc_sram_256x64 qtr   iqmc_merge
+========================== ================ ===== ===============
 
 Capture SRAM index i of a stream holds the samples s with {s[9], s[0]} = i.
 
@@ -116,20 +116,20 @@ clk_core cycle before ``rst_core``, and 1 while ``test_mode`` is 1), ``rst_core`
 5.2 Filter and tap load
 -----------------------
 
-================= ===== ====== ===============================================
-Signal            From  Clock  Meaning
-================= ===== ====== ===============================================
-ref_data[31:0]    filter core  input register: the accepted sample
-ref_valid         filter core  the input register holds an accepted sample
-active_taps       tap_ctrl core NUM_TAPS*32 bits, taps in force
-active_dc[31:0]   tap_ctrl core DC term in force
-shadow_taps       merge qtr    NUM_TAPS*32 bits, taps to load
-shadow_dc[31:0]   merge qtr    DC term to load
-load_req          merge qtr    level; raised at least one clk_qtr cycle after
+=============== ======== ===== ==============================================
+Signal          From     Clock Meaning
+=============== ======== ===== ==============================================
+ref_data[31:0]  filter   core  input register: the accepted sample
+ref_valid       filter   core  the input register holds an accepted sample
+active_taps     tap_ctrl core  NUM_TAPS*32 bits, taps in force
+active_dc[31:0] tap_ctrl core  DC term in force
+shadow_taps     merge    qtr   NUM_TAPS*32 bits, taps to load
+shadow_dc[31:0] merge    qtr   DC term to load
+load_req        merge    qtr   level; raised at least one clk_qtr cycle after
                                the last shadow change, held until load_ack
-load_ack          tap_ctrl core level; set after the load enable, cleared
+load_ack        tap_ctrl core  level; set after the load enable, cleared
                                when load_req falls
-================= ===== ====== ===============================================
+=============== ======== ===== ==============================================
 
 iqmc_tap_ctrl turns a rising ``load_req`` into a one-cycle load enable,
 registered and replicated so that no enable net reaches more than about 40
@@ -143,9 +143,9 @@ assertion in iqmc_tap_ctrl checks it.
 The sequencer drives the estimator datapath (gearbox, capture, channelizer,
 correlator) through these signals, all in clk_qtr unless stated.
 
-================== ========== =================================================
+================== ========== ===============================================
 Signal             From       Meaning
-================== ========== =================================================
+================== ========== ===============================================
 capture_arm        sequencer  level; arms a capture, held until capture_done,
                               dropped early on an abort or a capture failure
 capture_done       capture    level (clk_half register); all 1,024 sample
@@ -168,7 +168,7 @@ copy_done          correlator one-cycle pulse after the last frozen write
 frozen_we[3:0]     correlator write strobe per frozen SRAM, during the copy
 frozen_addr[5:0]   correlator frozen word address, during the copy
 frozen_wdata       correlator [255:0], frozen word, during the copy
-================== ========== =================================================
+================== ========== ===============================================
 
 Between pass_start and pass_done the datapath must not be started again. A
 pass takes about 1024 - 8L clk_half cycles plus the pipeline.

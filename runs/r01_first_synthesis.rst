@@ -19,22 +19,22 @@ Count per unit
 The following table gives the hierarchical count per unit, against the plan's
 estimate at four taps.
 
-=================== ========== ========== ============
-Unit                3 taps     4 taps     Plan (4)
-=================== ========== ========== ============
-iqmc_channelizer    21,262     21,560     9,000
-iqmc_merge          15,054     15,901     6,000
-iqmc_filter         12,558     15,955     16,000
-iqmc_correlator     12,658     12,555     6,000
-iqmc_sequencer      1,739      1,722      2,000
-iqmc_regs           1,575      1,578      3,000 (with ring node)
-iqmc_gearbox        1,376      1,376      1,500
-iqmc_capture        1,197      1,197      800
-iqmc_tap_ctrl       701        873        600
-iqmc_ring_node      680        669        (above)
-iqmc_rstgen, clkgen 54         54         100
-Total               68,906     73,492     45,000
-=================== ========== ========== ============
+=================== ====== ====== ======================
+Unit                3 taps 4 taps Plan (4)
+=================== ====== ====== ======================
+iqmc_channelizer    21,262 21,560 9,000
+iqmc_merge          15,054 15,901 6,000
+iqmc_filter         12,558 15,955 16,000
+iqmc_correlator     12,658 12,555 6,000
+iqmc_sequencer      1,739  1,722  2,000
+iqmc_regs           1,575  1,578  3,000 (with ring node)
+iqmc_gearbox        1,376  1,376  1,500
+iqmc_capture        1,197  1,197  800
+iqmc_tap_ctrl       701    873    600
+iqmc_ring_node      680    669    (above)
+iqmc_rstgen, clkgen 54     54     100
+Total               68,906 73,492 45,000
+=================== ====== ====== ======================
 
 A tap costs about 3,400 cells in this count. The flat synthesis of the design
 at NUM_TAPS = 3 has 65,439 cells and 18 SRAMs (build/iqmc/reports/synth_stat.txt

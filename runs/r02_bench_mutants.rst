@@ -33,18 +33,18 @@ Survivors and the tests that followed
 
 The following table lists the first draw's survivors and what became of them.
 
-==== ============================================== ===============================
-No.  Mutant                                         Now
-==== ============================================== ===============================
-13   reference oscillator sine bit 0 stuck at 1     caught: frozen sums compared
-14   clock of live SRAM 1 stuck                     caught: carrier 1 a pass carrier
-18   ring synchronizer first stage preset stuck     caught: early ring frame
-20   replay SRAM clock inverted                     survives
-91   settle term inverted in the estimate start     caught: settle run
-94   gearbox arm register reset value inverted      survives
-97   capture read register reset value inverted     caught: abort after reset
-100  replay start register reset value inverted     survives
-==== ============================================== ===============================
+=== ========================================== ================================
+No. Mutant                                     Now
+=== ========================================== ================================
+13  reference oscillator sine bit 0 stuck at 1 caught: frozen sums compared
+14  clock of live SRAM 1 stuck                 caught: carrier 1 a pass carrier
+18  ring synchronizer first stage preset stuck caught: early ring frame
+20  replay SRAM clock inverted                 survives
+91  settle term inverted in the estimate start caught: settle run
+94  gearbox arm register reset value inverted  survives
+97  capture read register reset value inverted caught: abort after reset
+100 replay start register reset value inverted survives
+=== ========================================== ================================
 
 Three survivors cannot be seen in a zero-delay RTL simulation. Survivor 20
 reads a capture SRAM half a cycle early, and the SRAM holds its output while
@@ -61,13 +61,13 @@ Figures
 
 The following table gives the figures before and after the bench changes.
 
-=========================== =========== ===========
-Figure                      Before      After
-=========================== =========== ===========
-Runs                        9           10
-Mutants caught, all         26 of 30    29 of 30
-Mutants caught, control     16 of 20    18 of 20
-Line coverage               99.52%      99.84%
-Branch coverage             98.59%      99.22%
-Simulation time, all runs   14.3 s      13.7 s
-=========================== =========== ===========
+========================= ======== ========
+Figure                    Before   After
+========================= ======== ========
+Runs                      9        10
+Mutants caught, all       26 of 30 29 of 30
+Mutants caught, control   16 of 20 18 of 20
+Line coverage             99.52%   99.84%
+Branch coverage           98.59%   99.22%
+Simulation time, all runs 14.3 s   13.7 s
+========================= ======== ========

@@ -18,14 +18,14 @@ Result
 
 The following table gives the worst setup slack per clock.
 
-========= ========== ============ ========
-Clock     WNS (ps)   TNS (ps)     Failing
-========= ========== ============ ========
-clk_core  -191.4     -1,176.8     11
-clk_half  +257.1     0            0
-clk_qtr   +507.5     0            0
-clk_ring  +5,125.7   0            0
-========= ========== ============ ========
+======== ======== ======== =======
+Clock    WNS (ps) TNS (ps) Failing
+======== ======== ======== =======
+clk_core -191.4   -1,176.8 11
+clk_half +257.1   0        0
+clk_qtr  +507.5   0        0
+clk_ring +5,125.7 0        0
+======== ======== ======== =======
 
 Every failing endpoint is a bit of the filter's rounded sum, from the two
 carry-save rows.

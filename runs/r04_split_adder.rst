@@ -15,14 +15,14 @@ bench passed on the changed RTL before the run.
 The following table compares the worst setup slack per clock before and
 after the change.
 
-========= ============== ==============
-Clock     r03 WNS (ps)   r04 WNS (ps)
-========= ============== ==============
-clk_core  -191.4         +27.2
-clk_half  +257.1         +192.6
-clk_qtr   +507.5         +452.5
-clk_ring  +5,125.7       +5,127.0
-========= ============== ==============
+======== ============ ============
+Clock    r03 WNS (ps) r04 WNS (ps)
+======== ============ ============
+clk_core -191.4       +27.2
+clk_half +257.1       +192.6
+clk_qtr  +507.5       +452.5
+clk_ring +5,125.7     +5,127.0
+======== ============ ============
 
 TNS is 0 in every clock. The synthesized netlist has 64,887 cells and 18
 SRAMs. ``scripts/check_placed.tcl`` passes on the placed database: utilization
