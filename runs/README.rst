@@ -12,11 +12,12 @@ and TNS are at the slow corner for clk_core, with ideal clocks and placement
 parasitics unless a record says otherwise. Figures resting on the SRAMs'
 typical-only timing views are estimates.
 
-=== =========================== ============== ======== ======== ==== ======== === ================
+=== =========================== ============== ======== ======== ==== ======== === ======================
 Run What                        Stage reached  WNS (ps) TNS (ps) Hold Overflow DRC Cells
-=== =========================== ============== ======== ======== ==== ======== === ================
+=== =========================== ============== ======== ======== ==== ======== === ======================
 r01 first synthesis, NUM_TAPS   synthesis      n/a      n/a      n/a  n/a      n/a 65,439 + 18 SRAM
 r02 bench, mutants, coverage    RTL simulation n/a      n/a      n/a  n/a      n/a n/a
 r03 first placement             detailed place -191.4   -1,176.8 n/a  n/a      n/a see r03
 r04 final adder over two stages detailed place +27.2    0        n/a  n/a      n/a 64,887 + 18 SRAM
-=== =========================== ============== ======== ======== ==== ======== === ================
+r05 clock trees, global route   global route   +6.7     0        +8.5 0        n/a 70,581 + 18 SRAM
+=== =========================== ============== ======== ======== ==== ======== === ======================

@@ -1,0 +1,50 @@
+# ==============================================================================
+# detail_route.tcl    Detailed routing of iqmc
+# ==============================================================================
+
+source flow/setup.tcl
+source flow/route_report.tcl
+set ::clock_tree_built 1
+load_stage 10_global_route
+
+set reports build/route/reports
+file mkdir $reports
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# ------------------------------------------------------------------------------
+# Route
+# ------------------------------------------------------------------------------
+
+detailed_route \
+    -output_drc $reports/11_detail_route.drc \
+    -output_maze $reports/11_detail_route.maze \
+    -verbose 1
+
+set markers [drt::detailed_route_num_drvs]
+
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getITermCount] + [$net getBTermCount] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+        incr unrouted
+    }
+}
+
+save_stage 11_detail_route
+
+# ------------------------------------------------------------------------------
+# Figures on extracted parasitics
+# ------------------------------------------------------------------------------
+
+# The database is saved first, because extraction drops the router's patches
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef build/route/11_detail_route.spef
+read_spef build/route/11_detail_route.spef
+report_route_stage 11_detail_route [list drc_markers $markers unrouted_nets $unrouted]
+
+if {$markers > 0 || $unrouted > 0} {
+    error "detailed routing left $markers DRC markers and $unrouted unrouted nets"
+}

@@ -1,0 +1,54 @@
+# ==============================================================================
+# global_route.tcl    Global routing and repair of iqmc
+# ==============================================================================
+
+source flow/setup.tcl
+source flow/route_report.tcl
+set ::clock_tree_built 1
+load_stage 9_cts
+
+set reports build/route/reports
+file mkdir $reports
+
+# ------------------------------------------------------------------------------
+# Layers
+# ------------------------------------------------------------------------------
+
+# M1 carries only the cell pins and rails; signals route on M2 to M7 and the
+# clock trees on M4 to M7
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# ------------------------------------------------------------------------------
+# Route
+# ------------------------------------------------------------------------------
+
+pin_access
+global_route -congestion_iterations 50 -verbose \
+    -congestion_report_file $reports/10_congestion.rpt
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+report_route_stage 10_global_route_pre_repair
+
+# ------------------------------------------------------------------------------
+# Repair on routed parasitics
+# ------------------------------------------------------------------------------
+
+repair_design -slew_margin 10 -cap_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/10_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/10_congestion_timing.rpt
+
+check_placement -verbose
+estimate_parasitics -global_routing
+report_route_stage 10_global_route
+
+save_stage 10_global_route

@@ -1,0 +1,103 @@
+# ==============================================================================
+# route.mk    Clock tree, routing, GDS and hand-off view targets of iqmc
+# ==============================================================================
+
+# Standalone use (make -f flow/route.mk) brings in the stages it builds on
+ifndef IQMC_BUILD
+include flow/flow.mk
+endif
+
+IQMC_VIEWS       := build/views
+IQMC_ROUTE_SETUP := $(IQMC_SETUP) flow/route_report.tcl
+IQMC_PLATFORM     = $(FLOW_HOME)/platforms/asap7
+IQMC_LEFS         = $(IQMC_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+                    $(foreach vt,L R SL,$(IQMC_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                    $(foreach macro,fakeram7_256x32 fakeram7_64x256 fakeram_256x64,$(IQMC_PLATFORM)/lef/$(macro).lef)
+IQMC_GDS_CELLS    = $(foreach vt,L R SL,$(IQMC_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+.PHONY: route views
+
+route: $(IQMC_BUILD)/6_final.odb $(IQMC_BUILD)/6_final.gds $(IQMC_BUILD)/routed.png
+
+views: $(IQMC_VIEWS)/iqmc.gds $(IQMC_VIEWS)/iqmc.lef $(IQMC_VIEWS)/iqmc.v $(IQMC_VIEWS)/iqmc.pins \
+       $(foreach corner,slow fast,$(IQMC_VIEWS)/iqmc_$(corner).lib $(IQMC_VIEWS)/iqmc_$(corner).spef) \
+       $(foreach mode,func shift,$(IQMC_VIEWS)/iqmc_$(mode).sdc)
+
+# ------------------------------------------------------------------------------
+# Clock trees
+# ------------------------------------------------------------------------------
+
+$(IQMC_BUILD)/9_cts.hash: $(IQMC_ROUTE_SETUP) flow/cts.tcl $(IQMC_BUILD)/8_detail_place.hash FORCE
+	$(call stamp)
+$(IQMC_BUILD)/9_cts.odb: $(IQMC_BUILD)/9_cts.hash $(IQMC_BUILD)/8_detail_place.odb
+	$(call run_stage,cts,9_cts)
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+$(IQMC_BUILD)/10_global_route.hash: $(IQMC_ROUTE_SETUP) flow/global_route.tcl $(IQMC_BUILD)/9_cts.hash FORCE
+	$(call stamp)
+$(IQMC_BUILD)/10_global_route.odb: $(IQMC_BUILD)/10_global_route.hash $(IQMC_BUILD)/9_cts.odb
+	$(call run_stage,global_route,10_global_route)
+
+$(IQMC_BUILD)/11_detail_route.hash: $(IQMC_ROUTE_SETUP) flow/detail_route.tcl $(IQMC_BUILD)/10_global_route.hash FORCE
+	$(call stamp)
+$(IQMC_BUILD)/11_detail_route.odb: $(IQMC_BUILD)/11_detail_route.hash $(IQMC_BUILD)/10_global_route.odb
+	$(call run_stage,detail_route,11_detail_route)
+
+# ------------------------------------------------------------------------------
+# Fill, final database and GDS
+# ------------------------------------------------------------------------------
+
+$(IQMC_BUILD)/6_final.hash: $(IQMC_ROUTE_SETUP) flow/finish.tcl $(IQMC_BUILD)/11_detail_route.hash FORCE
+	$(call stamp)
+$(IQMC_BUILD)/6_final.odb: $(IQMC_BUILD)/6_final.hash $(IQMC_BUILD)/11_detail_route.odb
+	$(call run_stage,finish,6_final)
+
+# The technology file names its LEFs relative to the DEF's folder; streamed from
+# elsewhere the GDS would lose its vias with only a warning. The fakeram macros
+# have no layout in the kit and stay empty cells.
+$(IQMC_BUILD)/6_final.gds: $(IQMC_BUILD)/6_final.odb
+	@echo "[flow] 6_final.gds"
+	@mkdir -p build/route
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+	    --template $(IQMC_PLATFORM)/KLayout/asap7.lyt --output build/route/klayout.lyt \
+	    --lef-files $(IQMC_LEFS) --reference-dir $(IQMC_BUILD)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=iqmc \
+	    -rd in_def=$(IQMC_BUILD)/6_final.def -rd in_files="$(IQMC_GDS_CELLS)" \
+	    -rd seal_file= -rd layer_map= -rd out_file=$@.new \
+	    -rd tech_file=build/route/klayout.lyt \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(IQMC_BUILD)/logs/6_gds.log 2>&1 \
+	    || { tail -20 $(IQMC_BUILD)/logs/6_gds.log; exit 1; }
+	@! grep -H "WARNING.*[Vv]ia\|ERROR" $(IQMC_BUILD)/logs/6_gds.log
+	mv $@.new $@
+
+$(IQMC_BUILD)/routed.png: $(IQMC_BUILD)/6_final.odb flow/image.tcl
+	@echo "[flow] routed image"
+	@QT_QPA_PLATFORM=offscreen IQMC_STAGE=6_final openroad -no_init -gui -exit flow/image.tcl \
+	    > $(IQMC_BUILD)/logs/6_image.log 2>&1 || { tail -20 $(IQMC_BUILD)/logs/6_image.log; exit 1; }
+	mv $(IQMC_BUILD)/6_final.png $@
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+$(IQMC_BUILD)/views.hash: $(IQMC_SETUP) flow/views.tcl flow/views_corner.tcl flow/views_mode.tcl \
+                          $(IQMC_BUILD)/6_final.hash FORCE
+	$(call stamp)
+
+$(IQMC_VIEWS)/iqmc.gds: $(IQMC_BUILD)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(IQMC_VIEWS)/iqmc.lef $(IQMC_VIEWS)/iqmc.v $(IQMC_VIEWS)/iqmc.pins &: $(IQMC_BUILD)/views.hash $(IQMC_BUILD)/6_final.odb
+	$(call run_stage,views,views)
+
+# Each corner has a session of its own, since with both loaded the fast model
+# takes the slow corner's clock-to-output
+$(IQMC_VIEWS)/iqmc_%.lib $(IQMC_VIEWS)/iqmc_%.spef &: $(IQMC_BUILD)/views.hash $(IQMC_BUILD)/6_final.odb
+	$(call run_stage,views_corner,views_$*,,IQMC_CORNER=$*)
+
+$(IQMC_VIEWS)/iqmc_%.sdc: $(IQMC_BUILD)/views.hash $(IQMC_BUILD)/6_final.odb
+	$(call run_stage,views_mode,views_$*,,IQMC_MODE=$*)
