@@ -18,10 +18,10 @@ purple).
 
 ## Targets and results
 
-Figures are from commit 79f119e and the runs named in the last column
-(records in `runs/`). Timing figures are at the slow corner with ideal clocks
-and placement parasitics, so they are estimates until the routed design is
-signed off.
+Figures are from commits 79f119e (RTL, placement) and 1f6cc01 (clock trees,
+global route), and from the runs named in the last column (records in
+`runs/`). Timing figures use estimated parasitics (ideal clocks before the
+tree), so they are estimates until the routed design is signed off.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -34,7 +34,13 @@ signed off.
 | Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | r02 |
 | Line and branch coverage | 90% | 99.8%, 99.2% | r02 |
 | SLVT share | at most 28% of cells | 16.8% after synthesis | r04 |
-| Hold at SS and FF, insertion delay, skew, IR drop, DRC, LVS | specification's limits | not yet measured | |
+| Setup after clock trees and global route | slack of at least 0 | +6.7 ps (clk_core), all clocks met, 0 overflow | r05 |
+| Hold at FF after global route | slack of at least 0 | +8.5 ps worst | r05 |
+| Insertion delay, clk_core sinks | at most 350 ps | 340.6 ps | r05 |
+| Insertion delay, divided-clock sinks | at most 420 ps | 597.6 ps (clk_half), 612.3 ps (clk_qtr) | r05 |
+| Skew within each domain | at most 80 ps | 28.8 (core), 113.4 (half), 109.1 (qtr), 6.1 ps (ring) | r05 |
+| Four-state run, no unknown control output after reset | none unknown | none unknown | `make check-fourstate` |
+| IR drop, DRC, LVS, sign-off timing with extracted parasitics | specification's limits | not yet measured | |
 
 ## Status
 
@@ -51,13 +57,22 @@ Closed:
   mutants and coverage.
 - Constraints for modes `func` and `shift`, and the flow through detailed
   placement on the L floorplan, with scan stitched into 16 single-domain
-  chains. Setup is met in every clock at placement.
+  chains. Setup is met in every clock at placement, and `signoff run --early`
+  on the placed database passes every check it makes (SIGNOFF PARTIAL).
+- The project's own checks (`scripts/`, `flow/checks.mk`): scan-shift
+  simulation, four-state run, clock insertion and skew, SLVT share and
+  utilization over the L, each seen to fail on its bad inputs in
+  `tests/cases/`.
 
 Open:
 
-- Clock trees, routing, GDS, hand-off views and the full sign-off run in both
-  modes are not done yet, so nothing is signed off: no run has given SIGNOFF
-  PASS.
+- Detailed routing, GDS, hand-off views and the full sign-off run in both
+  modes are not done on the current netlist, so nothing is signed off: no run
+  has given SIGNOFF PASS. The stages exist (`make route`, `make views`) and
+  the clock trees and global route of the current netlist are clean of
+  overflow with setup and hold met (r05).
+- The divided clock trees miss their targets: insertion delay about 600 ps
+  against 420 ps, and skew about 110 ps against 80 ps (r05).
 - The block is about 30% over its planned size at the smallest allowed
   NUM_TAPS (r01): the channelizer, correlator and merge are two to three times
   their estimates.
@@ -79,11 +94,13 @@ Icarus Verilog and Python 3 with the ASAP7 platform of the flow. Only a run of
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff run signoff/iqmc.toml --only lock,design,bench,mutants`, then the flow through global placement with its checks, `signoff run --early` on the placed database and `scripts/check_placed.tcl` |
+| `make ci` | the test command: `signoff run signoff/iqmc.toml --only lock,design,bench,mutants`, the four-state run, then the flow through global placement with its checks, `signoff run --early` on the placed database and `scripts/check_placed.tcl` |
 | `make model` | reference model self-tests and regeneration of `tests/cases/` |
 | `make bench` | sign-off of lock, design and bench on the RTL |
 | `make place` | synthesis and the project's stages through detailed placement into `build/iqmc/` |
-| `make -f flow/flow.mk check-placed-cases` | runs the bad inputs of the placed-design check, each of which must fail |
+| `make route`, `make views` | clock trees, routing, fill, GDS, and the hand-off views |
+| `make check-fourstate`, `make checks` | the project's own checks |
+| `make check-placed-cases`, `make check-cases` | run the bad inputs of the own checks, each of which must fail |
 
 `build/` holds every result and is rebuilt from the committed files.
 
