@@ -42,11 +42,23 @@ clk_qtr   1,766  503.2         612.3         109.1      420 / 80
 clk_ring  117    186.4         192.5         6.1        none
 ========= ====== ============= ============= ========== ==========
 
-The core tree meets its targets. The divided trees miss both: their roots are
-the clock-mux outputs behind the divider flops, about 190 ps after the clk_core
-port, and the tree builder then spreads their sinks over 110 ps. This is the
-risk that the plan names for the divided trees, and it is open. Ways to close
-it, to be judged at CTS: place the dividers and muxes at the tree root as the
-plan says (they are not yet constrained to x 100), build the divided trees
-from a buffer level driven by the root with its own clustering, and hang the
-SRAM clock pins after the tree.
+The core tree meets its targets. The divided trees miss both, which is the
+risk that the plan names for them, and it is open. Trial runs of the same
+stages on the earlier netlist of r03 showed three causes:
+
+- The placer puts the dividers at about (112, 90) um, not at x 100 in the
+  south band, so the clk_core port drives about 75 um of wire to them. A
+  BUFx12 at the port, INVx6 select inverters and DFFHQNx3 dividers, now in
+  ``flow/cts.tcl``, brought the latest sinks from 639 to 584 ps (clk_half) and
+  from 785 to 670 ps (clk_qtr) there.
+- The tree builder moves each clock mux to the middle of its sinks, and a
+  trial that placed the dividers and muxes beside the pin before CTS was worse
+  (clk_qtr 698 to 793 ps), since the muxes moved back.
+- The builder balances the free register branch against the gated branches:
+  for clk_half it added a chain of six BUFx12 (about 200 ps).
+
+The next attempt, to be judged at CTS: fix the muxes and clock gates in place
+near the root, place the dividers at x 100 as planned, and build the gated
+branches with fewer levels. Each SRAM clock pin has its own BUFx4 fed from two
+levels above the nearest register leaf, and hold repair after the tree added
+about 4,760 buffers.
