@@ -20,4 +20,5 @@ r02 bench, mutants, coverage    RTL simulation n/a      n/a      n/a  n/a      n
 r03 first placement             detailed place -191.4   -1,176.8 n/a  n/a      n/a see r03
 r04 final adder over two stages detailed place +27.2    0        n/a  n/a      n/a 64,887 + 18 SRAM
 r05 clock trees, global route   global route   +6.7     0        +8.5 0        n/a 70,581 + 18 SRAM
+r06 first detailed route        stopped in DRT n/a      n/a      n/a  0        40  70,581 + 18 SRAM
 === =========================== ============== ======== ======== ==== ======== === ======================

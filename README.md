@@ -70,7 +70,9 @@ Open:
   modes are not done on the current netlist, so nothing is signed off: no run
   has given SIGNOFF PASS. The stages exist (`make route`, `make views`) and
   the clock trees and global route of the current netlist are clean of
-  overflow with setup and hold met (r05).
+  overflow with setup and hold met (r05). A first detailed route fell from
+  17,340 to 32 to 57 violations and was stopped there, mostly M5 spacing
+  (r06); fill, GDS and the views have not run on a routed database yet.
 - The divided clock trees miss their targets: insertion delay about 600 ps
   against 420 ps, and skew about 110 ps against 80 ps (r05).
 - The block is about 30% over its planned size at the smallest allowed
