@@ -77,7 +77,8 @@
       "+test=estimate_short",
       "+test=estimate_full",
       "+test=closed_loop",
-      "+test=settle"
+      "+test=settle",
+      "+test=start_write"
     ]
   },
   "spec": "doc/interface.rst",

@@ -103,6 +103,17 @@ def with_image(source, samples, beta, noise):
 # Case definitions
 # ------------------------------------------------------------------------------
 
+def random_basis(config, source, width):
+    """Uniform random fields in every basis word; returns the field range."""
+    low = -(1 << (width - 1))
+    high = (1 << (width - 1)) - 1
+    for c in config.enabled():
+        for lag in config.lags:
+            fields = [source.uniform(low, high) for _ in range(config.num_taps)]
+            config.basis[(c, lag)] = basis_word(fields, width)
+    return low, high
+
+
 def estimate_short(num_taps):
     """One capture, carriers 0, 2 and 3 with 0 and 3 mirrored, lags 60 to 63.
     Carrier 1 is disabled but holds the mirror frequency of carrier 0."""
@@ -114,12 +125,7 @@ def estimate_short(num_taps):
                     settle=64, restart_limit=8)
 
     # Random fields, with both extremes in the first word
-    low = -(1 << (width - 1))
-    high = (1 << (width - 1)) - 1
-    for c in config.enabled():
-        for lag in config.lags:
-            fields = [source.uniform(low, high) for _ in range(num_taps)]
-            config.basis[(c, lag)] = basis_word(fields, width)
+    low, high = random_basis(config, source, width)
     first = (config.enabled()[0], config.lag_first)
     extremes = [low if k % 2 else high for k in range(num_taps)]
     config.basis[first] = basis_word(extremes, width)
@@ -165,7 +171,29 @@ def estimate_full(num_taps):
     return config, captures
 
 
-CASES = {"estimate_short": estimate_short, "estimate_full": estimate_full}
+def estimate_start(num_taps):
+    """One capture of carriers 0 and 1 mirrored about the LO, so carrier 1 is
+    the partner, at lag 63 alone. The testbench runs the estimates before this
+    one with FREQ[1] off the mirror and writes FREQ[1] as the estimate starts."""
+    source = Source(3000 + num_taps)
+    width = field_width(num_taps)
+    freq = [4000, 61536, 0, 0]
+    config = Config(num_taps=num_taps, carrier_en=0b0011, freq=freq,
+                    lag_first=63, lag_last=63, capture_count=0, mu=2,
+                    settle=64, restart_limit=8)
+
+    random_basis(config, source, width)
+
+    config.taps = [(source.uniform(-3000, 3000), source.uniform(-3000, 3000)) for _ in range(num_taps)]
+    config.dc = (source.uniform(-100, 100), source.uniform(-100, 100))
+
+    carriers = [(4000, 9000, 16), (61536, 7000, 8)]
+    reference = transmit_signal(source, carriers, 0, 40)
+    observation = with_image(source, reference, (-1600, 1100), 60)
+    return config, [(reference, observation)]
+
+
+CASES = {"estimate_short": estimate_short, "estimate_full": estimate_full, "estimate_start": estimate_start}
 
 
 # ------------------------------------------------------------------------------

@@ -51,10 +51,23 @@ reads a capture SRAM half a cycle early, and the SRAM holds its output while
 idle, so the word is the same. Survivors 94 and 100 change only a clock-gate
 enable for one cycle after reset. They stay listed.
 
-The draw with ``--seed 2`` left four survivors (3, 8, 99 and 105). Survivor
-105 can be caught in principle: a CARRIER_EN or FREQ write that lands in the
-single clk_qtr cycle before an estimate starts mixes new carriers with old
-pairing. No test aims a write at that cycle yet.
+The draw with ``--seed 2`` left four survivors (3, 8, 99 and 105). An
+eleventh run (``test=start_write``) was added later for survivor 105. It
+sweeps a FREQ write over nine offsets around an estimate start and checks the
+rule of the interface specification (section 4.1), that the write belongs
+wholly to the starting estimate or wholly to the next one, against the model
+(taps, response words and the partner's frozen word). It passes on the RTL and
+fails on a copy in which the old pairing is held for the whole estimate, but
+survivor 105 still survives it. A trace of the mutant on the RTL showed why:
+the mutant holds the pairing only in the start cycle, when the sequencer is in
+its arm state and nothing reads the pairing, so no port can see it. The other
+three are alike. Survivor 3 leaves the quarter divider unreset, which comes out
+of reset in phase or two clk_core cycles late while clk_qtr logic is still held
+in reset. Survivor 8 allows a tap-load request one cycle earlier, when no
+request can yet arrive. Survivor 99 sets the accumulate flag one cycle later,
+together with the pass start, and it is read only at the end of a pass. After
+the eleventh run, that draw still catches 28 of 30 and 18 of 20, and the
+default draw is unchanged.
 
 Figures
 =======

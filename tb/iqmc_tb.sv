@@ -1956,13 +1956,14 @@ module iqmc_tb;
   // the single cycle after the settle phase can be read on its own.
   real capture_edge_time = 0.0;
   real probe_offset = 0.0;
+  bit  capture_zero = 0;
 
   task automatic capture_at(input longint first_cycle, input int pairs = 1024);
     file_tx.delete();
     file_obs.delete();
     for (int i = 0; i < pairs; i++) begin
-      file_tx.push_back(rnd());
-      file_obs.push_back(rnd());
+      file_tx.push_back(capture_zero ? 32'h0 : rnd());
+      file_obs.push_back(capture_zero ? 32'h0 : rnd());
     end
     file_position = 0;
     @(negedge clk_core);
@@ -1988,13 +1989,16 @@ module iqmc_tb;
       fail($sformatf("%s: STATUS %0d/%0d with CTRL.RUN at 1 between estimates", what, busy_now, phase_now));
   endtask
 
-  // One estimate with a single STATUS read at the offset, as near as the clocks allow and never before it
-  task automatic probe_estimate(input real offset);
+  // One estimate with a single STATUS read at the offset, as near as the clocks allow and never before it. A
+  // write in its place ends on the clk_ring edge on which that read would end.
+  task automatic probe_estimate(input real offset, input bit write = 0, input logic [15:0] address = 16'h0,
+                                input logic [31:0] data = 32'h0);
     real first_fall;
     real issue;
     real best_issue;
     real best_error;
     real error;
+    real lead;
     longint cycle;
     longint best_cycle;
     wait_phase(1, 20000.0);
@@ -2017,11 +2021,17 @@ module iqmc_tb;
     probe_offset = best_issue - capture_edge_time;
     capture_at(best_cycle);
 
-    // The master drives the first byte at the clk_ring fall after the request
-    if (best_issue - 9.0 < $realtime) fail("STATUS read scheduled too late");
-    #(best_issue - 9.0 - $realtime);
-    read_status();
-    check_running($sformatf("read %0.2f ns after the capture start", probe_offset));
+    // The master drives the first byte at the clk_ring fall after the request. A write frame is four bytes
+    // longer than a read, so it starts four clk_ring cycles earlier.
+    lead = write ? 40.0 : 0.0;
+    if (best_issue - lead - 9.0 < $realtime) fail("ring access scheduled too late");
+    #(best_issue - lead - 9.0 - $realtime);
+    if (write) begin
+      wr(address, data);
+    end else begin
+      read_status();
+      check_running($sformatf("read %0.2f ns after the capture start", probe_offset));
+    end
   endtask
 
   // Offset of the first read that sees the next estimate, from a polled estimate and a bisection
@@ -2117,54 +2127,115 @@ module iqmc_tb;
     if (values.size() == 0) fail($sformatf("%s is empty", path));
   endtask
 
-  task automatic run_case(input string name);
+  // A case holds the register writes of one estimate, its samples and the model's results
+  logic [31:0]  case_config [$];
+  logic [31:0]  case_tx [$];
+  logic [31:0]  case_obs [$];
+  logic [31:0]  case_expect [$];
+  logic [31:0]  case_frozen [$];
+  logic [191:0] case_taps;
+  logic [31:0]  case_dc;
+  logic [31:0]  case_freq [4];
+  int           case_carriers;
+  int           case_first;
+  int           case_last;
+  int           case_captures;
+
+  task automatic load_case(input string name);
     string folder;
-    logic [31:0] config_words [$];
-    logic [31:0] expect_words [$];
-    logic [31:0] frozen_words [$];
     logic [31:0] address;
-    int carriers;
-    int first;
-    int last;
-    int captures;
-    int index;
+    logic [31:0] data;
 
     folder = $sformatf("tests/cases/%s_t%0d/", name, num_taps);
-    read_hex({folder, "config.hex"}, config_words);
-    read_hex({folder, "tx.hex"}, file_tx);
-    read_hex({folder, "obs.hex"}, file_obs);
-    read_hex({folder, "expect.hex"}, expect_words);
-    read_hex({folder, "frozen.hex"}, frozen_words);
-    if (config_words.size() % 2 != 0) fail("config.hex holds an odd number of lines");
-    if (frozen_words.size() % 16 != 0) fail("frozen.hex does not hold whole correlation words");
+    read_hex({folder, "config.hex"}, case_config);
+    read_hex({folder, "tx.hex"}, case_tx);
+    read_hex({folder, "obs.hex"}, case_obs);
+    read_hex({folder, "expect.hex"}, case_expect);
+    read_hex({folder, "frozen.hex"}, case_frozen);
+    if (case_config.size() % 2 != 0) fail("config.hex holds an odd number of lines");
+    if (case_frozen.size() % 16 != 0) fail("frozen.hex does not hold whole correlation words");
 
+    case_carriers = 0;
+    case_first = 0;
+    case_last = 63;
+    case_captures = 1;
+    case_taps = '0;
+    case_dc = '0;
+    for (int c = 0; c < 4; c++) case_freq[c] = 32'h0;
+    for (int i = 0; i < case_config.size(); i += 2) begin
+      address = case_config[i];
+      data = case_config[i + 1];
+      if (address == ADDR_CARRIER_EN) case_carriers = int'(data[3:0]);
+      if (address == ADDR_LAGS) begin
+        case_first = int'(data[5:0]);
+        case_last = int'(data[13:8]);
+      end
+      if (address == ADDR_CAPTURES) case_captures = int'(data[3:0]) + 1;
+      if (address >= ADDR_FREQ && address < ADDR_FREQ + 4) case_freq[address - ADDR_FREQ] = data;
+      if (address >= ADDR_TAP && address < ADDR_TAP + num_taps) case_taps[32*(address - ADDR_TAP) +: 32] = data;
+      if (address == ADDR_DC) case_dc = data;
+    end
+    if (case_last < case_first) case_last = case_first;
+    if (case_tx.size() != 1024 * case_captures || case_obs.size() != 1024 * case_captures)
+      fail($sformatf("case %s holds %0d samples for %0d captures", name, case_tx.size(), case_captures));
+    if (case_expect.size() != num_taps + $countones(case_carriers) * (case_last - case_first + 1))
+      fail($sformatf("expect.hex of %s holds %0d words", name, case_expect.size()));
+  endtask
+
+  task automatic write_case_config();
+    logic [31:0] address;
+    for (int i = 0; i < case_config.size(); i += 2) begin
+      address = case_config[i];
+      wr(address[15:0], case_config[i + 1]);
+    end
+  endtask
+
+  // New taps, response words of every enabled carrier and raw correlation sums of every pass carrier
+  task automatic check_case(input string name);
+    logic [31:0] address;
+    int index;
+
+    index = num_taps;
+    for (int c = 0; c < 4; c++) begin
+      if (!case_carriers[c]) continue;
+      for (int lag = case_first; lag <= case_last; lag++) begin
+        rd(ADDR_RESPONSE + 16'(c * 64 + lag));
+        if (rv !== case_expect[index])
+          fail($sformatf("%s: response of carrier %0d lag %0d is %08x, the model gives %08x", name, c, lag, rv,
+                         case_expect[index]));
+        index++;
+      end
+    end
+    for (int k = 0; k < num_taps; k++)
+      if (shadow_taps[32*k +: 32] !== case_expect[k])
+        fail($sformatf("%s: new tap %0d is %08x, the model gives %08x", name, k, shadow_taps[32*k +: 32],
+                       case_expect[k]));
+
+    for (int i = 0; i < case_frozen.size(); i += 2) begin
+      address = case_frozen[i];
+      rd(address[15:0]);
+      if (rv !== case_frozen[i + 1])
+        fail($sformatf("%s: frozen word %0d of carrier %0d, bits %0d to %0d, is %08x, the model gives %08x", name,
+                       address[8:3], address[10:9], 32 * address[2:0] + 31, 32 * address[2:0], rv,
+                       case_frozen[i + 1]));
+    end
+    $display("%s: %0d taps, %0d response words and %0d frozen words match the model", name, num_taps,
+               index - num_taps, case_frozen.size() / 16);
+  endtask
+
+  task automatic run_case(input string name);
+    load_case(name);
     tx_mode = TX_RANDOM;
     gap_permille = 20;
     obs_mode = OBS_OFF;
-    carriers = 0;
-    first = 0;
-    last = 63;
-    captures = 1;
-    for (int i = 0; i < config_words.size(); i += 2) begin
-      address = config_words[i];
-      wr(address[15:0], config_words[i + 1]);
-      if (address == ADDR_CARRIER_EN) carriers = int'(config_words[i + 1][3:0]);
-      if (address == ADDR_LAGS) begin
-        first = int'(config_words[i + 1][5:0]);
-        last = int'(config_words[i + 1][13:8]);
-      end
-      if (address == ADDR_CAPTURES) captures = int'(config_words[i + 1][3:0]) + 1;
-    end
-    if (last < first) last = first;
-    if (file_tx.size() != 1024 * captures || file_obs.size() != 1024 * captures)
-      fail($sformatf("case %s holds %0d samples for %0d captures", name, file_tx.size(), captures));
-    if (expect_words.size() != num_taps + $countones(carriers) * (last - first + 1))
-      fail($sformatf("expect.hex of %s holds %0d words", name, expect_words.size()));
+    write_case_config();
+    file_tx = case_tx;
+    file_obs = case_obs;
 
     events_seen = 0;
     wr(ADDR_CTRL, 32'h1);
     wr(ADDR_CTRL, 32'h0);
-    for (int capture = 0; capture < captures; capture++) begin
+    for (int capture = 0; capture < case_captures; capture++) begin
       wait_phase(1, 400000.0);
       file_position = 1024 * capture;
       @(negedge clk_core);
@@ -2181,35 +2252,104 @@ module iqmc_tb;
     wait_idle(100000.0);
     if (events_seen & (EV_ABORTED | EV_CAPTURE_FAIL)) fail($sformatf("estimate of %s did not complete cleanly", name));
 
-    index = num_taps;
-    for (int c = 0; c < 4; c++) begin
-      if (!carriers[c]) continue;
-      for (int lag = first; lag <= last; lag++) begin
-        rd(ADDR_RESPONSE + 16'(c * 64 + lag));
-        if (rv !== expect_words[index])
-          fail($sformatf("%s: response of carrier %0d lag %0d is %08x, the model gives %08x", name, c, lag, rv,
-                         expect_words[index]));
-        index++;
-      end
-    end
-    for (int k = 0; k < num_taps; k++)
-      if (shadow_taps[32*k +: 32] !== expect_words[k])
-        fail($sformatf("%s: new tap %0d is %08x, the model gives %08x", name, k, shadow_taps[32*k +: 32],
-                       expect_words[k]));
-
-    // Raw correlation sums of every pass carrier and lag
-    for (int i = 0; i < frozen_words.size(); i += 2) begin
-      address = frozen_words[i];
-      rd(address[15:0]);
-      if (rv !== frozen_words[i + 1])
-        fail($sformatf("%s: frozen word %0d of carrier %0d, bits %0d to %0d, is %08x, the model gives %08x", name,
-                       address[8:3], address[10:9], 32 * address[2:0] + 31, 32 * address[2:0], rv,
-                       frozen_words[i + 1]));
-    end
-    $display("%s: %0d taps, %0d response words and %0d frozen words match the model", name, num_taps, index - num_taps,
-             frozen_words.size() / 16);
+    check_case(name);
     gap_permille = 0;
     ring_idle(10);
+    check_records();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // configuration write at an estimate start
+  // --------------------------------------------------------------------------
+
+  // Back-to-back estimates run on zero samples with FREQ[1] off the mirror of FREQ[0]. They keep the taps and
+  // write zeros to every response and frozen word that the case estimate writes. The write that puts FREQ[1] on
+  // the mirror is swept across the start of the next estimate, in steps well below one clk_qtr cycle. Whichever
+  // estimate it lands in, the next one to complete must be the case estimate, with carrier 1 as the partner.
+  task automatic run_start_write();
+    real low;
+    real high;
+    real offset;
+    logic [31:0] freq_apart;
+    logic [15:0] estimates;
+    bit aborted;
+    int taken_count;
+    int aborted_count;
+
+    load_case("estimate_start");
+    tx_mode = TX_IDLE;
+    obs_mode = OBS_OFF;
+    write_case_config();
+    freq_apart = case_freq[1] ^ 32'h0000_0400;
+    wr(ADDR_FREQ + 16'd1, freq_apart);
+    tap_load();
+    capture_zero = 1;
+
+    // Start of the next estimate, as seen by a STATUS read in the same place
+    wr(ADDR_CTRL, 32'h1);
+    find_next_start(low, high);
+    wait_phase(1, 20000.0);
+    wr(ADDR_CTRL, 32'h0);
+    capture_at(core_cycle + 8);
+    wait_idle(20000.0);
+
+    taken_count = 0;
+    aborted_count = 0;
+    for (int step = 0; step < 9; step++) begin
+      offset = high - 8.4 + 1.2 * step;
+      rd(ADDR_COUNTS);
+      estimates = rv[15:0];
+      events_seen = 0;
+      wr(ADDR_CTRL, 32'h1);
+      probe_estimate(offset, 1, ADDR_FREQ + 16'd1, case_freq[1]);
+      poll_events();
+      aborted = (events_seen & EV_ABORTED) != 0;
+      wr(ADDR_CTRL, 32'h0);
+      read_status();
+      if (!busy_now || phase_now != 1)
+        fail($sformatf("FREQ write %0.2f ns after the capture start: STATUS %0d/%0d, a capture was expected",
+                       probe_offset, busy_now, phase_now));
+      if (!aborted && aborted_count > 0)
+        fail($sformatf("FREQ write %0.2f ns after the capture start was taken by the estimate, an earlier one aborted it",
+                       probe_offset));
+      if (aborted) aborted_count++;
+      else taken_count++;
+
+      // The estimate on the new pairing
+      events_seen = 0;
+      file_tx = case_tx;
+      file_obs = case_obs;
+      file_position = 0;
+      @(negedge clk_core);
+      #0.05;
+      file_left = 1024;
+      wait (file_left == 0);
+      wait_events(EV_DONE, 100000.0);
+      wait_idle(20000.0);
+      if (events_seen & (EV_ABORTED | EV_CAPTURE_FAIL))
+        fail($sformatf("estimate after a FREQ write %0.2f ns after the capture start did not complete cleanly",
+                       probe_offset));
+      rd(ADDR_COUNTS);
+      if (rv[15:0] != estimates + 16'd2 || rv[31:16] != 16'd0)
+        fail($sformatf("COUNTS %08x after a FREQ write at an estimate start, %0d estimates expected", rv,
+                       estimates + 16'd2));
+      check_case("estimate_start");
+
+      // A partner gets no passes, so its frozen word keeps the zeros of the estimates before
+      for (int lag = case_first; lag <= case_last; lag++)
+        for (int i = 0; i < 8; i++)
+          expect_rd(ADDR_FROZEN + 16'(512 + lag * 8 + i), 32'h0, "frozen word of the partner carrier 1");
+      if (verbose) $display("FREQ write %0.2f ns after the capture start: aborted %0d", probe_offset, aborted);
+
+      wr(ADDR_FREQ + 16'd1, freq_apart);
+      write_taps(case_taps, case_dc);
+      tap_load();
+    end
+    if (taken_count == 0 || aborted_count == 0)
+      fail($sformatf("the sweep missed the estimate start: %0d writes taken, %0d aborted", taken_count, aborted_count));
+    $display("start_write: %0d writes taken by the starting estimate, %0d aborted it, every result matches the model",
+             taken_count, aborted_count);
+    capture_zero = 0;
     check_records();
   endtask
 
@@ -2327,6 +2467,7 @@ module iqmc_tb;
       "estimate_full":  run_case("estimate_full");
       "closed_loop":    run_closed_loop();
       "settle":         run_settle();
+      "start_write":    run_start_write();
       default:          fail($sformatf("unknown run %s", test_name));
     endcase
 
