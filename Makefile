@@ -8,7 +8,7 @@ PYTHON     ?= python3
 THREADS    ?= 8
 SIGNOFF    := signoff run signoff/iqmc.toml -j $(THREADS)
 
-.PHONY: all help model bench mutants early ci clean
+.PHONY: all help model bench mutants function early signoff ci clean
 
 all: place
 
@@ -16,8 +16,12 @@ help:
 	@echo "model    reference model self-tests and generated bench cases"
 	@echo "bench    sign-off of lock, design and bench on the RTL"
 	@echo "mutants  bench and mutants on the RTL"
+	@echo "function bench, coverage and mutants on the RTL, as CI runs them"
 	@echo "synth    ORFS synthesis at the slow corner"
 	@echo "place    own stages through detailed placement"
+	@echo "route    clock trees, routing, fill and GDS"
+	@echo "views    hand-off views"
+	@echo "signoff  the whole sign-off and the own checks on the final layout"
 	@echo "ci       what CI runs"
 
 # ------------------------------------------------------------------------------
@@ -39,6 +43,10 @@ bench:
 mutants:
 	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/mutants
 
+# Coverage joined at RTL freeze
+function:
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
 # ------------------------------------------------------------------------------
 # Physical flow
 # ------------------------------------------------------------------------------
@@ -48,10 +56,21 @@ include flow/route.mk
 include flow/checks.mk
 
 # ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# Both parts always run. RECORD=1 renews runs/signoff.csv.
+signoff: route views
+	@status=0; \
+	$(SIGNOFF) $(if $(RECORD),--record) || status=1; \
+	$(MAKE) --no-print-directory final-checks || status=1; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-ci: mutants check-fourstate ci-flow
+ci: function check-fourstate ci-flow
 
 clean:
 	rm -rf build/iqmc build/signoff build/orfs

@@ -144,12 +144,14 @@ every clock gate is open through its test enable.
 4.1 Outline
 -----------
 
-The outline is an L in a 1.4:1 bounding box of 200 um by 280 um. The feedback
-receiver's decimator takes the northeast notch, x 120 to 200 and y 140 to 280,
-which carries no cell, wire or strap of this block. The L's area is
-44,800 um^2. The macros take 16,311 um^2, so 53% utilization over the L
-leaves 7,430 um^2 for cells. The outline is resized from the measured cell
-area before freeze, keeping the ratios.
+The outline is an L in a 1.4:1 bounding box of 208 um by 291.2 um. The
+feedback receiver's decimator takes the northeast notch, x 124.8 to 208 and
+y 145.6 to 291.2 (40% of the width by 50% of the height), which carries no
+cell, wire or strap of this block. The L's area is 48,456 um^2. The plan's
+box of 200 um by 280 um was resized at RTL freeze from the measured cell area
+after the clock trees and global route (9,130 um^2 with the tree and repair
+buffers), keeping the ratios, so that cells and macros (16,311 um^2) fill 53%
+of the L's core area.
 
 4.2 Regions
 -----------
@@ -159,14 +161,14 @@ The regions follow the data flow, as the following table shows.
 =========== =================== ===========================================
 Region      Place (um)          Holds
 =========== =================== ===========================================
-South band  x 0-200, y 0-40     filter from the TX in pins (west) to the TX
+South band  x 0-208, y 0-42     filter from the TX in pins (west) to the TX
                                 out pins (east), tap control, clk_core root
-                                and dividers at x 100, ring node
-Foot        x 120-200, y 40-140 gearbox at the inside corner beside the
+                                and dividers at x 104, ring node
+Foot        x 125-208, y 42-146 gearbox at the inside corner beside the
                                 observation pins, 8 capture SRAMs as two
                                 columns of two facing pairs flush with the
                                 east edge, channelizer mixers
-West column x 0-120, y 40-280   decimators at its foot, 4 correlation pairs
+West column x 0-125, y 42-291   decimators at its foot, 4 correlation pairs
                                 flush with the west edge, live macro
                                 mirrored facing its frozen twin across an
                                 18 um channel, response and basis tables,
@@ -190,7 +192,7 @@ TX out            east, y 4 to 36, below the notch
 Observation in    the notch's south and west edges, within 40 um of the
                   inside corner
 Ring in and out   south, west half
-Clocks and resets south, clk_core at x 100
+Clocks and resets south, clk_core at x 104
 Test              south, east half
 ================= =====================================================
 

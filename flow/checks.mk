@@ -11,8 +11,8 @@ SCAN_CHAINS          ?= $(IQMC_BUILD)/scan_chains.txt
 CLOCK_DATABASE       ?= $(IQMC_BUILD)/6_final.odb
 CLOCK_SPEF           ?=
 SLVT_DATABASE        ?= $(IQMC_BUILD)/6_final.odb
-UTILIZATION_DATABASE ?= $(IQMC_BUILD)/8_detail_place.odb
-UTILIZATION_BAND     ?= 50 56
+UTILIZATION_DATABASE ?= $(IQMC_BUILD)/6_final.odb
+UTILIZATION_BAND     ?= 52 54
 
 SCAN_RUN        = CHECK_DATABASE=$(SCAN_DATABASE) CHECK_CHAINS=$(SCAN_CHAINS) \
                   $(CHECK_OPENROAD) scripts/scan_shift_sim.tcl
@@ -23,7 +23,7 @@ SLVT_RUN        = CHECK_DATABASE=$(SLVT_DATABASE) $(CHECK_OPENROAD) scripts/slvt
 UTILIZATION_RUN = CHECK_DATABASE=$(UTILIZATION_DATABASE) CHECK_BAND="$(UTILIZATION_BAND)" \
                   $(CHECK_OPENROAD) scripts/utilization.tcl
 
-.PHONY: checks check-scan check-fourstate check-clocks check-slvt check-utilization check-cases
+.PHONY: checks final-checks check-scan check-fourstate check-clocks check-slvt check-utilization check-cases
 
 # Each check uses up to two threads, so they run one at a time
 .NOTPARALLEL: checks
@@ -47,6 +47,31 @@ check-slvt:
 
 check-utilization:
 	$(UTILIZATION_RUN)
+
+# ------------------------------------------------------------------------------
+# Checks on the final layout
+# ------------------------------------------------------------------------------
+
+# Every check runs. A failing one passes the target only if signoff/pending
+# lists its name as a key of its own, and a listed one must still fail.
+final-checks: $(IQMC_BUILD)/6_final.odb
+	@mkdir -p $(CHECK_LOGS)
+	@failed=0; \
+	for entry in "scan_shift_sim:$(SCAN_RUN)" "fourstate:$(FOURSTATE_RUN)" "clock_tree:$(CLOCK_RUN)" \
+	             "slvt_share:$(SLVT_RUN)" "utilization:$(UTILIZATION_RUN)"; do \
+	    check=$${entry%%:*}; log=$(CHECK_LOGS)/final_$$check.log; \
+	    if eval "$${entry#*:}" > $$log 2>&1; then verdict=pass; else verdict=fail; fi; \
+	    line=$$(grep -m1 "^$$check: " $$log || echo "$$check: FAIL no summary line, see $$log"); \
+	    listed=$$(grep -s -m1 "^$$check[[:space:]]" signoff/pending || true); \
+	    if [ $$verdict = pass ] && [ -n "$$listed" ]; then \
+	        echo "$$line, but signoff/pending still lists it"; failed=1; \
+	    elif [ $$verdict = fail ] && [ -n "$$listed" ]; then \
+	        echo "$$line (pending)"; \
+	    else \
+	        echo "$$line"; [ $$verdict = pass ] || failed=1; \
+	    fi; \
+	done; \
+	exit $$failed
 
 # ------------------------------------------------------------------------------
 # Bad cases

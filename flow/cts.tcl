@@ -13,27 +13,6 @@ set block [ord::get_db_block]
 set_wire_rc -clock -layer M5
 
 # ------------------------------------------------------------------------------
-# Clock roots
-# ------------------------------------------------------------------------------
-
-# The divided clocks leave each divider through an inverter to the clock mux,
-# which the tree builder moves to the middle of its sinks. Minimum-size cells
-# gave 170 ps slews on that wire, so both are sized up.
-foreach inst [$block getInsts] {
-    if {![string match "u_clkgen.u_mux_*.u_mux" [$inst getName]]} continue
-    set driver [[[$inst findITerm A1] getNet] getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set driver [$driver getInst]
-    if {[string match "INV*" [[$driver getMaster] getName]]} {
-        $driver swapMaster [[ord::get_db] findMaster INVx6_ASAP7_75t_L]
-        set divider [[[$driver findITerm A] getNet] getFirstOutput]
-        if {$divider ne "NULL"} {
-            [$divider getInst] swapMaster [[ord::get_db] findMaster DFFHQNx3_ASAP7_75t_L]
-        }
-    }
-}
-
-# ------------------------------------------------------------------------------
 # Sinks kept off the tree builder
 # ------------------------------------------------------------------------------
 
@@ -44,140 +23,82 @@ set root_pins {}
 foreach iterm [[$block findNet clk_core] getITerms] {
     if {[[$iterm getMTerm] getName] ne "CLK"} continue
     lappend root_pins $iterm
+    [$iterm getInst] setDoNotTouch 0
     $iterm disconnect
 }
 
-# The builder would give the SRAMs a macro tree of their own, clocked apart from
-# their registers, so their clock pins join the register tree afterwards
-set sram_pins {}
+# ------------------------------------------------------------------------------
+# SRAM trees
+# ------------------------------------------------------------------------------
+
+# The SRAMs of each domain hang on a buffer of their own at the root, so that
+# the tree builder gives them a tree that it balances against the register and
+# gated trees. On the register net it would build them a macro tree clocked
+# apart from their registers, and hung by hand on the nearest register leaf
+# afterwards they had 190 um of wire to the correlation pairs and were clocked
+# 550 ps after the root. Each 25 fF clock pin has a buffer beside it, since the
+# builder put six pins on one leaf (185 fF) when it saw them bare.
+set sram_groups [dict create]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set iterm [$inst findITerm clk]
-    lappend sram_pins [list $iterm [$iterm getNet]]
-    $iterm disconnect
+    dict lappend sram_groups [[$iterm getNet] getName] $iterm
 }
+
+set sram_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+set pin_master  [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
+set sram_roots  {}
+set index       0
+foreach root_name [dict keys $sram_groups] {
+    if {![regexp {^clk_(\w+)_tree$} $root_name -> domain]} {
+        error "SRAM clock pins hang on $root_name, not on a domain's root net"
+    }
+    set root_net [$block findNet $root_name]
+    lassign [[[$root_net getFirstOutput] getInst] getLocation] x y
+    set buffer [odb::dbInst_create $block $sram_master sram_${domain}_root_buffer]
+    set net    [odb::dbNet_create $block sram_${domain}_clock]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $root_net
+    [$buffer findITerm Y] connect $net
+    foreach iterm [dict get $sram_groups $root_name] {
+        set macro [[$iterm getInst] getBBox]
+        lassign [$iterm getAvgXY] -> pin_x pin_y
+        set pin_x [expr {abs($pin_x - [$macro xMin]) < abs($pin_x - [$macro xMax])
+                         ? [$macro xMin] - [ord::microns_to_dbu 2.0] : [$macro xMax] + [ord::microns_to_dbu 0.5]}]
+        set pin_buffer [odb::dbInst_create $block $pin_master sram_clkbuf_$index]
+        set pin_net    [odb::dbNet_create $block sram_clknet_$index]
+        $pin_net setSigType CLOCK
+        $iterm disconnect
+        [$pin_buffer findITerm A] connect $net
+        [$pin_buffer findITerm Y] connect $pin_net
+        $iterm connect $pin_net
+        $pin_buffer setLocation $pin_x $pin_y
+        $pin_buffer setPlacementStatus PLACED
+        incr index
+    }
+    $buffer setLocation $x [expr {$y + [ord::microns_to_dbu 2.7]}]
+    $buffer setPlacementStatus PLACED
+    set pins [lmap iterm [dict get $sram_groups $root_name] {expr {"[[$iterm getInst] getName]/clk"}}]
+    lappend sram_roots [list $domain $buffer $pins]
+}
+global_connect
+detailed_placement
 
 # ------------------------------------------------------------------------------
 # Trees
 # ------------------------------------------------------------------------------
 
+# SLVT buffers take about 15% off each level, for about 1% more SLVT cells
 clock_tree_synthesis \
-    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    -root_buf BUFx12_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
+    -root_buf BUFx12_ASAP7_75t_SL \
     -sink_clustering_enable \
     -repair_clock_nets
 
 foreach iterm $root_pins {
     $iterm connect [$block findNet clk_core]
+    [$iterm getInst] setDoNotTouch 1
 }
-
-# The port's own driver would carry the wire to the moved clock muxes, so a
-# strong buffer takes the port net at the pin
-set port_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
-insert_buffer -net clk_core -buffer_cell BUFx12_ASAP7_75t_L \
-    -buffer_name clk_core_root_buffer -net_name clk_core_root \
-    -location [list [ord::dbu_to_microns [$port_box xMin]] 2.0]
-detailed_placement
-
-# ------------------------------------------------------------------------------
-# SRAM clock pins
-# ------------------------------------------------------------------------------
-
-# Each SRAM takes the net one level above the register leaf nearest its clock
-# pin, on the tree that it was on. Clocked one buffer ahead of its registers,
-# it gets part of the 50 ps hold of its inputs from the tree.
-set registers {}
-foreach cell [all_registers -cells -edge_triggered] {
-    dict set registers [get_full_name $cell] 1
-}
-
-proc tree_buffers {net} {
-    set found {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        set output [$inst findITerm Y]
-        # Dummy loads from the tree builder are buffers with no output net
-        if {$output ne "NULL" && [$output getNet] ne "NULL"
-            && [string match "BUFx*" [[$inst getMaster] getName]]} {
-            lappend found $inst
-        }
-    }
-    return $found
-}
-
-proc drives_registers {buffer} {
-    global registers
-    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
-        if {[dict exists $registers [[$iterm getInst] getName]]} {
-            return 1
-        }
-    }
-    return 0
-}
-
-proc leaf_buffers {net} {
-    set leaves {}
-    set level [tree_buffers $net]
-    while {[llength $level]} {
-        set next {}
-        foreach buffer $level {
-            if {[drives_registers $buffer]} {
-                lappend leaves $buffer
-            }
-            lappend next {*}[tree_buffers [[$buffer findITerm Y] getNet]]
-        }
-        set level $next
-    }
-    return $leaves
-}
-
-set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set index 0
-foreach entry $sram_pins {
-    lassign $entry iterm root_net
-    lassign [$iterm getAvgXY] -> pin_x pin_y
-
-    set nearest ""
-    set best_distance inf
-    foreach buffer [leaf_buffers $root_net] {
-        lassign [$buffer getLocation] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$distance < $best_distance} {
-            set best_distance $distance
-            set nearest $buffer
-        }
-    }
-
-    # The source is two levels above the leaf, where the tree branches toward
-    # the SRAM's registers; the SRAM's own buffer takes back one level
-    set source $root_net
-    if {$nearest ne ""} {
-        set source [[$nearest findITerm A] getNet]
-        set parent [[$source getFirstOutput] getInst]
-        if {[string match "BUFx*" [[$parent getMaster] getName]]} {
-            set source [[$parent findITerm A] getNet]
-        }
-    }
-
-    # A clock pin of 25 fF each would load a shared net too much, so every
-    # SRAM gets a buffer of its own beside its pin
-    set macro [[$iterm getInst] getBBox]
-    set x [expr {abs($pin_x - [$macro xMin]) < abs($pin_x - [$macro xMax])
-                 ? [$macro xMin] - [ord::microns_to_dbu 3.0] : [$macro xMax] + [ord::microns_to_dbu 1.0]}]
-    set buffer [odb::dbInst_create $block $buffer_master sram_clkbuf_$index]
-    set net [odb::dbNet_create $block sram_clknet_$index]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $source
-    [$buffer findITerm Y] connect $net
-    $iterm connect $net
-    $buffer setLocation $x $pin_y
-    $buffer setPlacementStatus PLACED
-    puts "sram clock: [[$iterm getInst] getName] from [$source getName]"
-    incr index
-}
-global_connect
-detailed_placement
 
 # ------------------------------------------------------------------------------
 # Constraints on the built tree
@@ -191,6 +112,44 @@ read_constraints
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+
+# Each SRAM tree is delayed at its root, one buffer at a time, until its mean
+# arrival is within 15 ps of its domain's registers
+foreach root $sram_roots {
+    lassign $root domain buffer pins
+    set sram_pins [get_pins $pins]
+    set register_pins [lmap pin [all_registers -clock_pins -clock [get_clocks clk_$domain]] {
+        expr {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]] ? [continue] : $pin}}]
+    for {set added 0} {$added < 12} {incr added} {
+        set register_mean [mean_arrival $register_pins]
+        set sram_mean     [mean_arrival $sram_pins]
+        puts [format "sram tree %s: mean arrival %.1f ps against %.1f ps at the registers" \
+            $domain $sram_mean $register_mean]
+        if {$sram_mean >= $register_mean - 15.0} break
+        set delay [odb::dbInst_create $block $sram_master sram_${domain}_delay_$added]
+        set net   [odb::dbNet_create $block sram_${domain}_delay_net_$added]
+        $net setSigType CLOCK
+        set input [$buffer findITerm A]
+        set source [$input getNet]
+        $input disconnect
+        [$delay findITerm A] connect $source
+        [$delay findITerm Y] connect $net
+        $input connect $net
+        lassign [$buffer getLocation] x y
+        $delay setLocation $x $y
+        $delay setPlacementStatus PLACED
+        detailed_placement
+        estimate_parasitics -placement
+    }
+}
 
 report_route_stage 9_cts_pre_repair
 

@@ -13,10 +13,12 @@ read_constraints
 # Outline
 # ------------------------------------------------------------------------------
 
-set die_width   200.0
-set die_height  280.0
+# Sized at RTL freeze for 53% utilization over the L after routing. The notch
+# is the northeast 40% of the width by 50% of the height.
+set die_width   208.0
+set die_height  291.2
 set core_margin 0.54
-set notch       {120.0 140.0 200.0 280.0}
+set notch       [list [expr {0.6 * $die_width}] [expr {0.5 * $die_height}] $die_width $die_height]
 
 # The margin keeps the outer rails and their vias inside the die
 initialize_floorplan -site asap7sc7p5t \
@@ -148,7 +150,7 @@ put_macro [find_macro fakeram_256x64 "u_basis_table*"] $basis_x $basis_y R0
 # the east column, observation stream in the west column nearer the gearbox
 set capture_channel [to_dbu 10.0]
 set capture_gap     [to_dbu 2.0]
-set capture_y       [list [to_dbu 44.0] [to_dbu 90.0]]
+set capture_y       [list [to_dbu 46.0] [to_dbu 94.0]]
 
 set east_pins_west   [snap [expr {$core_x2 - $table_width}] $site_width]
 set east_pins_east   [snap [expr {$east_pins_west - $capture_channel - $table_width}] $site_width]

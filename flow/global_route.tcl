@@ -7,7 +7,7 @@ source flow/route_report.tcl
 set ::clock_tree_built 1
 load_stage 9_cts
 
-set reports build/route/reports
+set reports $build/reports
 file mkdir $reports
 
 # ------------------------------------------------------------------------------
@@ -47,7 +47,13 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/10_congestion_timing.rpt
 
+# ------------------------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------------------------
+
+repair_antennas -iterations 5
 check_placement -verbose
+
 estimate_parasitics -global_routing
 report_route_stage 10_global_route
 

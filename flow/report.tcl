@@ -7,7 +7,7 @@ set stage $::env(IQMC_STAGE)
 load_stage $stage
 estimate_parasitics -placement
 
-set reports build/flow/reports
+set reports $build/reports
 file mkdir $reports
 set summary [open $reports/$stage.slack.txt w]
 puts $summary [format "%-10s %10s %12s %10s" clock wns_ps tns_ps failing]

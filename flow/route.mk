@@ -60,14 +60,14 @@ $(IQMC_BUILD)/6_final.odb: $(IQMC_BUILD)/6_final.hash $(IQMC_BUILD)/11_detail_ro
 # have no layout in the kit and stay empty cells.
 $(IQMC_BUILD)/6_final.gds: $(IQMC_BUILD)/6_final.odb
 	@echo "[flow] 6_final.gds"
-	@mkdir -p build/route
+	@mkdir -p $(IQMC_BUILD)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
-	    --template $(IQMC_PLATFORM)/KLayout/asap7.lyt --output build/route/klayout.lyt \
+	    --template $(IQMC_PLATFORM)/KLayout/asap7.lyt --output $(IQMC_BUILD)/klayout.lyt \
 	    --lef-files $(IQMC_LEFS) --reference-dir $(IQMC_BUILD)
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=iqmc \
 	    -rd in_def=$(IQMC_BUILD)/6_final.def -rd in_files="$(IQMC_GDS_CELLS)" \
 	    -rd seal_file= -rd layer_map= -rd out_file=$@.new \
-	    -rd tech_file=build/route/klayout.lyt \
+	    -rd tech_file=$(IQMC_BUILD)/klayout.lyt \
 	    -r $(FLOW_HOME)/util/def2stream.py > $(IQMC_BUILD)/logs/6_gds.log 2>&1 \
 	    || { tail -20 $(IQMC_BUILD)/logs/6_gds.log; exit 1; }
 	@! grep -H "WARNING.*[Vv]ia\|ERROR" $(IQMC_BUILD)/logs/6_gds.log

@@ -49,8 +49,8 @@ proc sink_latencies {clock} {
 }
 
 proc report_route_stage {stage {extra {}}} {
-    global route_clocks
-    set reports build/route/reports
+    global route_clocks build
+    set reports $build/reports
     file mkdir $reports
     set out [open $reports/$stage.txt w]
 

@@ -157,9 +157,14 @@ proc buffer_input {name} {
     }
     set buffer [port_buffer $bterm]
     set inner [odb::dbNet_create $block "[string map {[ _ ] _} $name]_buffered"]
+    # The clock cells fixed at the root are dont_touch, which forbids reconnection
     foreach iterm $loads {
+        set inst  [$iterm getInst]
+        set fixed [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
         $iterm disconnect
         $iterm connect $inner
+        $inst setDoNotTouch $fixed
     }
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $inner

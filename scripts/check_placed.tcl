@@ -28,7 +28,6 @@ proc microns {value} {
 # Targets
 # ------------------------------------------------------------------------------
 
-set notch            {120.0 140.0 200.0 280.0}
 set utilization_band {0.40 0.70}
 set top_signal_layer M7
 set chain_count      16
@@ -46,7 +45,12 @@ set orientations {
     u_basis_table.*   R0
 }
 
-lassign [lmap value $notch { expr {round($value * $dbu)} }] notch_x1 notch_y1 notch_x2 notch_y2
+# The notch is the northeast 40% of the width by 50% of the height
+set die      [$block getDieArea]
+set notch_x1 [expr {[$die xMin] + round(0.6 * [$die dx])}]
+set notch_y1 [expr {[$die yMin] + round(0.5 * [$die dy])}]
+set notch_x2 [$die xMax]
+set notch_y2 [$die yMax]
 
 proc in_notch {box} {
     global notch_x1 notch_y1 notch_x2 notch_y2
@@ -118,7 +122,6 @@ foreach net [$block getNets] {
 # Pin sides
 # ------------------------------------------------------------------------------
 
-set die [$block getDieArea]
 set edges [dict create \
     west        [list x [$die xMin]] \
     east        [list x [$die xMax]] \

@@ -10,8 +10,6 @@ proc finish {verdict message} {
     exit [expr {$verdict eq "PASS" ? 0 : 1}]
 }
 
-set notch {120.0 140.0 200.0 280.0}
-
 if {[catch {
     set band $::env(CHECK_BAND)
     lassign $band lowest highest
@@ -38,7 +36,12 @@ if {[catch {
     if {[$core dx] <= 0 || [$core dy] <= 0} {
         error "the database has no core area"
     }
-    lassign $notch notch_x1 notch_y1 notch_x2 notch_y2
+    # The notch is the northeast 40% of the width by 50% of the height
+    set die [$block getDieArea]
+    set notch_x1 [expr {double([$die xMin] + 0.6 * [$die dx]) / $dbu}]
+    set notch_y1 [expr {double([$die yMin] + 0.5 * [$die dy]) / $dbu}]
+    set notch_x2 [expr {double([$die xMax]) / $dbu}]
+    set notch_y2 [expr {double([$die yMax]) / $dbu}]
     set core_x1 [expr {double([$core xMin]) / $dbu}]
     set core_y1 [expr {double([$core yMin]) / $dbu}]
     set core_x2 [expr {double([$core xMax]) / $dbu}]
