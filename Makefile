@@ -70,7 +70,7 @@ signoff: route views
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-ci: function check-fourstate ci-flow
+ci: function check-fourstate ci-flow check-placed-cases
 
 clean:
 	rm -rf build/iqmc build/signoff build/orfs

@@ -10,8 +10,10 @@ Integration notes
 ========================
 
 One Nausori-IQMC sits in each of the four transmit chains, between
-crest-factor reduction and predistortion. The feedback receiver's decimator
-is placed in the block's northeast notch, next to the observation pins. The
+crest-factor reduction and predistortion. The block is an L in a box of
+208 um by 291.2 um. The feedback receiver's decimator is placed in the
+block's northeast notch (x 124.8 to 208 um, y 145.6 to 291.2 um), next to the
+observation pins. The
 four correctors share one register ring, daisy-chained through
 ``ring_in`` and ``ring_out``, and each is addressed by its HOP count from the
 ring master.
@@ -29,9 +31,11 @@ GDS                     layout, with the kit's cells and fakeram macros
 LEF                     abstract with pins on their edges and the notch
 Liberty, one per corner timing model, each written with one corner
 Netlist                 final netlist with scan
-SPEF                    extracted parasitics
-SDC, one per mode       ``func`` and ``shift`` constraints
-Pin order file          ``flow/iqmc.pins``
+SPEF, one per corner    extracted parasitics (the kit has one rule set,
+                        so both files hold the same values)
+SDC, one per mode       ``func`` and ``shift`` constraints, resolved
+Pin order file          pins by edge with layer and centre, read from
+                        the layout
 ======================= ===============================================
 
 3 Timing at the boundary

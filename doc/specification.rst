@@ -201,7 +201,9 @@ Test              south, east half
 
 The grid uses M1 and M2 rails, M5 and M6 straps over the L, and M8 and M9
 straps with the block's supply pins on M9. Each SRAM's M4 supply pins are
-reached by M5 straps over it. The filter band has the tightest strap pitch.
+reached by M5 straps over it. The plan gives the filter band the tightest
+strap pitch. The grid drawn so far has one pitch over the whole L (M5 and M6
+at 5.4 um, M7 to M9 at 21.6 um), and the denser band is still open.
 Static IR drop is at most 3% per rail, with each SRAM taken at 2.5 mW while
 enabled.
 
@@ -210,11 +212,15 @@ enabled.
 
 The targets at the slow corner are an insertion delay of at most 350 ps at
 clk_core sinks and 420 ps at divided-clock sinks, and a skew of at most 80 ps
-within each domain. The core tree covers the south band, the core side of the
-gearbox and tap control. The divided trees start at the dividers near the
-clk_core root and cover the foot and the west column. The SRAM clock pins hang
-on the register tree of their domain. The divider flops are left out of the
-clk_core skew figure.
+within each domain. The dividers, their output inverters, the four clock
+muxes, a strong buffer after each mux, the scan clock's port buffer and every
+clock gate are fixed beside the clk_core pin, so every tree starts at the
+root. The core tree covers the south band, the core side of the gearbox and
+tap control, and the divided trees cover the foot and the west column. The
+SRAMs of each domain hang on a buffer of their own at the domain's root, with
+a buffer beside each clock pin, and the tree builder balances that tree
+against the register and gated trees of the domain. The tree buffers are
+SLVT. The divider flops are left out of the clk_core skew figure.
 
 6 Test
 ======
@@ -229,9 +235,11 @@ location after global placement. SRAMs are not scanned.
 7 Threshold voltages
 ====================
 
-Synthesis maps to LVT, RVT and SLVT with LVT first, so flops and clock
-buffers are LVT. SLVT is used only where a path needs it, at most 28% of
-cells.
+Synthesis maps to LVT, RVT and SLVT with LVT first, so the flops leave
+synthesis as LVT, and repair may resize them later. The
+clock tree buffers and the cells at the clock root are SLVT, which takes
+about 15% off each tree level. Elsewhere SLVT is used only where a path needs
+it. At most 28% of cells are SLVT.
 
 8 Verification
 ==============

@@ -148,7 +148,9 @@ check-placed-cases: $(IQMC_BUILD)/8_detail_place.odb
 	    if CHECK_DATABASE=$(IQMC_BUILD)/8_detail_place.odb CHECK_EDIT=$$edit \
 	        $(OPENROAD) scripts/check_placed.tcl > $(IQMC_BUILD)/logs/case_$$(basename $$edit .tcl).log 2>&1; then \
 	        echo "$$edit: passed, but must fail"; exit 1; \
+	    elif ! grep -q -m1 '^FAIL' $(IQMC_BUILD)/logs/case_$$(basename $$edit .tcl).log; then \
+	        echo "$$edit: did not run, see $(IQMC_BUILD)/logs/case_$$(basename $$edit .tcl).log"; exit 1; \
 	    else \
-	        echo "$$edit: $$(grep -m1 FAIL $(IQMC_BUILD)/logs/case_$$(basename $$edit .tcl).log)"; \
+	        echo "$$edit: $$(grep -m1 '^FAIL' $(IQMC_BUILD)/logs/case_$$(basename $$edit .tcl).log)"; \
 	    fi; \
 	done

@@ -22,6 +22,7 @@ buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set rows  [lsort -integer -index 0 [lmap row [$block getRows] {list [lindex [$row getOrigin] 1] $row}]]
+set kept_cells {}
 
 proc clock_cell_place {inst x y {keep 1}} {
     global block rows
@@ -58,7 +59,9 @@ proc clock_cell_place {inst x y {keep 1}} {
     $inst setOrient [$row getOrient]
     $inst setLocation $candidate $row_y
     $inst setPlacementStatus FIRM
-    $inst setDoNotTouch $keep
+    if {$keep} {
+        lappend ::kept_cells $inst
+    }
 }
 
 proc clock_cell_swap {inst master} {
@@ -132,6 +135,12 @@ foreach inst [$block getInsts] {
         clock_cell_place $inst $gate_x 2.4 0
         set gate_x [expr {$gate_x + 2.0}]
     }
+}
+
+# global_connect leaves dont_touch cells alone, so they are marked after it
+global_connect
+foreach inst $kept_cells {
+    $inst setDoNotTouch 1
 }
 
 # ------------------------------------------------------------------------------

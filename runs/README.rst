@@ -21,4 +21,5 @@ r03 first placement             detailed place -191.4   -1,176.8 n/a  n/a      n
 r04 final adder over two stages detailed place +27.2    0        n/a  n/a      n/a 64,887 + 18 SRAM
 r05 clock trees, global route   global route   +6.7     0        +8.5 0        n/a 70,581 + 18 SRAM
 r06 first detailed route        stopped in DRT n/a      n/a      n/a  0        40  70,581 + 18 SRAM
+r07 freeze, outline, clock root global route   +5.2     0        +9.1 0        n/a 69,109 + 18 SRAM
 === =========================== ============== ======== ======== ==== ======== === ======================
