@@ -12,6 +12,7 @@ CLOCK_DATABASE       ?= $(IQMC_BUILD)/6_final.odb
 CLOCK_SPEF           ?=
 SLVT_DATABASE        ?= $(IQMC_BUILD)/6_final.odb
 UTILIZATION_DATABASE ?= $(IQMC_BUILD)/6_final.odb
+NOTCH_DATABASE       ?= $(IQMC_BUILD)/6_final.odb
 UTILIZATION_BAND     ?= 52 54
 
 SCAN_RUN        = CHECK_DATABASE=$(SCAN_DATABASE) CHECK_CHAINS=$(SCAN_CHAINS) \
@@ -22,12 +23,14 @@ CLOCK_RUN       = CHECK_DATABASE=$(CLOCK_DATABASE) CHECK_SPEF=$(CLOCK_SPEF) \
 SLVT_RUN        = CHECK_DATABASE=$(SLVT_DATABASE) $(CHECK_OPENROAD) scripts/slvt_share.tcl
 UTILIZATION_RUN = CHECK_DATABASE=$(UTILIZATION_DATABASE) CHECK_BAND="$(UTILIZATION_BAND)" \
                   $(CHECK_OPENROAD) scripts/utilization.tcl
+NOTCH_RUN       = CHECK_DATABASE=$(NOTCH_DATABASE) $(CHECK_OPENROAD) scripts/notch.tcl
 
-.PHONY: checks final-checks check-scan check-fourstate check-clocks check-slvt check-utilization check-cases
+.PHONY: checks final-checks check-scan check-fourstate check-clocks check-slvt check-utilization check-notch \
+        check-cases
 
 # Each check uses up to two threads, so they run one at a time
 .NOTPARALLEL: checks
-checks: check-fourstate check-scan check-clocks check-slvt check-utilization
+checks: check-fourstate check-scan check-clocks check-slvt check-utilization check-notch
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -48,6 +51,9 @@ check-slvt:
 check-utilization:
 	$(UTILIZATION_RUN)
 
+check-notch:
+	$(NOTCH_RUN)
+
 # ------------------------------------------------------------------------------
 # Checks on the final layout
 # ------------------------------------------------------------------------------
@@ -58,7 +64,7 @@ final-checks: $(IQMC_BUILD)/6_final.odb
 	@mkdir -p $(CHECK_LOGS)
 	@failed=0; \
 	for entry in "scan_shift_sim:$(SCAN_RUN)" "fourstate:$(FOURSTATE_RUN)" "clock_tree:$(CLOCK_RUN)" \
-	             "slvt_share:$(SLVT_RUN)" "utilization:$(UTILIZATION_RUN)"; do \
+	             "slvt_share:$(SLVT_RUN)" "utilization:$(UTILIZATION_RUN)" "notch:$(NOTCH_RUN)"; do \
 	    check=$${entry%%:*}; log=$(CHECK_LOGS)/final_$$check.log; \
 	    if eval "$${entry#*:}" > $$log 2>&1; then verdict=pass; else verdict=fail; fi; \
 	    line=$$(grep -m1 "^$$check: " $$log || echo "$$check: FAIL no summary line, see $$log"); \
@@ -111,5 +117,8 @@ check-cases:
 	done; \
 	for input in tests/cases/utilization/*.tcl; do \
 	    expect utilization $$input CHECK_EDIT=$$input $(UTILIZATION_RUN) || missed=1; \
+	done; \
+	for input in tests/cases/notch/*.tcl; do \
+	    expect notch $$input CHECK_EDIT=$$input $(NOTCH_RUN) || missed=1; \
 	done; \
 	exit $$missed
