@@ -192,6 +192,22 @@ set edges [dict create \
     notch_south [list M5 y [expr {[lindex $notch 1] - $pin_length / 2}]] \
     notch_west  [list M4 x [expr {[lindex $notch 0] - $pin_length / 2}]]]
 
+# Each pin is centred on a track of its layer. Off the grid, the router reached
+# the east edge's pins through a jog that its own connectivity check rejected.
+proc on_track {layer fixed_axis along} {
+    global block
+    set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+    set tracks [expr {$fixed_axis eq "x" ? [$grid getGridY] : [$grid getGridX]}]
+    set target [ord::microns_to_dbu $along]
+    set best [lindex $tracks 0]
+    foreach track $tracks {
+        if {abs($track - $target) < abs($best - $target)} {
+            set best $track
+        }
+    }
+    return [ord::dbu_to_microns $best]
+}
+
 set pin_file [open flow/iqmc.pins]
 foreach line [split [read $pin_file] "\n"] {
     if {[regexp {^\s*(#|$)} $line]} continue
@@ -211,7 +227,7 @@ foreach line [split [read $pin_file] "\n"] {
     set count [llength $pins]
     set pitch [expr {$count > 1 ? ($to - $from) / ($count - 1) : 0.0}]
     foreach pin $pins {
-        set along [expr {$from + [lsearch -exact $pins $pin] * $pitch}]
+        set along [on_track $layer $fixed_axis [expr {$from + [lsearch -exact $pins $pin] * $pitch}]]
         if {$fixed_axis eq "x"} {
             set location [list $fixed_value $along]
             set size     [list $pin_length 0.024]

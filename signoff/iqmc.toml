@@ -49,3 +49,30 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped after floorplan and stitched after global placement"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+# Register ring and the qtr domain (design specification, section 3.2)
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.ack_toggle", "u_ring_node.req_toggle"]
+reason = "request and acknowledge toggles of the ring handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.req_addr", "u_ring_node.req_write", "u_ring_node.req_wdata"]
+reason = "the request is held from before its toggle until acknowledged, and the qtr side takes it only after the synchronized toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.ack_status", "u_regs.ack_rdata"]
+reason = "the response is held from before the acknowledge toggle, and the ring node takes it only once the synchronized acknowledge equals its request"
+
+# Resets (design specification, section 3.3)
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_ring_n"]
+modes  = ["func"]
+reason = "asserted asynchronously at the reset synchronizers only, released through them in each clock"
