@@ -5,7 +5,7 @@
 source flow/setup.tcl
 source flow/route_report.tcl
 set ::clock_tree_built 1
-load_stage 11_detail_route
+load_stage 12_eco
 
 set block [ord::get_db_block]
 
@@ -14,8 +14,9 @@ set block [ord::get_db_block]
 # ------------------------------------------------------------------------------
 
 # Plain fillers only: decap cells placed after routing can break spacing to the
-# wires over them
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# wires over them. Each gap takes fillers of its neighbours' threshold implant.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+                  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 

@@ -47,12 +47,21 @@ $(IQMC_BUILD)/11_detail_route.odb: $(IQMC_BUILD)/11_detail_route.hash $(IQMC_BUI
 	$(call run_stage,detail_route,11_detail_route)
 
 # ------------------------------------------------------------------------------
+# Repairs on the routed database
+# ------------------------------------------------------------------------------
+
+$(IQMC_BUILD)/12_eco.hash: $(IQMC_ROUTE_SETUP) flow/eco.tcl $(IQMC_BUILD)/11_detail_route.hash FORCE
+	$(call stamp)
+$(IQMC_BUILD)/12_eco.odb: $(IQMC_BUILD)/12_eco.hash $(IQMC_BUILD)/11_detail_route.odb
+	$(call run_stage,eco,12_eco)
+
+# ------------------------------------------------------------------------------
 # Fill, final database and GDS
 # ------------------------------------------------------------------------------
 
-$(IQMC_BUILD)/6_final.hash: $(IQMC_ROUTE_SETUP) flow/finish.tcl $(IQMC_BUILD)/11_detail_route.hash FORCE
+$(IQMC_BUILD)/6_final.hash: $(IQMC_ROUTE_SETUP) flow/finish.tcl $(IQMC_BUILD)/12_eco.hash FORCE
 	$(call stamp)
-$(IQMC_BUILD)/6_final.odb: $(IQMC_BUILD)/6_final.hash $(IQMC_BUILD)/11_detail_route.odb
+$(IQMC_BUILD)/6_final.odb: $(IQMC_BUILD)/6_final.hash $(IQMC_BUILD)/12_eco.odb
 	$(call run_stage,finish,6_final)
 
 # The technology file names its LEFs relative to the DEF's folder; streamed from
@@ -66,12 +75,12 @@ $(IQMC_BUILD)/6_final.gds: $(IQMC_BUILD)/6_final.odb
 	    --lef-files $(IQMC_LEFS) --reference-dir $(IQMC_BUILD)
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=iqmc \
 	    -rd in_def=$(IQMC_BUILD)/6_final.def -rd in_files="$(IQMC_GDS_CELLS)" \
-	    -rd seal_file= -rd layer_map= -rd out_file=$@.new \
+	    -rd seal_file= -rd layer_map= -rd out_file=$(IQMC_BUILD)/6_final.partial.gds \
 	    -rd tech_file=$(IQMC_BUILD)/klayout.lyt \
 	    -r $(FLOW_HOME)/util/def2stream.py > $(IQMC_BUILD)/logs/6_gds.log 2>&1 \
 	    || { tail -20 $(IQMC_BUILD)/logs/6_gds.log; exit 1; }
 	@! grep -H "WARNING.*[Vv]ia\|ERROR" $(IQMC_BUILD)/logs/6_gds.log
-	mv $@.new $@
+	mv $(IQMC_BUILD)/6_final.partial.gds $@
 
 $(IQMC_BUILD)/routed.png: $(IQMC_BUILD)/6_final.odb flow/image.tcl
 	@echo "[flow] routed image"
