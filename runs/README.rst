@@ -9,7 +9,8 @@ Runs
 Each run that decided something has a short record in this folder. The
 following table lists the runs, with their stage and main figures. Setup WNS
 and TNS are at the slow corner for clk_core, with ideal clocks and placement
-parasitics unless a record says otherwise. Figures resting on the SRAMs'
+parasitics unless a record says otherwise. The r08 figures are sign-off's,
+with extracted parasitics, worst over both modes and all corners. Figures resting on the SRAMs'
 typical-only timing views are estimates.
 
 === =========================== ============== ======== ======== ==== ======== === ======================
@@ -22,4 +23,5 @@ r04 final adder over two stages detailed place +27.2    0        n/a  n/a      n
 r05 clock trees, global route   global route   +6.7     0        +8.5 0        n/a 70,581 + 18 SRAM
 r06 first detailed route        stopped in DRT n/a      n/a      n/a  0        40  70,581 + 18 SRAM
 r07 freeze, outline, clock root global route   +5.2     0        +9.1 0        n/a 69,109 + 18 SRAM
+r08 route, sign-off, ECO trial  sign-off       +18.9    0        -97  0        0   68,942 + 18 SRAM
 === =========================== ============== ======== ======== ==== ======== === ======================

@@ -2,9 +2,9 @@
 .. r07_freeze_clock_roots.rst    RTL freeze, outline resize and clock roots
 .. ============================================================================
 
-=============================================
+==============================================
 R07 RTL freeze, outline resize and clock roots
-=============================================
+==============================================
 
 The RTL is frozen at commit 50ed830, the last commit that changed ``rtl/``. The
 runs of r05 and r06 called for no RTL change. The outline was resized for 53%

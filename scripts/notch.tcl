@@ -38,24 +38,21 @@ proc overlaps {x1 y1 x2 y2} {
 }
 
 # The notch meets the die on two sides, so a wire that enters it has a path
-# point, via or patch inside it
+# point inside it. Vias and patches stand on path points.
+set decoder [odb::dbWireDecoder]
+
 proc wire_enters {wire} {
-    set decoder [odb::dbWireDecoder]
+    global decoder
     $decoder begin $wire
     set found 0
     while {!$found} {
         set opcode [$decoder next]
         if {$opcode == $odb::dbWireDecoder_END_DECODE} break
-        if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
-                             $odb::dbWireDecoder_VWIRE $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT \
-                             $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+        if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
             lassign [$decoder getPoint] x y
             set found [overlaps $x $y $x $y]
-        } elseif {$opcode == $odb::dbWireDecoder_RECT} {
-            set found [overlaps {*}[$decoder getRect]]
         }
     }
-    odb::delete_dbWireDecoder $decoder
     return $found
 }
 
