@@ -62,21 +62,23 @@ check-notch:
 # lists its name as a key of its own, and a listed one must still fail.
 final-checks: $(IQMC_BUILD)/6_final.odb
 	@mkdir -p $(CHECK_LOGS)
-	@failed=0; \
-	for entry in "scan_shift_sim:$(SCAN_RUN)" "fourstate:$(FOURSTATE_RUN)" "clock_tree:$(CLOCK_RUN)" \
-	             "slvt_share:$(SLVT_RUN)" "utilization:$(UTILIZATION_RUN)" "notch:$(NOTCH_RUN)"; do \
-	    check=$${entry%%:*}; log=$(CHECK_LOGS)/final_$$check.log; \
-	    if eval "$${entry#*:}" > $$log 2>&1; then verdict=pass; else verdict=fail; fi; \
-	    line=$$(grep -m1 "^$$check: " $$log || echo "$$check: FAIL no summary line, see $$log"); \
-	    listed=$$(grep -s -m1 "^$$check[[:space:]]" signoff/pending || true); \
-	    if [ $$verdict = pass ] && [ -n "$$listed" ]; then \
-	        echo "$$line, but signoff/pending still lists it"; failed=1; \
-	    elif [ $$verdict = fail ] && [ -n "$$listed" ]; then \
-	        echo "$$line (pending)"; \
-	    else \
-	        echo "$$line"; [ $$verdict = pass ] || failed=1; \
-	    fi; \
-	done; \
+	@check() { \
+	    local name=$$1 log=$(CHECK_LOGS)/final_$$1.log verdict line listed; \
+	    shift; \
+	    if env "$$@" > $$log 2>&1; then verdict=pass; else verdict=fail; fi; \
+	    line=$$(grep -m1 "^$$name: " $$log || echo "$$name: FAIL no summary line, see $$log"); \
+	    listed=$$(grep -s -m1 "^$$name[[:space:]]" signoff/pending || true); \
+	    if [ $$verdict = pass ] && [ -n "$$listed" ]; then echo "$$line, but signoff/pending still lists it"; return 1; fi; \
+	    if [ $$verdict = fail ] && [ -n "$$listed" ]; then echo "$$line (pending)"; return 0; fi; \
+	    echo "$$line"; [ $$verdict = pass ]; \
+	}; \
+	failed=0; \
+	check scan_shift_sim $(SCAN_RUN) || failed=1; \
+	check fourstate $(FOURSTATE_RUN) || failed=1; \
+	check clock_tree $(CLOCK_RUN) || failed=1; \
+	check slvt_share $(SLVT_RUN) || failed=1; \
+	check utilization $(UTILIZATION_RUN) || failed=1; \
+	check notch $(NOTCH_RUN) || failed=1; \
 	exit $$failed
 
 # ------------------------------------------------------------------------------

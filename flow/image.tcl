@@ -10,7 +10,7 @@ gui::set_display_controls "Nets/Power"  visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Misc/Instances/Names" visible false
 
-# The offscreen window has no size, so the area is given: the die at 800 pixels wide
+# The offscreen window has no size, so the area is given: the die at 560 pixels wide
 set die [[ord::get_db_block] getDieArea]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { ord::dbu_to_microns $value }]
-save_image -area $area -width 800 [file normalize $build/$stage.png]
+save_image -area $area -width 560 [file normalize $build/$stage.png]
