@@ -23,7 +23,9 @@ for {set stage 0} {$stage < 6} {incr stage} {
     set net [odb::dbNet_create $block half_delay_net_$stage]
     [$delay findITerm Y] connect $net
 }
+# The mux drives the fixed root buffer, which is dont_touch
 foreach iterm $loads {
+    [$iterm getInst] setDoNotTouch 0
     $iterm disconnect
     $iterm connect $net
 }
