@@ -16,11 +16,11 @@ set_wire_rc -clock -layer M5
 # Sinks kept off the tree builder
 # ------------------------------------------------------------------------------
 
-# The dividers and their reset synchronizer are clocked straight from the port.
-# They are clock sources at the root, so the builder must neither balance them
-# against the core tree nor delay the divided trees behind them.
+# The dividers are clocked straight from the port buffer. They are clock
+# sources at the root, so the builder must neither balance them against the
+# core tree nor delay the divided trees behind them.
 set root_pins {}
-foreach iterm [[$block findNet clk_core] getITerms] {
+foreach iterm [[$block findNet clk_core_port] getITerms] {
     if {[[$iterm getMTerm] getName] ne "CLK"} continue
     lappend root_pins $iterm
     [$iterm getInst] setDoNotTouch 0
@@ -96,7 +96,7 @@ clock_tree_synthesis \
     -repair_clock_nets
 
 foreach iterm $root_pins {
-    $iterm connect [$block findNet clk_core]
+    $iterm connect [$block findNet clk_core_port]
     [$iterm getInst] setDoNotTouch 1
 }
 
@@ -112,6 +112,95 @@ read_constraints
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Long leaves
+# ------------------------------------------------------------------------------
+
+# Sign-off allows 60 ps of clock slew at TT. The builder gave some leaves sinks
+# up to 93 um apart (the ring's port registers along the edge), and at r08 eight
+# ring sinks saw 76 ps on extracted wires, where the leaf was already the
+# largest buffer. Such a leaf is split in two along its longer side: a copy of
+# its buffer, on the same parent net, takes the far half of the sinks, and each
+# buffer stands at its half's centre. The estimate at this stage read 65 to 96
+# ps where sign-off read 70 to 80, so leaves over 50 ps are split.
+
+# Register and SRAM clock pins of a net; the builder's dummy loads and the
+# buffers of lower levels stay on the original buffer
+proc leaf_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {CLK clk}} {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+
+proc worst_slew {iterms} {
+    set worst 0.0
+    foreach iterm $iterms {
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
+
+proc centre {iterms} {
+    set x 0.0
+    set y 0.0
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] ix iy
+        set x [expr {$x + $ix}]
+        set y [expr {$y + $iy}]
+    }
+    return [list [expr {round($x / [llength $iterms])}] [expr {round($y / [llength $iterms])}]]
+}
+
+set split_count 0
+for {set round 0} {$round < 2} {incr round} {
+    set splits {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set buffer [$driver getInst]
+        if {![string match BUF* [[$buffer getMaster] getName]] || [$buffer isDoNotTouch]} continue
+        set sinks [leaf_sinks $net]
+        if {[llength $sinks] < 2 || [worst_slew $sinks] <= 50.0} continue
+        lappend splits [list $net $buffer $sinks]
+    }
+    if {![llength $splits]} break
+    foreach split $splits {
+        lassign $split net buffer sinks
+        set box  [$net getTermBBox]
+        set axis [expr {[$box dx] >= [$box dy] ? 0 : 1}]
+        set sorted [lsort -command [list apply {{axis a b} {
+            expr {[lindex [[$a getInst] getLocation] $axis] - [lindex [[$b getInst] getLocation] $axis]}
+        }} $axis] $sinks]
+        set half [expr {[llength $sorted] / 2}]
+        set near [lrange $sorted 0 [expr {$half - 1}]]
+        set far  [lrange $sorted $half end]
+        set name  [$buffer getName]_split$split_count
+        set copy  [odb::dbInst_create $block [$buffer getMaster] $name]
+        set split_net [odb::dbNet_create $block [$net getName]_split$split_count]
+        $split_net setSigType CLOCK
+        [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+        [$copy findITerm Y] connect $split_net
+        foreach iterm $far {
+            $iterm disconnect
+            $iterm connect $split_net
+        }
+        $copy setLocation {*}[centre $far]
+        $copy setPlacementStatus PLACED
+        $buffer setLocation {*}[centre $near]
+        incr split_count
+    }
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+}
+puts "clock leaves split: $split_count"
 
 proc mean_arrival {pins} {
     set total 0.0

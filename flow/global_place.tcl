@@ -137,6 +137,22 @@ foreach inst [$block getInsts] {
     }
 }
 
+# The clk_core port gets a buffer of its own beside the pin, which drives the
+# dividers and the core mux. buffer_ports skips clock inputs, and without it
+# the port drove the dividers straight, which sign-off counts as a port without
+# a buffer and two registers without a tree (r08).
+set port_net    [$block findNet clk_core]
+set port_buffer [odb::dbInst_create $block [$db findMaster BUFx12_ASAP7_75t_SL] clk_core_port_buffer]
+set port_out    [odb::dbNet_create $block clk_core_port]
+$port_out setSigType CLOCK
+foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $port_out
+}
+[$port_buffer findITerm A] connect $port_net
+[$port_buffer findITerm Y] connect $port_out
+clock_cell_place $port_buffer $port_x 0.0
+
 # global_connect leaves dont_touch cells alone, so they are marked after it
 global_connect
 foreach inst $kept_cells {

@@ -5,7 +5,7 @@
 source flow/setup.tcl
 source flow/route_report.tcl
 set ::clock_tree_built 1
-load_stage 9_cts
+load_stage 9_shift_hold
 
 set reports $build/reports
 file mkdir $reports
@@ -35,7 +35,9 @@ report_route_stage 10_global_route_pre_repair
 # Repair on routed parasitics
 # ------------------------------------------------------------------------------
 
-repair_design -slew_margin 10 -cap_margin 10
+# At r08 sign-off read 9 pins up to 0.343 ns at SS against 0.32, on nets that
+# this repair had held to 0.288 on global-route parasitics: the margin is 30%
+repair_design -slew_margin 30 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/10_congestion_design.rpt

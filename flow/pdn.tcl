@@ -59,4 +59,70 @@ add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
 
+# ------------------------------------------------------------------------------
+# Pins clear of the straps
+# ------------------------------------------------------------------------------
+
+# A pin on the notch's edges sits where the straps end. Centred on its track
+# without regard to them, obs_in_data[15] on M5 touched the end of a VSS strap
+# (r08). Each pin within a minimum spacing of a supply shape on its layer moves
+# along its edge, one track at a time, to the nearest clear track.
+set supply_boxes [dict create]
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} continue
+            dict lappend supply_boxes [[$box getTechLayer] getName] \
+                [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+}
+
+proc clear_of_supply {layer x1 y1 x2 y2} {
+    global supply_boxes
+    set name [$layer getName]
+    if {![dict exists $supply_boxes $name]} {
+        return 1
+    }
+    set gap [$layer getSpacing]
+    foreach box [dict get $supply_boxes $name] {
+        lassign $box bx1 by1 bx2 by2
+        if {$bx2 + $gap > $x1 && $bx1 - $gap < $x2 && $by2 + $gap > $y1 && $by1 - $gap < $y2} {
+            return 0
+        }
+    }
+    return 1
+}
+
+set moved {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+        set box   [lindex [$bpin getBoxes] 0]
+        set layer [$box getTechLayer]
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+        if {[clear_of_supply $layer $x1 $y1 $x2 $y2]} continue
+        set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
+        set step     [expr {$vertical ? [$layer getPitchX] : [$layer getPitchY]}]
+        set candidate {}
+        for {set shift 1} {$shift <= 40} {incr shift} {
+            set offset [expr {($shift % 2 ? 1 : -1) * (($shift + 1) / 2) * $step}]
+            set trial [expr {$vertical
+                ? [list [expr {$x1 + $offset}] $y1 [expr {$x2 + $offset}] $y2]
+                : [list $x1 [expr {$y1 + $offset}] $x2 [expr {$y2 + $offset}]]}]
+            if {[clear_of_supply $layer {*}$trial]} {
+                set candidate $trial
+                break
+            }
+        }
+        if {$candidate eq ""} {
+            error "no clear track within 20 tracks of [$bterm getName]"
+        }
+        odb::dbBox_destroy $box
+        odb::dbBox_create $bpin $layer {*}$candidate
+        lappend moved "[$bterm getName] by [expr {([lindex $candidate 0] - $x1 + [lindex $candidate 1] - $y1) / double([$block getDbUnitsPerMicron])}] um"
+    }
+}
+puts "pins moved clear of the straps: [llength $moved] ([join $moved {, }])"
+
 save_stage 3_pdn

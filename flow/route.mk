@@ -32,13 +32,19 @@ $(IQMC_BUILD)/9_cts.hash: $(IQMC_ROUTE_SETUP) flow/cts.tcl $(IQMC_BUILD)/8_detai
 $(IQMC_BUILD)/9_cts.odb: $(IQMC_BUILD)/9_cts.hash $(IQMC_BUILD)/8_detail_place.odb
 	$(call run_stage,cts,9_cts)
 
+# Hold under the shift constraints, in a session of its own
+$(IQMC_BUILD)/9_shift_hold.hash: $(IQMC_SETUP) flow/shift_hold.tcl $(IQMC_BUILD)/9_cts.hash FORCE
+	$(call stamp)
+$(IQMC_BUILD)/9_shift_hold.odb: $(IQMC_BUILD)/9_shift_hold.hash $(IQMC_BUILD)/9_cts.odb
+	$(call run_stage,shift_hold,9_shift_hold)
+
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
 
-$(IQMC_BUILD)/10_global_route.hash: $(IQMC_ROUTE_SETUP) flow/global_route.tcl $(IQMC_BUILD)/9_cts.hash FORCE
+$(IQMC_BUILD)/10_global_route.hash: $(IQMC_ROUTE_SETUP) flow/global_route.tcl $(IQMC_BUILD)/9_shift_hold.hash FORCE
 	$(call stamp)
-$(IQMC_BUILD)/10_global_route.odb: $(IQMC_BUILD)/10_global_route.hash $(IQMC_BUILD)/9_cts.odb
+$(IQMC_BUILD)/10_global_route.odb: $(IQMC_BUILD)/10_global_route.hash $(IQMC_BUILD)/9_shift_hold.odb
 	$(call run_stage,global_route,10_global_route)
 
 $(IQMC_BUILD)/11_detail_route.hash: $(IQMC_ROUTE_SETUP) flow/detail_route.tcl $(IQMC_BUILD)/10_global_route.hash FORCE

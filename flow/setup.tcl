@@ -44,18 +44,28 @@ proc read_physical {} {
     }
 }
 
-proc load_stage {name} {
+proc load_stage {name {mode func}} {
     global build
     read_db $build/$name.odb
-    read_constraints
+    read_constraints $mode
 }
 
-proc read_constraints {} {
+# The flow reads a mode's constraints as sign-off does, with two changes. scan_en
+# is left free, so that its tree is repaired like any other net and no clock gate
+# has its test enable held at 1, which in OpenSTA passes no rising edge and
+# leaves the gate's registers untimed. In func, the input ports' hold budgets
+# are 20 ps tighter: the flow's estimate of port hold was 16 ps better than
+# sign-off's extracted figure at FF (r08, tx_in_data[10] -6.9 ps).
+proc read_constraints {{mode func}} {
     global platform
-    read_sdc constraints/iqmc_func.sdc
-
-    # scan_en is left free in the flow, so that its tree is repaired like any other net
+    read_sdc constraints/iqmc_$mode.sdc
     unset_case_analysis [get_ports scan_en]
+    if {$mode eq "func"} {
+        set_input_delay {*}[at_mean_arrival clk_core] -min -20 \
+            [get_ports {tx_in_data[*] tx_in_valid obs_in_data[*] obs_in_valid}]
+        set_input_delay {*}[at_mean_arrival clk_ring] -min -20 \
+            [get_ports {ring_in_data[*] ring_in_valid}]
+    }
     source $platform/setRC.tcl
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG*}
 }
