@@ -9,7 +9,7 @@ Runs
 Each run that decided something has a short record in this folder. The
 following table lists the runs, with their stage and main figures. Setup WNS
 and TNS are at the slow corner for clk_core, with ideal clocks and placement
-parasitics unless a record says otherwise. The r08 figures are sign-off's,
+parasitics unless a record says otherwise. The r08 and later figures are sign-off's,
 with extracted parasitics, worst over both modes and all corners. Figures resting on the SRAMs'
 typical-only timing views are estimates.
 
@@ -24,4 +24,5 @@ r05 clock trees, global route   global route   +6.7     0        +8.5 0        n
 r06 first detailed route        stopped in DRT n/a      n/a      n/a  0        40  70,581 + 18 SRAM
 r07 freeze, outline, clock root global route   +5.2     0        +9.1 0        n/a 69,109 + 18 SRAM
 r08 route, sign-off, ECO trial  sign-off       +18.9    0        -97  0        0   68,942 + 18 SRAM
+r09 repairs ahead of the route  sign-off       +4.6     0        -10  0        0   69,928 + 18 SRAM
 === =========================== ============== ======== ======== ==== ======== === ======================
