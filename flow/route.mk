@@ -52,13 +52,19 @@ $(IQMC_BUILD)/11_detail_route.hash: $(IQMC_ROUTE_SETUP) flow/detail_route.tcl $(
 $(IQMC_BUILD)/11_detail_route.odb: $(IQMC_BUILD)/11_detail_route.hash $(IQMC_BUILD)/10_global_route.odb
 	$(call run_stage,detail_route,11_detail_route)
 
+# Last repairs on extracted parasitics, and the route again
+$(IQMC_BUILD)/12_eco.hash: $(IQMC_ROUTE_SETUP) flow/eco.tcl $(IQMC_BUILD)/11_detail_route.hash FORCE
+	$(call stamp)
+$(IQMC_BUILD)/12_eco.odb: $(IQMC_BUILD)/12_eco.hash $(IQMC_BUILD)/11_detail_route.odb
+	$(call run_stage,eco,12_eco)
+
 # ------------------------------------------------------------------------------
 # Fill, final database and GDS
 # ------------------------------------------------------------------------------
 
-$(IQMC_BUILD)/6_final.hash: $(IQMC_ROUTE_SETUP) flow/finish.tcl $(IQMC_BUILD)/11_detail_route.hash FORCE
+$(IQMC_BUILD)/6_final.hash: $(IQMC_ROUTE_SETUP) flow/finish.tcl $(IQMC_BUILD)/12_eco.hash FORCE
 	$(call stamp)
-$(IQMC_BUILD)/6_final.odb: $(IQMC_BUILD)/6_final.hash $(IQMC_BUILD)/11_detail_route.odb
+$(IQMC_BUILD)/6_final.odb: $(IQMC_BUILD)/6_final.hash $(IQMC_BUILD)/12_eco.odb
 	$(call run_stage,finish,6_final)
 
 # The technology file names its LEFs relative to the DEF's folder; streamed from
