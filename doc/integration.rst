@@ -56,7 +56,11 @@ scan_in*, scan_out* scan_clk 4.0 ns     shift mode only
 =================== ======== ========== ===============
 
 Inputs are taken as driven by BUFx2_ASAP7_75t_R and clock ports by
-BUFx4_ASAP7_75t_R. Outputs drive 5 fF. No port is on a divided clock, so the
+BUFx4_ASAP7_75t_R in sign-off. The Liberty models are written with the
+ports undriven, since a driving cell would be counted into every arc and
+hide hold at the parent. Each port that switches has a buffer at its pin;
+clk_core's is a BUFx12 that drives the two clock dividers and the core clock
+mux. Outputs drive 5 fF. No port is on a divided clock, so the
 parent needs no divided clock at the boundary.
 
 4 Clocks, resets and test
