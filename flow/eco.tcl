@@ -41,8 +41,11 @@ eco_figures before
 set before [masters]
 
 # At r09 sign-off read 2 pins over 0.32 ns at SS and hold -10.4 ps at FF on the
-# SRAMs' write data; both show on these parasitics as they did at sign-off
-repair_design -slew_margin 10 -cap_margin 10
+# SRAMs' write data; both show on these parasitics as they did at sign-off.
+# With a slew margin of 10%, the route that follows left 6 pins over the limit
+# (r10), one of them still over after the threshold swaps of 13_vt_eco (r11):
+# the margin is 20%.
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -hold -hold_margin 10 -max_buffer_percent 2
 
 # New and resized cells are legalized with every other cell locked

@@ -58,13 +58,19 @@ $(IQMC_BUILD)/12_eco.hash: $(IQMC_ROUTE_SETUP) flow/eco.tcl $(IQMC_BUILD)/11_det
 $(IQMC_BUILD)/12_eco.odb: $(IQMC_BUILD)/12_eco.hash $(IQMC_BUILD)/11_detail_route.odb
 	$(call run_stage,eco,12_eco)
 
+# Threshold swaps, which change no wire
+$(IQMC_BUILD)/13_vt_eco.hash: $(IQMC_ROUTE_SETUP) flow/vt_eco.tcl $(IQMC_BUILD)/12_eco.hash FORCE
+	$(call stamp)
+$(IQMC_BUILD)/13_vt_eco.odb: $(IQMC_BUILD)/13_vt_eco.hash $(IQMC_BUILD)/12_eco.odb
+	$(call run_stage,vt_eco,13_vt_eco)
+
 # ------------------------------------------------------------------------------
 # Fill, final database and GDS
 # ------------------------------------------------------------------------------
 
-$(IQMC_BUILD)/6_final.hash: $(IQMC_ROUTE_SETUP) flow/finish.tcl $(IQMC_BUILD)/12_eco.hash FORCE
+$(IQMC_BUILD)/6_final.hash: $(IQMC_ROUTE_SETUP) flow/finish.tcl $(IQMC_BUILD)/13_vt_eco.hash FORCE
 	$(call stamp)
-$(IQMC_BUILD)/6_final.odb: $(IQMC_BUILD)/6_final.hash $(IQMC_BUILD)/12_eco.odb
+$(IQMC_BUILD)/6_final.odb: $(IQMC_BUILD)/6_final.hash $(IQMC_BUILD)/13_vt_eco.odb
 	$(call run_stage,finish,6_final)
 
 # The technology file names its LEFs relative to the DEF's folder; streamed from

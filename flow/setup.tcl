@@ -65,6 +65,11 @@ proc read_constraints {{mode func}} {
             [get_ports {tx_in_data[*] tx_in_valid obs_in_data[*] obs_in_valid}]
         set_input_delay {*}[at_mean_arrival clk_ring] -min -20 \
             [get_ports {ring_in_data[*] ring_in_valid}]
+    } elseif {$mode eq "shift"} {
+        # At r11 sign-off read hold -2.8 ps at FF from scan_in[0] to its chain's
+        # first flop, where the flow's two-corner session read more than 2 ps
+        # of slack: the scan inputs' budgets are 10 ps tighter in the flow
+        set_input_delay {*}[at_mean_arrival scan_clk] -min -10 [get_ports {scan_in[*]}]
     }
     source $platform/setRC.tcl
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG*}

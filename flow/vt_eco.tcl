@@ -1,0 +1,120 @@
+# ==============================================================================
+# vt_eco.tcl    Threshold swaps on the routed iqmc, under the shift constraints
+# ==============================================================================
+
+source flow/setup.tcl
+source flow/route_report.tcl
+set ::clock_tree_built 1
+load_stage 12_eco shift
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+# A cell and its twins of the other thresholds have the same outline and pins,
+# so a swap between them changes no wire: this stage needs no route. The
+# repair of 12_eco routed every net again, which gave new long nets over the
+# slew limit and new hold misses under the shift constraints (r10).
+foreach corner {slow fast} {
+    read_spef -corner $corner $build/12_eco.spef
+}
+set_propagated_clock [all_clocks]
+
+proc twin {inst vt} {
+    global db
+    set master [[$inst getMaster] getName]
+    if {![regsub {_ASAP7_75t_(L|R|SL)$} $master "_ASAP7_75t_$vt" name] || $name eq $master} {
+        return ""
+    }
+    return [$db findMaster $name]
+}
+
+proc swap {inst vt} {
+    set master [twin $inst $vt]
+    if {$master eq "" || $master eq "NULL"} {
+        return 0
+    }
+    puts "vt_eco: [$inst getName] [[$inst getMaster] getName] to [$master getName]"
+    $inst swapMaster $master
+    return 1
+}
+
+# ------------------------------------------------------------------------------
+# Slew
+# ------------------------------------------------------------------------------
+
+# A pin over 0.30 ns at SS (the limit is 0.32) has its net's driver taken to
+# SLVT: at r10 these were NAND2x1 and placement buffers in RVT and LVT on
+# single 50 um wires
+set slew_swaps 0
+foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input"} continue
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew] || $slew <= 300.0} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set net   [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    incr slew_swaps [swap [$driver getInst] SL]
+}
+puts "vt_eco: $slew_swaps drivers to SLVT for slew"
+
+# ------------------------------------------------------------------------------
+# Hold in shift mode
+# ------------------------------------------------------------------------------
+
+# Each endpoint below 2 ps at FF has the cells of its worst path taken to RVT,
+# the slowest threshold, one at a time from the endpoint back to the launching
+# register, until it is 2 ps clear. These paths cross domains, which in func
+# are timed with a relaxed hold or none, and in shift share scan_clk.
+# The path's pins run from the endpoint back through the data path to the
+# launching register's clock pin, and on through the clock tree
+proc path_cells {path_end} {
+    set cells {}
+    set endpoint [[sta::sta_to_db_pin [$path_end pin]] getInst]
+    foreach pin [[$path_end path] pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL"} break
+        set inst [$iterm getInst]
+        if {$inst ne $endpoint && [lsearch -exact $cells $inst] < 0} {
+            lappend cells $inst
+        }
+        if {[[$iterm getMTerm] getName] eq "CLK"} break
+    }
+    return $cells
+}
+
+proc endpoint_slack {name} {
+    set ends [find_timing_paths -path_delay min -to [get_pins $name] -corner fast]
+    return [sta::time_sta_ui [[lindex $ends 0] slack]]
+}
+
+# The scan inputs' hold budgets are 10 ps tighter here than at sign-off, as in
+# every stage under the shift constraints (read_constraints in setup.tcl)
+set hold_swaps 0
+set missed {}
+set ends [find_timing_paths -path_delay min -corner fast -group_path_count 1000 \
+    -endpoint_path_count 1 -slack_max [sta::time_ui_sta 2.0]]
+set todo {}
+foreach path_end $ends {
+    lappend todo [get_full_name [$path_end pin]] [path_cells $path_end]
+}
+foreach {endpoint cells} $todo {
+    set slack [endpoint_slack $endpoint]
+    foreach inst $cells {
+        if {$slack >= 2.0} break
+        if {[swap $inst R]} {
+            incr hold_swaps
+            set slack [endpoint_slack $endpoint]
+        }
+    }
+    puts [format "vt_eco: %s hold %.1f ps" $endpoint $slack]
+    if {$slack < 0.0} {
+        lappend missed $endpoint
+    }
+}
+puts "vt_eco: $hold_swaps cells to RVT for hold, [llength $missed] endpoints still below 0"
+puts [format "vt_eco: shift hold %.1f ps, setup %.1f ps" [sta::worst_slack -min] [sta::worst_slack -max]]
+report_check_types -max_slew -violators
+
+save_stage 13_vt_eco
