@@ -27,4 +27,5 @@ r08 route, sign-off, ECO trial  sign-off       +18.9    0        -97  0        0
 r09 repairs ahead of the route  sign-off       +4.6     0        -10  0        0   69,928 + 18 SRAM
 r10 ECO, routed again in full   sign-off       +10.5    0        -5.8 0        0   70,381 + 18 SRAM
 r11 threshold swaps, no wire    sign-off, part n/a      n/a      -2.8 0        0   70,381 + 18 SRAM
+r12 whole flow, empty folder    sign-off       +9.6     0        +0.9 0        0   70,417 + 18 SRAM
 === =========================== ============== ======== ======== ==== ======== === ======================

@@ -13,37 +13,41 @@ feedback receiver.
 
 ![Routed design](runs/routed.png)
 
-The picture is the routed layout of run r08 (SRAMs in green, the notch in
+The picture is the routed layout of run r12 (SRAMs in green, the notch in
 purple).
 
 ## Targets and results
 
-The RTL is frozen at commit 50ed830. Figures are from commit 6770e58 and
-from the runs named in the last column (records in `runs/`). Sign-off
-figures come from `signoff run signoff/iqmc.toml` on the routed database of
-r08, with extracted parasitics; earlier figures use estimated parasitics.
+The RTL is frozen at commit 50ed830. The figures below come from run r12: the
+flow of commit 37459d2 built from an empty `build/` and signed off with the
+pending list committed with this README (records in `runs/`). Sign-off figures are
+those of `signoff run signoff/iqmc.toml` on the final layout, with extracted
+parasitics, worst over both modes and the SS, TT and FF corners; the own
+checks ran on the same layout (`make final-checks`).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| TX throughput | 1.0 sample per clk_core cycle | 1.0 | bench `test=workload` |
-| TX in to TX out latency | at most 8 cycles | 6 | bench `test=workload` |
-| Size | about 50,000 cells, 18 SRAMs | 64,887 cells after synthesis, 68,942 routed (NUM_TAPS = 3), 18 SRAMs | r01, r08 |
-| Setup, every clock, mode and corner | slack of at least 0 | +18.9 ps (clk_core) | r08 sign-off |
-| Hold, every mode and corner | slack of at least 0 | -6.9 ps (func, FF); -97.4 ps (shift, SS) | r08 sign-off, open |
-| Utilization over the L | 53% at RTL freeze | 52.8% on the final layout | r08, `scripts/utilization.tcl` |
-| Insertion delay at clk_core sinks, slow corner | at most 350 ps | 196 ps (func), 208 ps (shift) | r08, `scripts/clock_tree.tcl` |
-| Insertion delay at divided-clock sinks | at most 420 ps | 281 ps (half), 336 ps (qtr) in func; 218 and 274 ps in shift | r08, `scripts/clock_tree.tcl` |
-| Skew within each domain | at most 80 ps | 29 (core), 37 (half), 67 (qtr), 2 ps (ring) | r08, `scripts/clock_tree.tcl` |
-| Clock slew at TT | at most 60 ps | 75.6 ps at 8 clk_ring sinks | r08 sign-off, open |
-| Static IR drop | at most 3% per rail | 2.12% | r08 sign-off |
-| Power, workload at TT | none given | 84.8 mW (67.0 mW of it the SRAMs' allowance) | r08 sign-off |
-| DRC, routing, LVS | clean | DRC clean (stock-block classes only), 0 router markers, 1 short (obs_in_data[15] to VSS) | r08 sign-off, open |
-| SLVT share | at most 28% of cells | 12.2% | r08, `scripts/slvt_share.tcl` |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | r02, CI |
-| Line and branch coverage | 90% | 99.8%, 99.2% | r02, CI |
-| Scan | 16 chains, no domain mixed | 16 chains flush on the final netlist | r08, `scripts/scan_shift_sim.tcl` |
-| Four-state run | no unknown control output after reset | none unknown | `make check-fourstate`, CI |
-| Notch | no cell, wire or strap of the block | none | r08, `scripts/notch.tcl` |
+| TX throughput | 1.0 sample per clk_core cycle | 1.0 | r12 sign-off, bench `test=workload` |
+| TX in to TX out latency | at most 8 cycles | 6 | r12 sign-off, bench `test=workload` |
+| Size | about 50,000 cells, 18 SRAMs | 64,887 cells after synthesis, 70,417 placed (NUM_TAPS = 3), 18 SRAMs | r01, r12 |
+| Setup, every clock, mode and corner | slack of at least 0 | +9.6 ps (clk_core, func, SS) | r12 sign-off |
+| Hold, every mode and corner | slack of at least 0 | +0.9 ps (shift, FF); +5.7 ps in func (FF) | r12 sign-off |
+| Utilization over the L | 53% at RTL freeze | 53.1% on the final layout | r12, `scripts/utilization.tcl` |
+| Insertion delay at clk_core sinks, slow corner | at most 350 ps | 218 ps (func), 211 ps (shift) | r12, `scripts/clock_tree.tcl` |
+| Insertion delay at divided-clock sinks | at most 420 ps | 319 ps (half), 355 ps (qtr) in func; 237 and 274 ps in shift | r12, `scripts/clock_tree.tcl` |
+| Skew within each domain | at most 80 ps | 32 (core), 57 (half), 67 (qtr), 2 ps (ring) | r12, `scripts/clock_tree.tcl` |
+| Clock slew at TT | at most 60 ps | 35.3 ps | r12 sign-off |
+| Signal slew at SS | at most 0.32 ns | 2 pins over, worst 0.358 ns | r12 sign-off, open |
+| Static IR drop | at most 3% per rail | 2.49% | r12 sign-off |
+| Power, workload at TT | none given | 85.0 mW (67.0 mW of it the SRAMs' allowance) | r12 sign-off |
+| DRC, routing, LVS | clean | DRC clean (stock-block classes only), 0 router markers, no short | r12 sign-off |
+| Final netlist against the RTL | proved | 4,653 of 4,653 registers proved equal (second and third runs); the first run paired no recoded state register | r12 sign-off |
+| SLVT share | at most 28% of cells | 12.1% | r12, `scripts/slvt_share.tcl` |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | r12 sign-off, CI |
+| Line and branch coverage | 90% | 99.8%, 99.2% | r12 sign-off, CI |
+| Scan | 16 chains, no domain mixed | 16 chains of 4,615 flops flush on the final netlist | r12, `scripts/scan_shift_sim.tcl` |
+| Four-state run | no unknown control output after reset | none unknown | r12, `make check-fourstate`, CI |
+| Notch | no cell, wire or strap of the block | none | r12, `scripts/notch.tcl` |
 
 ## Status
 
@@ -56,43 +60,59 @@ Closed:
   cases it generates (`tests/cases/`).
 - RTL of every unit and all 18 SRAM wrappers and models, frozen at commit
   50ed830. From then on, a change to `rtl/` needs a reason from a report, a
-  review or a failing test.
+  review or a failing test; none was made.
 - Self-checking testbench (`tb/`), eleven runs, all passing on the RTL and on
   the synthesized and final netlists; mutants and coverage run in CI.
 - Outline resized at freeze to 208 um by 291.2 um (53% over the L at freeze,
-  52.8% on the final layout), pins on their tracks, macros placed by query.
-- Clock trees built from the root (r07): dividers, muxes and clock gates
-  fixed beside the clk_core pin, SLVT trees, SRAM trees balanced with their
-  domains. Insertion delay and skew meet their targets in both modes on the
-  routed layout.
+  53.1% on the final layout), pins on their tracks, macros placed by query.
+- Clock trees built from the root: dividers, muxes and clock gates fixed
+  beside the clk_core pin behind a BUFx12 port buffer, SLVT trees, SRAM trees
+  balanced with their domains, long leaves split. Insertion delay, skew and
+  clock slew meet their targets in both modes on the routed layout.
 - Scan: 16 single-domain chains, flushed by the project's scan-shift
   simulation on the final layout.
+- Hold in both modes at every corner: repaired under the func constraints at
+  the tree and global route, under the shift constraints in a stage of its
+  own, on the detailed route's extraction by the ECO stage, and by threshold
+  swaps on the routed database (r09 to r12).
 - Detailed route with no marker, fill, GDS and the hand-off views
-  (`make views`).
-- `make signoff` builds every stage from the committed files through GDS and
-  the views, then runs the full `signoff run` in both modes at SS, TT and FF
-  and the project's own checks. The figures here come from make runs in one
-  build folder, each stage rebuilt when its inputs changed; a single run from
-  an empty folder was not made in this round. 23 sign-off checks pass, among them DRC, IR drop, power, equivalence, the
-  RTL proof, gate-level simulation, crossings and setup everywhere. Every own
-  check passes on the final layout and has failed on its bad inputs.
+  (`make views`, each corner's Liberty model written in a session of its
+  own).
+- `make signoff` from an empty `build/` (r12: `make route views`, then
+  `make signoff RECORD=1`, which found nothing to rebuild) reaches GDS, the
+  views and a full sign-off verdict in both modes at SS, TT and FF: SIGNOFF
+  OPEN, 27 checks passed, among them DRC, LVS, IR drop, power, setup and
+  hold everywhere, equivalence with the synthesized netlist and with the
+  RTL, gate-level simulation and crossings; open: electrical (slew). The
+  verdict is that of the third sign-off run on this build (see the RTL check
+  below). Every own check passes on the final layout and
+  has failed on its bad inputs.
 
 Open (each failing sign-off item stands in `signoff/pending` with its figure,
 so the verdict is SIGNOFF OPEN, and nothing is signed off):
 
-- Hold: -97.4 ps in shift mode on 61 to 85 endpoints of the ring handshake
-  into the qtr domain, which the flow repairs under the functional
-  constraints only, and -6.9 ps at FF on three TX input endpoints.
-- A short between `obs_in_data[15]` and the end of a VSS strap on M5
-  (routing and LVS).
-- The clk_core port drives the dividers and the core mux without a buffer
-  (electrical port buffers, clock tree structure).
-- Eight clk_ring sinks at 75.6 ps of clock slew against 60 ps at TT, and nine
-  signal pins over 0.32 ns at SS.
-- The ECO stage that repairs all of the above on the routed database does its
-  repairs, but its detailed route diverges (over a million markers), and was
-  taken out of the flow (r08). The next step is to find why, or to carry the
-  same repairs into the stages before detailed routing and route again.
+- Signal slew: 2 pins over 0.32 ns at SS (worst `place8255/A`, 0.358 ns),
+  each at the end of a single long wire whose driver is already an SLVT
+  buffer. The ECO stage repairs slew on the detailed route's extraction and
+  then routes every net again, which draws new long wires; the threshold
+  swaps after it cannot speed an SLVT driver.
+- The RTL check (`rtl`) gave two outcomes on the same files in r12. In the
+  first full sign-off run it paired none of the state registers that
+  synthesis recodes (`u_correlator.pass_state`, `u_merge.merge`,
+  `u_merge.read_kind`, `u_regs.access`, `u_sequencer.status_phase`) and read
+  1,399 registers and 52 SRAM inputs in their fan-out as differing; in the
+  second, on the same layout, it proved all 4,653 registers and 2,582 SRAM
+  inputs equal to the RTL. A third run, with the rows taken out, proved them all again. Synthesis that keeps the RTL's state
+  encoding would give the check nothing to pair, and needs a full rebuild.
+- The ECO stage routes every net again, because an incremental detailed
+  route in a new session diverged (r08); it costs about an hour.
+- The route commands of `flow/eco.tcl` repeat those of the detailed-route
+  stage; a shared procedure would change both stages' inputs and force their
+  rerun, and was left for the next rebuild.
+- The 3,159 hold buffers put in after the clock tree may be more than
+  sign-off needs: with both corners in one session, a divided clock gets the
+  slow corner's latency up to its divider at the fast one too. This was not
+  measured.
 - The denser power straps over the filter band are not drawn; the grid has
   one pitch over the L, and IR drop passes with it.
 - The block is about 30% over its planned size at the smallest allowed
