@@ -113,3 +113,12 @@ min    = 1.0
 [[goal]]
 figure = "bench_tx_latency_cycles"
 max    = 8
+
+# ------------------------------------------------------------------------------
+# Outline, sized at RTL freeze for 53% utilization over the L
+# ------------------------------------------------------------------------------
+
+# Bounding box of the 208 x 291.2 um outline (1.4:1), notch included
+[[goal]]
+figure = "die_area_um2"
+max    = 60570
