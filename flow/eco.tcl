@@ -1,22 +1,24 @@
 # ==============================================================================
-# eco.tcl    Last repairs on the routed iqmc, and its route again
+# eco.tcl    Last repairs on the routed iqmc, rerouting only their nets
 # ==============================================================================
 
 source flow/setup.tcl
 source flow/route_report.tcl
+source flow/route_common.tcl
 set ::clock_tree_built 1
 load_stage 11_detail_route
 
 set block [ord::get_db_block]
 set reports $build/reports
 file mkdir $reports
+set started [clock seconds]
 
 # ------------------------------------------------------------------------------
-# Repairs on extracted parasitics
+# Parasitics and routing state
 # ------------------------------------------------------------------------------
 
 # The detailed-route stage wrote its extraction before anything else touched
-# the wires; the kit has one rule set, so both corners read the same file
+# the wires
 foreach corner {slow fast} {
     read_spef -corner $corner $build/11_detail_route.spef
 }
@@ -28,35 +30,42 @@ proc eco_figures {label} {
     puts [format "eco %s: setup %.1f ps, hold %.1f ps" $label $setup $hold]
 }
 
-proc masters {} {
+proc cell_states {} {
     global block
-    set found [dict create]
+    set states [dict create]
     foreach inst [$block getInsts] {
-        dict set found [$inst getName] [[$inst getMaster] getName]
+        dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
     }
-    return $found
+    return $states
 }
 
 eco_figures before
-set before [masters]
+set before [cell_states]
+
+# The global router keeps the guides of every net from the saved database and
+# tracks the nets that the repairs touch, so that only those get new guides
+set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
+set_global_routing_layer_adjustment $route_signal_layers 0.25
+global_route -start_incremental
+
+# ------------------------------------------------------------------------------
+# Repairs on extracted parasitics
+# ------------------------------------------------------------------------------
 
 # At r09 sign-off read 2 pins over 0.32 ns at SS and hold -10.4 ps at FF on the
 # SRAMs' write data; both show on these parasitics as they did at sign-off.
-# With a slew margin of 10%, the route that follows left 6 pins over the limit
-# (r10), one of them still over after the threshold swaps of 13_vt_eco (r11):
-# the margin is 20%.
+# The second repair_design takes the nets of the new hold buffers, which the
+# first never saw.
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -hold -hold_margin 10 -max_buffer_percent 2
+repair_design -slew_margin 20 -cap_margin 10
 
 # New and resized cells are legalized with every other cell locked
-set after   [masters]
-set changed {}
-set locked  {}
+set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
-        lappend changed $name
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -66,50 +75,104 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-puts "eco: [llength $changed] cells new or resized"
 eco_figures repaired
 
 # ------------------------------------------------------------------------------
-# Route again
+# Nets to route again
 # ------------------------------------------------------------------------------
 
-# A detailed route of only the changed nets, in a session that holds no global
-# route of its own, rerouted every net over its old wires and met over a million
-# markers (commit f673c84). Every signal wire is therefore removed, the global
-# route is made again with the settings of its stage, and the detailed route
-# starts from it as its stage does, around cells that moved only where changed.
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+# Every net on a new, resized or moved cell loses its wires, and so does every
+# net whose old driver or load was removed
+set after [cell_states]
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
+        lappend changed $inst
     }
 }
 
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
-pin_access
-global_route -congestion_iterations 50 -verbose \
-    -congestion_report_file $reports/12_eco_congestion.rpt
-
-detailed_route \
-    -output_drc $reports/12_eco.drc \
-    -verbose 1
-if {[repair_antennas -iterations 3]} {
-    detailed_route \
-        -output_drc $reports/12_eco_antenna.drc \
-        -verbose 1
-}
-set antennas [check_antennas -report_file $reports/12_eco_antennas.txt]
-set markers  [drt::detailed_route_num_drvs]
-
-set unrouted 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getITermCount] + [$net getBTermCount] < 2} continue
-    if {[$net getWire] eq "NULL"} {
-        incr unrouted
+set reroute [dict create]
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        dict set reroute [$net getName] $net
     }
 }
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    if {[$net getITermCount] + [$net getBTermCount] < 2} {
+        dict set reroute [$net getName] $net
+    }
+}
+
+proc destroy_wires {nets} {
+    set count 0
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr count
+        }
+    }
+    return $count
+}
+
+set destroyed [destroy_wires [dict values $reroute]]
+puts "eco: [llength $changed] cells new, resized or moved, [dict size $reroute] nets to route, $destroyed wires removed"
+
+global_route -end_incremental -congestion_report_file $reports/12_eco_congestion.rpt
+set placed_at [clock seconds]
+
+# ------------------------------------------------------------------------------
+# Route
+# ------------------------------------------------------------------------------
+
+# The router can stop with DRT-1231, a pin without an access point, on a net
+# the repairs never touched. That net loses its wires as well and the route
+# starts again.
+proc blocked_pins {log} {
+    set pins {}
+    if {![file readable $log]} {
+        return $pins
+    }
+    set channel [open $log]
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    close $channel
+    return [lsort -unique $pins]
+}
+
+set log $build/logs/12_eco.log
+set handled {}
+for {set attempt 1} {1} {incr attempt} {
+    if {![catch {route_detail 12_eco} figures]} break
+    set pins [blocked_pins $log]
+    set nets {}
+    foreach pin $pins {
+        if {$pin in $handled} continue
+        lappend handled $pin
+        set iterm [$block findITerm $pin]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            lappend nets [$iterm getNet]
+        }
+    }
+    if {$attempt >= 4 || ![llength $nets]} {
+        error "eco: detailed route stopped ($figures) with no new blocked pin to clear"
+    }
+    incr destroyed [destroy_wires $nets]
+    foreach net $nets {
+        dict set reroute [$net getName] $net
+    }
+    puts "eco: route attempt $attempt stopped on [llength $nets] blocked pins, their nets lose their wires"
+}
+set routed_at [clock seconds]
+puts [format "eco: %d nets routed again, %d wires removed, %d s to repair and guide, %d s to route" \
+    [dict size $reroute] $destroyed [expr {$placed_at - $started}] [expr {$routed_at - $placed_at}]]
 
 save_stage 12_eco
 
@@ -117,16 +180,10 @@ save_stage 12_eco
 # Figures on extracted parasitics
 # ------------------------------------------------------------------------------
 
-# The database is saved first, because extraction drops the router's patches
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/12_eco.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $build/12_eco.spef
-}
+extract_stage 12_eco
 eco_figures routed
-report_route_stage 12_eco [list drc_markers $markers unrouted_nets $unrouted antenna_nets $antennas]
-
-if {$markers > 0 || $unrouted > 0 || $antennas > 0} {
-    puts "WARNING: the ECO's route left $markers DRC markers, $unrouted unrouted nets and $antennas antenna nets"
-}
+dict set figures eco_cells [llength $changed]
+dict set figures eco_nets [dict size $reroute]
+dict set figures eco_route_s [expr {$routed_at - $placed_at}]
+report_route_stage 12_eco $figures
+route_warning 12_eco $figures
