@@ -35,6 +35,8 @@ export CORNER             = WC
 export ASAP7_USE_VT       = LVT RVT SLVT
 export SYNTH_HDL_FRONTEND = slang
 export ADDER_MAP_FILE     =
-export SYNTH_ARGS         = -noabc
+# Yosys recodes state machines by default, which leaves the final netlist's
+# state registers without partners in the RTL: -nofsm keeps the RTL's codes
+export SYNTH_ARGS         = -noabc -nofsm
 export SYNTH_HIER_SEPARATOR = .
 export SKIP_REPORT_METRICS  = 1

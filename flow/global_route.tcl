@@ -16,8 +16,9 @@ file mkdir $reports
 
 # M1 carries only the cell pins and rails; signals route on M2 to M7 and the
 # clock trees on M4 to M7
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+source flow/route_common.tcl
+set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
+set_global_routing_layer_adjustment $route_signal_layers 0.25
 
 # ------------------------------------------------------------------------------
 # Route
@@ -48,6 +49,15 @@ repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/10_congestion_timing.rpt
+
+# Timing repair changes drivers and loads after the slew repair above, so the
+# slew repair runs again. At r12 the detailed route's extraction read 18 pins
+# above 256 ps, up to 279 ps, which the ECO then had to repair.
+estimate_parasitics -global_routing
+repair_design -slew_margin 30 -cap_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/10_congestion_final.rpt
 
 # ------------------------------------------------------------------------------
 # Antennas

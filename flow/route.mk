@@ -7,8 +7,8 @@ ifndef IQMC_BUILD
 include flow/flow.mk
 endif
 
-IQMC_VIEWS       := build/views
-IQMC_ROUTE_SETUP := $(IQMC_SETUP) flow/route_report.tcl
+IQMC_VIEWS       ?= build/views
+IQMC_ROUTE_SETUP := $(IQMC_SETUP) flow/route_report.tcl flow/route_common.tcl
 IQMC_PLATFORM     = $(FLOW_HOME)/platforms/asap7
 IQMC_LEFS         = $(IQMC_PLATFORM)/lef/asap7_tech_1x_201209.lef \
                     $(foreach vt,L R SL,$(IQMC_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -17,7 +17,7 @@ IQMC_GDS_CELLS    = $(foreach vt,L R SL,$(IQMC_PLATFORM)/gds/asap7sc7p5t_28_$(vt
 
 .PHONY: route views
 
-route: $(IQMC_BUILD)/6_final.odb $(IQMC_BUILD)/6_final.gds $(IQMC_BUILD)/routed.png
+route: $(IQMC_BUILD)/6_final.odb $(IQMC_BUILD)/6_final.gds $(IQMC_BUILD)/routed.png $(IQMC_BUILD)/final.png
 
 views: $(IQMC_VIEWS)/iqmc.gds $(IQMC_VIEWS)/iqmc.lef $(IQMC_VIEWS)/iqmc.v $(IQMC_VIEWS)/iqmc.pins \
        $(foreach corner,slow fast,$(IQMC_VIEWS)/iqmc_$(corner).lib $(IQMC_VIEWS)/iqmc_$(corner).spef) \
@@ -27,9 +27,15 @@ views: $(IQMC_VIEWS)/iqmc.gds $(IQMC_VIEWS)/iqmc.lef $(IQMC_VIEWS)/iqmc.v $(IQMC
 # Clock trees
 # ------------------------------------------------------------------------------
 
-$(IQMC_BUILD)/9_cts.hash: $(IQMC_ROUTE_SETUP) flow/cts.tcl $(IQMC_BUILD)/8_detail_place.hash FORCE
+# Spare gates for metal-only fixes, tied off, over the filter and the estimator
+$(IQMC_BUILD)/8_spares.hash: $(IQMC_SETUP) flow/spares.tcl $(IQMC_BUILD)/8_detail_place.hash FORCE
 	$(call stamp)
-$(IQMC_BUILD)/9_cts.odb: $(IQMC_BUILD)/9_cts.hash $(IQMC_BUILD)/8_detail_place.odb
+$(IQMC_BUILD)/8_spares.odb: $(IQMC_BUILD)/8_spares.hash $(IQMC_BUILD)/8_detail_place.odb
+	$(call run_stage,spares,8_spares)
+
+$(IQMC_BUILD)/9_cts.hash: $(IQMC_ROUTE_SETUP) flow/cts.tcl $(IQMC_BUILD)/8_spares.hash FORCE
+	$(call stamp)
+$(IQMC_BUILD)/9_cts.odb: $(IQMC_BUILD)/9_cts.hash $(IQMC_BUILD)/8_spares.odb
 	$(call run_stage,cts,9_cts)
 
 # Hold under the shift constraints, in a session of its own
@@ -97,11 +103,35 @@ $(IQMC_BUILD)/routed.png: $(IQMC_BUILD)/6_final.odb flow/image.tcl
 	    > $(IQMC_BUILD)/logs/6_image.log 2>&1 || { tail -20 $(IQMC_BUILD)/logs/6_image.log; exit 1; }
 	mv $(IQMC_BUILD)/6_final.png $@
 
+# Units, macros, notch and pin edges, for the README; KLayout's module is in
+# the kit tools' Python
+$(IQMC_BUILD)/final.png: $(IQMC_BUILD)/6_final.odb flow/picture.py
+	@echo "[flow] final picture"
+	$(PYTHON_EXE) flow/picture.py --def $(IQMC_BUILD)/6_final.def \
+	    --run "commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)" --out $@ \
+	    > $(IQMC_BUILD)/logs/6_picture.log 2>&1 || { tail -20 $(IQMC_BUILD)/logs/6_picture.log; exit 1; }
+
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-$(IQMC_BUILD)/views.hash: $(IQMC_SETUP) flow/views.tcl flow/views_corner.tcl flow/views_mode.tcl \
+IQMC_VIEW_CORNERS := slow typical fast
+IQMC_VIEW_ENV      = IQMC_VIEWS=$(IQMC_VIEWS) IQMC_THREADS=$(IQMC_THREADS)
+IQMC_COMMITTED    ?= views
+IQMC_COMMIT_FILES  = iqmc.lef iqmc.pins $(foreach corner,$(IQMC_VIEW_CORNERS),iqmc_$(corner).lib) \
+                     $(foreach mode,func shift,iqmc_$(mode).sdc)
+
+.PHONY: views-commit
+
+views: $(foreach corner,$(IQMC_VIEW_CORNERS),$(IQMC_VIEWS)/iqmc_$(corner).lib $(IQMC_VIEWS)/iqmc_$(corner).spef)
+
+# The committed views are the built ones, byte for byte; GDS, netlist and SPEF
+# stay in the build folder
+views-commit: $(addprefix $(IQMC_VIEWS)/,$(IQMC_COMMIT_FILES))
+	@mkdir -p $(IQMC_COMMITTED)
+	cp $^ $(IQMC_COMMITTED)/
+
+$(IQMC_BUILD)/views.hash: $(IQMC_SETUP) flow/views.tcl flow/views_corner.tcl flow/views_mode.tcl flow/iqmc.pins \
                           $(IQMC_BUILD)/6_final.hash FORCE
 	$(call stamp)
 
@@ -110,12 +140,12 @@ $(IQMC_VIEWS)/iqmc.gds: $(IQMC_BUILD)/6_final.gds
 	cp $< $@
 
 $(IQMC_VIEWS)/iqmc.lef $(IQMC_VIEWS)/iqmc.v $(IQMC_VIEWS)/iqmc.pins &: $(IQMC_BUILD)/views.hash $(IQMC_BUILD)/6_final.odb
-	$(call run_stage,views,views)
+	$(call run_stage,views,views,,$(IQMC_VIEW_ENV))
 
 # Each corner has a session of its own, since with both loaded the fast model
 # takes the slow corner's clock-to-output
 $(IQMC_VIEWS)/iqmc_%.lib $(IQMC_VIEWS)/iqmc_%.spef &: $(IQMC_BUILD)/views.hash $(IQMC_BUILD)/6_final.odb
-	$(call run_stage,views_corner,views_$*,,IQMC_CORNER=$*)
+	$(call run_stage,views_corner,views_$*,,$(IQMC_VIEW_ENV) IQMC_CORNER=$*)
 
 $(IQMC_VIEWS)/iqmc_%.sdc: $(IQMC_BUILD)/views.hash $(IQMC_BUILD)/6_final.odb
-	$(call run_stage,views_mode,views_$*,,IQMC_MODE=$*)
+	$(call run_stage,views_mode,views_$*,,$(IQMC_VIEW_ENV) IQMC_MODE=$*)
