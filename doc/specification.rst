@@ -201,11 +201,17 @@ Test              south, east half
 
 The grid uses M1 and M2 rails, M5 and M6 straps over the L, and M8 and M9
 straps with the block's supply pins on M9. Each SRAM's M4 supply pins are
-reached by M5 straps over it. The plan gives the filter band the tightest
-strap pitch. The grid drawn so far has one pitch over the whole L (M5 and M6
-at 5.4 um, M7 to M9 at 21.6 um), and the denser band is still open.
-Static IR drop is at most 3% per rail, with each SRAM taken at 2.5 mW while
-enabled.
+reached by M5 straps over it. The grid has one pitch over the whole L (M5 and
+M6 at 5.4 um, M7 to M9 at 21.6 um). Static IR drop is at most 3% per rail,
+with each SRAM taken at 2.5 mW while enabled.
+
+The plan gave the filter band a tighter strap pitch, because it was expected
+to draw the most current. The static IR map of run r12 shows that the band
+does not set the drop. Its worst drop is 0.78% on VDD and 0.72% on VSS, while
+the block's worst, 2.49% on VDD, lies on the top rows of the foot under the
+notch (x 150 to 208 um, y 145.5 um), where the rails end furthest from the M9
+supply pins. The worst on VSS is 1.79%, at the capture SRAMs in the foot.
+Denser straps over the band are therefore not drawn.
 
 5 Clock trees
 =============
