@@ -4,8 +4,12 @@
 
 source flow/setup.tcl
 
+if {[info exists ::env(IQMC_THREADS)]} {
+    set_thread_count $::env(IQMC_THREADS)
+}
+
 set mode  $::env(IQMC_MODE)
-set views build/views
+set views [expr {[info exists ::env(IQMC_VIEWS)] ? $::env(IQMC_VIEWS) : "build/views"}]
 file mkdir $views
 
 read_db $build/6_final.odb
@@ -19,4 +23,31 @@ set ::clock_tree_built 1
 read_sdc constraints/iqmc_$mode.sdc
 set_propagated_clock [all_clocks]
 
-write_sdc -no_timestamp $views/iqmc_$mode.sdc
+set constraints $views/iqmc_$mode.sdc
+write_sdc -no_timestamp $constraints.new
+
+# write_sdc lists the derates of the lib cells in no fixed order, so each run of
+# them is sorted to keep the committed copy equal to every rebuild
+set file [open $constraints.new]
+set lines [split [read $file] "\n"]
+close $file
+file delete $constraints.new
+
+set text    ""
+set derates {}
+foreach line $lines {
+    if {[string match "set_timing_derate * \[get_lib_cells *" $line]} {
+        lappend derates $line
+        continue
+    }
+    foreach derate [lsort $derates] {
+        append text $derate "\n"
+    }
+    set derates {}
+    append text $line "\n"
+}
+
+set file [open $constraints w]
+puts $file "# Written by flow/views_mode.tcl from the final layout of iqmc, $mode mode"
+puts -nonewline $file [string range $text 0 end-1]
+close $file
