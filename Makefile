@@ -59,11 +59,12 @@ include flow/checks.mk
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# Both parts always run. RECORD=1 renews runs/signoff.csv.
+# Every part always runs. RECORD=1 renews runs/signoff.csv.
 signoff: route views
 	@status=0; \
 	$(SIGNOFF) $(if $(RECORD),--record) || status=1; \
 	$(MAKE) --no-print-directory final-checks || status=1; \
+	$(MAKE) --no-print-directory worst-paths || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------

@@ -14,6 +14,13 @@ SLVT_DATABASE        ?= $(IQMC_BUILD)/6_final.odb
 UTILIZATION_DATABASE ?= $(IQMC_BUILD)/6_final.odb
 NOTCH_DATABASE       ?= $(IQMC_BUILD)/6_final.odb
 UTILIZATION_BAND     ?= 52 54
+PATHS_DATABASE       ?= $(IQMC_BUILD)/6_final.odb
+PATHS_SPEF           ?= $(IQMC_BUILD)/6_final.spef
+PATHS_OUTPUT         ?= $(IQMC_BUILD)/reports
+PATHS_SESSIONS       ?= func:SS shift:SS func:FF shift:FF
+LIBERTY_DATABASE     ?= $(IQMC_BUILD)/6_final.odb
+LIBERTY_SPEF         ?= $(IQMC_BUILD)/6_final.spef
+LIBERTY_MODELS       ?= $(or $(IQMC_VIEWS),build/views)
 
 SCAN_RUN        = CHECK_DATABASE=$(SCAN_DATABASE) CHECK_CHAINS=$(SCAN_CHAINS) \
                   $(CHECK_OPENROAD) scripts/scan_shift_sim.tcl
@@ -24,13 +31,19 @@ SLVT_RUN        = CHECK_DATABASE=$(SLVT_DATABASE) $(CHECK_OPENROAD) scripts/slvt
 UTILIZATION_RUN = CHECK_DATABASE=$(UTILIZATION_DATABASE) CHECK_BAND="$(UTILIZATION_BAND)" \
                   $(CHECK_OPENROAD) scripts/utilization.tcl
 NOTCH_RUN       = CHECK_DATABASE=$(NOTCH_DATABASE) $(CHECK_OPENROAD) scripts/notch.tcl
+PATHS_RUN       = CHECK_DATABASE=$(PATHS_DATABASE) CHECK_SPEF=$(PATHS_SPEF) CHECK_OUTPUT=$(PATHS_OUTPUT) \
+                  $(CHECK_OPENROAD) scripts/worst_paths.tcl
+LIBERTY_RUN     = CHECK_DATABASE=$(LIBERTY_DATABASE) CHECK_SPEF=$(LIBERTY_SPEF) CHECK_MODELS=$(LIBERTY_MODELS) \
+                  CHECK_WORK=$(dir $(CHECK_LOGS))liberty_check CHECK_THREADS=2 tclsh scripts/liberty_check.tcl
 
 .PHONY: checks final-checks check-scan check-fourstate check-clocks check-slvt check-utilization check-notch \
-        check-cases
+        check-cases worst-paths
+.PHONY: check-liberty
 
 # Each check uses up to two threads, so they run one at a time
 .NOTPARALLEL: checks
 checks: check-fourstate check-scan check-clocks check-slvt check-utilization check-notch
+checks: check-liberty
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -53,6 +66,22 @@ check-utilization:
 
 check-notch:
 	$(NOTCH_RUN)
+
+check-liberty:
+	$(LIBERTY_RUN)
+
+# One corner and mode a session, one session at a time; the summary of every
+# session is printed, and any failed session fails the target
+worst-paths:
+	@mkdir -p $(CHECK_LOGS) $(PATHS_OUTPUT)
+	@failed=0; \
+	for session in $(PATHS_SESSIONS); do \
+	    mode=$${session%:*}; corner=$${session#*:}; log=$(CHECK_LOGS)/worst_paths_$${mode}_$$corner.log; \
+	    if ! env CHECK_MODE=$$mode CHECK_CORNER=$$corner $(PATHS_RUN) > $$log 2>&1; then failed=1; fi; \
+	    grep -E '^(mode |func |shift |note: |FAIL )' $$log || true; \
+	    grep -m1 '^worst_paths: ' $$log || { echo "worst_paths: FAIL $$mode $$corner: no summary line, see $$log"; failed=1; }; \
+	done; \
+	exit $$failed
 
 # ------------------------------------------------------------------------------
 # Checks on the final layout
@@ -79,6 +108,7 @@ final-checks: $(IQMC_BUILD)/6_final.odb
 	check slvt_share $(SLVT_RUN) || failed=1; \
 	check utilization $(UTILIZATION_RUN) || failed=1; \
 	check notch $(NOTCH_RUN) || failed=1; \
+	check liberty_check $(LIBERTY_RUN) || failed=1; \
 	exit $$failed
 
 # ------------------------------------------------------------------------------
@@ -122,5 +152,12 @@ check-cases:
 	done; \
 	for input in tests/cases/notch/*.tcl; do \
 	    expect notch $$input CHECK_EDIT=$$input $(NOTCH_RUN) || missed=1; \
+	done; \
+	for input in tests/cases/worst_paths/*.tcl; do \
+	    expect worst_paths $$input CHECK_EDIT=$$input CHECK_MODE=func CHECK_CORNER=SS \
+	        CHECK_OUTPUT=$(CHECK_LOGS)/worst_paths_cases $(PATHS_RUN) || missed=1; \
+	done; \
+	for input in tests/cases/liberty_check/*.tcl; do \
+	    expect liberty_check $$input CHECK_EDIT=$$input $(LIBERTY_RUN) || missed=1; \
 	done; \
 	exit $$missed
