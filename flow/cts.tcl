@@ -4,7 +4,7 @@
 
 source flow/setup.tcl
 source flow/route_report.tcl
-load_stage 8_detail_place
+load_stage 8_spares
 
 set block [ord::get_db_block]
 
