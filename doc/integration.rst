@@ -2,80 +2,373 @@
 .. integration.rst    Notes for chip integration of Nausori-IQMC
 .. ============================================================================
 
-========================
+=================
 Integration notes
-========================
+=================
 
-1 Placement in the radio
-========================
-
-One Nausori-IQMC sits in each of the four transmit chains, between
-crest-factor reduction and predistortion. The block is an L in a box of
-208 um by 291.2 um. The feedback receiver's decimator is placed in the
-block's northeast notch (x 124.8 to 208 um, y 145.6 to 291.2 um), next to the
-observation pins. The
-four correctors share one register ring, daisy-chained through
-``ring_in`` and ``ring_out``, and each is addressed by its HOP count from the
-ring master.
-
-2 Views
+1 Block
 =======
 
-``make views`` builds the hand-off views from the routed database. The
-following table lists them.
+Nausori-IQMC is the transmit IQ-imbalance corrector of one transmit chain,
+placed between crest-factor reduction and predistortion. The radio holds four
+of them, one in each chain. The block is one flat level, ``iqmc``, in ASAP7
+with 18 fakeram SRAMs, and runs at 1.125 GHz on clk_core. The four correctors
+share one register ring, daisy-chained through ``ring_in`` and ``ring_out``,
+and each is addressed by its HOP count from the ring master.
 
-======================= ===============================================
-View                    Use
-======================= ===============================================
-GDS                     layout, with the kit's cells and fakeram macros
-LEF                     abstract with pins on their edges and the notch
-Liberty, one per corner timing model, each written with one corner
-Netlist                 final netlist with scan
-SPEF, one per corner    extracted parasitics (the kit has one rule set,
-                        so both files hold the same values)
-SDC, one per mode       ``func`` and ``shift`` constraints, resolved
-Pin order file          pins by edge with layer and centre, read from
-                        the layout
-======================= ===============================================
+Every figure in these notes names the run that produced it. The r12 figures
+come from the flow of commit 37459d2, built from an empty build folder, and
+its sign-off on the final layout.
 
-3 Timing at the boundary
-========================
+2 Outline and placement
+=======================
 
-Port budgets at the slow corner count from the mean clock arrival at the
-block's registers. The following table gives them.
+The outline is an L in a bounding box of 208 um by 291.2 um, with its origin
+at the southwest corner. The following table gives its dimensions.
 
-=================== ======== ========== ===============
-Ports               Clock    Budget     Note
-=================== ======== ========== ===============
-tx_in_*             clk_core 355 ps in  minimum 0
-obs_in_*            clk_core 445 ps in  minimum 0
-tx_out_*            clk_core 400 ps out minimum 0
-ring_in_*           clk_ring 4.0 ns in  minimum 0
-ring_out_*          clk_ring 4.0 ns out minimum 0
-scan_in*, scan_out* scan_clk 4.0 ns     shift mode only
-=================== ======== ========== ===============
+==================== ========================================================
+Item                 Value
+==================== ========================================================
+Bounding box         x 0 to 208 um, y 0 to 291.2 um (LEF ``SIZE 208 BY 291.2``)
+Notch                x 124.8 to 208 um, y 145.6 to 291.2 um
+Area of the L        48,456 um^2
+Orientation          R0 (DEF ``N``), as the views describe it
+Supply and signals   signals on M1 to M7, supply grid on M1 to M9
+==================== ========================================================
 
-Inputs are taken as driven by BUFx2_ASAP7_75t_R and clock ports by
-BUFx4_ASAP7_75t_R in sign-off. The Liberty models are written with the
-ports undriven, since a driving cell would be counted into every arc and
-hide hold at the parent. Each port that switches has a buffer at its pin;
-clk_core's is a BUFx12 that drives the two clock dividers and the core clock
-mux. Outputs drive 5 fF. No port is on a divided clock, so the
-parent needs no divided clock at the boundary.
+The notch belongs to the feedback receiver's decimator and holds no cell,
+wire or strap of this block (r12, notch check on the final layout). The
+decimator can use every layer there. The LEF abstract gives the full
+rectangle as its size and obstructs M1 to M9 over the L only, with a gap of
+one spacing around each pin, so the parent's router can use the notch on
+every layer. The kit's technology LEF has no overlap layer, so the L is
+described by the obstructions alone. A placer takes a macro's whole
+rectangle as occupied, so the parent must open the notch to its own placer
+(for example with a placement region for the decimator). Any
+orientation other than R0 moves the notch and the pin edges with it and was
+not checked.
 
-4 Clocks, resets and test
-=========================
+3 Pins
+======
 
-clk_core must run during a core reset, and clk_ring during a ring reset, for
-the minimum lengths given in the interface specification, section 7.3. The
-resets may be asserted at any time and are released inside the block.
-``test_mode`` is static in each mode. In shift mode ``scan_clk`` drives every
-tree and the 16 chains shift with ``scan_en`` at 1. Each scan flop inverts
-the chain.
+Every signal pin is 0.4 um long and centred on a routing track of its layer.
+The following table lists the pins by edge, from ``flow/iqmc.pins``. The
+exact centres of the built layout are in the pin order file of the views.
 
-5 Power
+============== ========== ===== ==================== ===========================
+Edge           Fixed at   Layer Pins                 Position along the edge (um)
+============== ========== ===== ==================== ===========================
+West           x 0        M4    tx_in_valid          y 4.0
+West           x 0        M4    tx_in_data[31:0]     y 5.0 (bit 31) to 36.0
+East           x 208      M4    tx_out_valid         y 4.0
+East           x 208      M4    tx_out_data[31:0]    y 5.0 (bit 31) to 36.0
+Notch south    y 145.6    M5    obs_in_valid         x 126.8
+Notch south    y 145.6    M5    obs_in_data[0:15]    x 127.8 (bit 0) to 162.8
+Notch west     x 124.8    M4    obs_in_data[16:31]   y 147.6 (bit 16) to 182.6
+South          y 0        M5    ring_in_valid        x 20.0
+South          y 0        M5    ring_in_data[7:0]    x 21.0 (bit 7) to 35.0
+South          y 0        M5    ring_out_valid       x 40.0
+South          y 0        M5    ring_out_data[7:0]   x 41.0 (bit 7) to 55.0
+South          y 0        M5    rst_ring_n, clk_ring x 62.0, 66.0
+South          y 0        M5    rst_core_n, clk_core x 100.0, 104.0
+South          y 0        M5    scan_clk             x 108.0
+South          y 0        M5    test_mode, scan_en   x 112.0, 114.0
+South          y 0        M5    scan_in[0:15]        x 120.0 (bit 0) to 150.0
+South          y 0        M5    scan_out[0:15]       x 155.0 (bit 0) to 185.0
+============== ========== ===== ==================== ===========================
+
+The north edge and the notch's east and north sides carry no pin. In the r12
+pin order file the built centres lie within 0.07 um of these positions, after
+the snap to the track grid (obs_in_data[15] was also moved 0.048 um clear of
+a supply strap). The file lists the supply straps with the edge ``notch``,
+because they are neither on an outer edge nor at the pin positions above.
+
+4 Clocks
+========
+
+4.1 Clock ports
+---------------
+
+The block has three clock ports. clk_half and clk_qtr are divided from
+clk_core on the block and are never seen at the boundary, since no port is on
+a divided clock. The following table lists the clock ports.
+
+======== ========== ========= ===============================================
+Port     Frequency  Mode      Reaches
+======== ========== ========= ===============================================
+clk_core 1.125 GHz  func      filter, tap control, gearbox, the two dividers
+clk_ring 100 MHz    func      ring node, asynchronous to every other clock
+scan_clk 100 MHz    shift     every tree, through the clock muxes
+======== ========== ========= ===============================================
+
+Each clock port has a buffer at its pin. clk_core's is a BUFx12 that drives
+the two dividers and the core clock mux, all fixed beside the pin at x 104.
+
+4.2 Insertion delay
+-------------------
+
+The parent must allow for the block's insertion delay when it balances its
+own tree at these pins. The following table gives the delay from each clock
+port to the register clock pins of each domain, measured on the r12 final
+layout at SS without derates, with extracted parasitics (clock-tree check).
+
+======== ====== ============ =============== ===========
+Port     Mode   Domain       Insertion (ps)  Limit (ps)
+======== ====== ============ =============== ===========
+clk_core func   core         186 to 218      350
+clk_core func   half         262 to 320      420
+clk_core func   qtr          288 to 355      420
+clk_ring func   ring         90 to 92        none
+scan_clk shift  core         179 to 211      none
+scan_clk shift  half         180 to 237      none
+scan_clk shift  qtr          207 to 274      none
+scan_clk shift  ring         106 to 107      none
+======== ====== ============ =============== ===========
+
+The divider flops are left out of the core figure. The Liberty models carry
+the clock tree path of each functional clock port as the parent's timer will
+see it. The following table gives those arcs from the r12 models (rise, then
+fall).
+
+======== ======================== ========================
+Port     SS model, min to max     FF model, min to max
+======== ======================== ========================
+clk_core 17.6 to 267.4 ps,        12.0 to 180.6 ps,
+         19.9 to 293.9 ps         11.6 to 187.9 ps
+clk_ring 132.6 to 162.2 ps,       82.0 to 106.1 ps,
+         136.8 to 174.8 ps        82.7 to 112.9 ps
+======== ======================== ========================
+
+4.3 Port budgets
+----------------
+
+A port budget is the share of the clock period that lies outside the block.
+It counts from the mean clock arrival at the block's own registers, so the
+written constraints name the register nearest that arrival as reference pin.
+The following table gives the budgets at the slow corner.
+
+=================== ======== ============== ============
+Ports               Clock    Maximum        Minimum
+=================== ======== ============== ============
+tx_in_*             clk_core 355 ps in      0
+obs_in_*            clk_core 445 ps in      0
+tx_out_*            clk_core 400 ps out     0
+ring_in_*           clk_ring 4.0 ns in      0
+ring_out_*          clk_ring 4.0 ns out     0
+scan_in*, scan_out* scan_clk 4.0 ns         0, shift mode only
+=================== ======== ============== ============
+
+Sign-off takes every input as driven by BUFx2_ASAP7_75t_R, the clock ports by
+BUFx4_ASAP7_75t_R, and every output as loaded with 5 fF. Every port that
+switches has a buffer at its pin. The r12 sign-off meets these budgets with
+a worst setup slack of +9.6 ps (clk_core, func, SS) and a worst hold slack of
++0.9 ps (shift, FF).
+
+5 Resets
+========
+
+Both resets are active low and asynchronous. Each is asserted
+asynchronously at its synchronizers and released synchronously inside the
+block, so the parent need not time them against a clock. Every clock must run
+while a reset is asserted. The following table gives the minimum lengths from
+the interface specification, section 7.3.
+
+========== ============================ ===================================
+Reset      Minimum length               Resets
+========== ============================ ===================================
+rst_core_n 36 clk_core cycles (32 ns)   filter, estimator, registers, taps,
+                                        core end of the ring handshake
+rst_ring_n 3 clk_ring cycles (30 ns)    ring node, both ends of the ring
+                                        handshake
+========== ============================ ===================================
+
+The two resets are independent. They can be asserted alone or together and
+released in either order, since either one resets both ends of the ring
+handshake. A core reset alone leaves the ring node running, and a ring reset
+alone leaves the transmit path and the estimator running. At power-up both
+resets must be held for their minimum lengths with the clocks running.
+
+After ``rst_core_n`` rises, the block takes samples on ``tx_in`` and
+``obs_in`` from the fourth clk_core edge after the first edge that sees the
+reset released, and ring requests are answered with ERR_RESET for up to 60 ns.
+After ``rst_ring_n`` rises, ring frames are accepted from the third clk_ring
+edge after the first edge that sees it released. The SRAMs keep their contents
+through either reset.
+
+6 Test
+======
+
+The block has full scan with 16 chains. The following table gives the port
+values in each mode.
+
+===== ========= ======= ====================================================
+Mode  test_mode scan_en Behaviour
+===== ========= ======= ====================================================
+func  0         0       functional clocks, scan outputs carry no function
+shift 1         1       scan_clk on every tree, dividers held in reset, every
+                        clock gate open, chains shift on rising scan_clk
+===== ========= ======= ====================================================
+
+``test_mode`` is static within a mode. Only these two modes are constrained, so a capture cycle
+(``scan_en`` at 0 with ``test_mode`` at 1) is not timed by the block's
+constraints. ASAP7's scan flops have only an inverting output, so every flop
+inverts the chain. A chain of an odd number of flops therefore delivers its
+input inverted at ``scan_out``. The divider and synchronizer flops and the
+SRAMs are not scanned.
+
+No chain mixes clock domains. The following table lists the chains of the
+r12 build (scan stitch report), 4,615 flops in all, each shifted on scan_clk.
+
+===== ====== ===== ===== ====== =====
+Chain Domain Flops Chain Domain Flops
+===== ====== ===== ===== ====== =====
+0     core   300   8     half   316
+1     core   301   9     qtr    293
+2     core   300   10    qtr    293
+3     core   301   11    qtr    294
+4     core   300   12    qtr    293
+5     core   301   13    qtr    293
+6     half   315   14    qtr    294
+7     half   315   15    ring   106
+===== ====== ===== ===== ====== =====
+
+Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The project's scan-shift
+simulation flushed all 16 chains on the r12 final netlist.
+
+7 Power
 =======
 
-The supply pins are on M9. The notch is free of the block's cells, wires and
-straps, so the decimator there owns every layer. The static IR drop of the
-block is at most 3% per rail; at the top it adds to the parent's own drop.
+7.1 Supply pins and grid
+------------------------
+
+The supply pins VDD and VSS are the block's M9 straps, 1.6 um wide at a pitch
+of 21.6 um, VSS at x 2.54 um plus a multiple of 21.6 um and VDD 2.0 um east of
+each VSS strap. The six pairs over the west column run from y 0.53 to
+290.53 um, and the four pairs over the foot from y 0.53 to 144.6 um. The
+parent's grid must land on these straps along their length. The following
+table gives the block's grid.
+
+===== ============ ========== =========================================
+Layer Width (um)   Pitch (um) Use
+===== ============ ========== =========================================
+M1    0.018        0.54       rails under the cell rows
+M2    0.018        0.54       rails over M1
+M5    0.12         5.4        straps over the L, landing on the SRAMs'
+                              M4 supply pins
+M6    0.288        5.4        straps
+M7    0.544        21.6       straps
+M8    1.6          21.6       straps
+M9    1.6          21.6       straps and supply pins
+===== ============ ========== =========================================
+
+The straps stop short of the notch. M8 and M9 carry only the grid over the
+block. Parent routing over the block was not checked.
+
+7.2 Static IR drop
+------------------
+
+The static IR drop limit of 3% per rail holds for the chip, so the block and
+the parent share it. The block's own drop was analysed with ideal supplies at
+its M9 pins (0.70 V at TT), the workload run's activity and each SRAM at its
+power allowance (section 8). The following table gives the r12 figures.
+
+===== ============= ===================================================
+Rail  Worst drop    Where
+===== ============= ===================================================
+VDD   2.49% (17.4   foot's north edge below the notch, x 150 to 208 um,
+      mV)           y 145.5 um
+VDD   0.78% (5.5    worst point in the filter band (y below 42 um)
+      mV)
+VSS   1.79% (12.6   capture SRAMs in the foot
+      mV)
+===== ============= ===================================================
+
+The parent's share at the block's pins is therefore at most 0.51% (3.6 mV)
+on VDD and 1.21% (8.5 mV) on VSS, taken at the worst points above. The VDD
+worst point lies along the notch, beside the decimator's own load. These
+shares rest on the r12 figures and change with the final run.
+
+8 SRAM power and estimates
+==========================
+
+The fakeram macros have no characterized power and only typical timing
+views. Sign-off therefore takes each SRAM at 2.5 mW while it is enabled, and
+times every SRAM arc with a derate of 10% instead of the cells' 5%. The
+following figures rest on these assumptions and are estimates.
+
+============================== ================ ==============================
+Figure                         r12              Rests on
+============================== ================ ==============================
+Power, workload at TT          85.0 mW, of it   2.5 mW per enabled SRAM
+                               67.0 mW SRAMs
+Static IR drop (section 7.2)   2.49% VDD,       2.5 mW per enabled SRAM
+                               1.79% VSS
+Setup and hold slack of paths  at least +9.6 ps  typical-only SRAM views,
+to and from the SRAMs, SS, FF  and +0.9 ps       10% derate
+============================== ================ ==============================
+
+9 Spare cells
+=============
+
+.. The spare-cell paragraph and table are completed from the spare-cell
+   report of the final run.
+
+The r12 build carries no spare cells. The cell types, counts and places of
+the final run's spare cells, and how their inputs are tied, will be given in
+the following table.
+
+======== ===== ===================
+Run      Cells Places
+======== ===== ===================
+r12      none  none
+======== ===== ===================
+
+10 Views
+========
+
+``make views`` builds the hand-off views from the final database into
+``build/views``. The following table lists them.
+
+======================== ==================================================
+View                     Contents
+======================== ==================================================
+GDS                      layout with the kit's cells, and the fakeram
+                         macros as empty cells, since the kit has no
+                         layout for them
+LEF                      abstract of the bounding box, with pins, supply
+                         straps and M1 to M9 obstructions over the L, and
+                         none in the notch
+Liberty, SS, TT and FF   timing model, each written in a session with only
+                         that corner's cells loaded, with the ports undriven
+SDC, func and shift      the block's constraints of each mode, resolved on
+                         the final layout
+Netlist                  final netlist with scan, without tap and fill cells
+SPEF, one per corner     extracted parasitics, with the same values in
+                         each file, since the kit has one rule set
+Pin order                every pin with its edge, layer and centre, read
+                         from the layout
+======================== ==================================================
+
+The r12 build wrote the SS and FF models only.
+
+The Liberty models are written in mode ``func`` on the routed layout, with
+propagated clocks and extracted parasitics. A driving cell would be counted
+into every arc and hide hold at the parent, so the ports are left undriven.
+The models contain:
+
+- setup and hold of every functional input against clk_core or clk_ring,
+- clock to output of ``tx_out_*`` and ``ring_out_*``, tabulated by load,
+- release (setup) arcs of ``rst_core_n`` and ``rst_ring_n``,
+- the clock tree paths of clk_core and clk_ring (section 4.2),
+- the capacitance of every pin.
+
+They leave out shift mode (``scan_clk``, ``scan_en``, ``test_mode``,
+``scan_in`` and ``scan_out`` carry a capacitance and no arc), all power, and
+every path inside the block.
+
+The SDC files hold the clocks and generated clocks, uncertainties, derates,
+case analysis, port budgets, driving cells, loads and every timing
+exception. The reason of each exception is given beside it in the source
+constraints (``constraints/``). The port budgets name an internal register's clock pin as
+reference, so the files apply to this block's netlist only. They do not
+describe the parent's clocks and are not meant as the parent's constraints.

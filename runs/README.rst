@@ -10,7 +10,8 @@ Each run that decided something has a short record in this folder. The
 following table lists the runs, with their stage and main figures. Setup WNS
 and TNS are at the slow corner for clk_core, with ideal clocks and placement
 parasitics unless a record says otherwise. The r08 and later figures are sign-off's,
-with extracted parasitics, worst over both modes and all corners. Figures resting on the SRAMs'
+with extracted parasitics, worst over both modes and all corners; r13 and r14
+did not reach sign-off, and their figures are the flow's. Figures resting on the SRAMs'
 typical-only timing views are estimates.
 
 === =========================== ============== ======== ======== ==== ======== === ======================
@@ -28,4 +29,6 @@ r09 repairs ahead of the route  sign-off       +4.6     0        -10  0        0
 r10 ECO, routed again in full   sign-off       +10.5    0        -5.8 0        0   70,381 + 18 SRAM
 r11 threshold swaps, no wire    sign-off, part n/a      n/a      -2.8 0        0   70,381 + 18 SRAM
 r12 whole flow, empty folder    sign-off       +9.6     0        +0.9 0        0   70,417 + 18 SRAM
+r13 ECO rerouting its nets      ECO on r12     +7.6     0        -3.3 0        0   70,417 + 18 SRAM
+r14 hold one corner a session   global route   +1.0     0        +8.2 0        n/a see r14
 === =========================== ============== ======== ======== ==== ======== === ======================
