@@ -178,6 +178,12 @@ West column x 0-125, y 42-291   decimators at its foot, 4 correlation pairs
 The gearbox (core to half) and the tap load (qtr to core) both cross the
 inside corner of the L.
 
+The table gives the plan. The placer is not fenced, and in the final layout
+of run r15 the filter's registers lie within x 68 to 133 um and y 2 to 87 um,
+around the middle of the south edge, with the channelizer's between them and
+the foot (x 59 to 171 um, y 2 to 127 um) and the correlator's west of them.
+The final layout picture in the README shows every unit's place.
+
 4.3 Pins
 --------
 
