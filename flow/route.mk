@@ -64,10 +64,16 @@ $(IQMC_BUILD)/12_eco.hash: $(IQMC_ROUTE_SETUP) flow/eco.tcl $(IQMC_BUILD)/11_det
 $(IQMC_BUILD)/12_eco.odb: $(IQMC_BUILD)/12_eco.hash $(IQMC_BUILD)/11_detail_route.odb
 	$(call run_stage,eco,12_eco)
 
-# Threshold swaps, which change no wire
-$(IQMC_BUILD)/13_vt_eco.hash: $(IQMC_ROUTE_SETUP) flow/vt_eco.tcl $(IQMC_BUILD)/12_eco.hash FORCE
+# The ECO's route again in a new session, where it left markers
+$(IQMC_BUILD)/12_reroute.hash: $(IQMC_ROUTE_SETUP) flow/reroute.tcl $(IQMC_BUILD)/12_eco.hash FORCE
 	$(call stamp)
-$(IQMC_BUILD)/13_vt_eco.odb: $(IQMC_BUILD)/13_vt_eco.hash $(IQMC_BUILD)/12_eco.odb
+$(IQMC_BUILD)/12_reroute.odb: $(IQMC_BUILD)/12_reroute.hash $(IQMC_BUILD)/12_eco.odb
+	$(call run_stage,reroute,12_reroute)
+
+# Threshold swaps, which change no wire
+$(IQMC_BUILD)/13_vt_eco.hash: $(IQMC_ROUTE_SETUP) flow/vt_eco.tcl $(IQMC_BUILD)/12_reroute.hash FORCE
+	$(call stamp)
+$(IQMC_BUILD)/13_vt_eco.odb: $(IQMC_BUILD)/13_vt_eco.hash $(IQMC_BUILD)/12_reroute.odb
 	$(call run_stage,vt_eco,13_vt_eco)
 
 # ------------------------------------------------------------------------------

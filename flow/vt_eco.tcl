@@ -5,17 +5,15 @@
 source flow/setup.tcl
 source flow/route_report.tcl
 set ::clock_tree_built 1
-load_stage 12_eco shift
+load_stage 12_reroute shift
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
 # A cell and its twins of the other thresholds have the same outline and pins,
-# so a swap between them changes no wire: this stage needs no route. The
-# repair of 12_eco routed every net again, which gave new long nets over the
-# slew limit and new hold misses under the shift constraints (r10).
+# so a swap between them changes no wire: this stage needs no route
 foreach corner {slow fast} {
-    read_spef -corner $corner $build/12_eco.spef
+    read_spef -corner $corner $build/12_reroute.spef
 }
 set_propagated_clock [all_clocks]
 
