@@ -310,18 +310,39 @@ to and from the SRAMs, SS, FF  and +0.9 ps       10% derate
 9 Spare cells
 =============
 
-.. The spare-cell paragraph and table are completed from the spare-cell
-   report of the final run.
+The block carries 648 spare cells for metal-only fixes, 1% of its logic
+cells, in 54 groups of 12 RVT cells. Each group holds one of each cell in the
+following table, and every input of the group is tied to the group's
+TIELOx1. Outputs are left open. Spares and tie nets are marked dont_touch, so
+no later repair moves, resizes or removes them.
 
-The r12 build carries no spare cells. The cell types, counts and places of
-the final run's spare cells, and how their inputs are tied, will be given in
-the following table.
+==================== ===== =================================================
+Cell                 Count Use
+==================== ===== =================================================
+INVx2, BUFx4         108   inversion, buffering
+NAND2x1, NOR2x1      108   two-input gates
+AND2x2, OR2x2        108   two-input gates
+XOR2x1               54    fixes in the adder datapaths
+AOI21x1, OAI21x1     108   complex gates
+AOI22x1, OAI22x1     108   complex gates
+TIELOx1              54    tie-low of the group's inputs
+==================== ===== =================================================
 
-======== ===== ===================
-Run      Cells Places
-======== ===== ===================
-r12      none  none
-======== ===== ===================
+The groups are spread evenly over the placed cells of two regions, found from
+the registers' unit names on 10 um tiles. The following table gives them for
+run r15.
+
+========== ====== ========================== ============
+Region     Groups Place (um)                 Cell area
+========== ====== ========================== ============
+Filter     27     x 60 to 140, y 0 to 90     33.85 um^2
+Estimator  27     x 20 to 130, y 0 to 250    33.85 um^2
+========== ====== ========================== ============
+
+The build writes every spare's name, cell and place to
+``build/iqmc/reports/spares.txt``. Names follow
+``spare_<region>_<group>_<cell>`` (for example ``spare_filter_07_nand2``),
+and each group's tie net is ``spare_<region>_<group>_low``.
 
 10 Views
 ========
@@ -349,7 +370,17 @@ Pin order                every pin with its edge, layer and centre, read
                          from the layout
 ======================== ==================================================
 
-The r12 build wrote the SS and FF models only.
+The LEF, the pin order, the three Liberty models and the two SDC files of the
+release are also committed in ``views/``, and sign-off proves each equal to
+the one just built.
+
+The project's Liberty check (``make check-liberty``) times the block from the
+final database and its extraction at each corner, as the models are written,
+and compares every setup, hold and clock-to-output arc of the TX, observation
+and ring ports with the model. It fails where one differs by more than 3 ps.
+The input arcs agree exactly, and the clock-to-output arcs read up to 1.8 ps
+above the block's own timing, because a model builds them from the output
+driver's table without the wire to the pin.
 
 The Liberty models are written in mode ``func`` on the routed layout, with
 propagated clocks and extracted parasitics. A driving cell would be counted

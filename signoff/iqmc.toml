@@ -76,3 +76,36 @@ scheme = "reset"
 from   = ["rst_core_n", "rst_ring_n"]
 modes  = ["func"]
 reason = "asserted asynchronously at the reset synchronizers only, released through them in each clock"
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# Written by make views and copied by make views-commit
+[[rebuilt]]
+committed = "views/iqmc.lef"
+built     = "build/views/iqmc.lef"
+
+[[rebuilt]]
+committed = "views/iqmc.pins"
+built     = "build/views/iqmc.pins"
+
+[[rebuilt]]
+committed = "views/iqmc_slow.lib"
+built     = "build/views/iqmc_slow.lib"
+
+[[rebuilt]]
+committed = "views/iqmc_typical.lib"
+built     = "build/views/iqmc_typical.lib"
+
+[[rebuilt]]
+committed = "views/iqmc_fast.lib"
+built     = "build/views/iqmc_fast.lib"
+
+[[rebuilt]]
+committed = "views/iqmc_func.sdc"
+built     = "build/views/iqmc_func.sdc"
+
+[[rebuilt]]
+committed = "views/iqmc_shift.sdc"
+built     = "build/views/iqmc_shift.sdc"
