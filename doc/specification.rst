@@ -217,7 +217,11 @@ does not set the drop. Its worst drop is 0.78% on VDD and 0.72% on VSS, while
 the block's worst, 2.49% on VDD, lies on the top rows of the foot under the
 notch (x 150 to 208 um, y 145.5 um), where the rails end furthest from the M9
 supply pins. The worst on VSS is 1.79%, at the capture SRAMs in the foot.
-Denser straps over the band are therefore not drawn.
+Denser straps over the band are therefore not drawn. Run r15 reads the same
+pattern (band 0.76%, VSS 1.79%), but its top row of the foot drops 3.25% on
+VDD, over the limit. That row lies beyond the ends of the foot's M9 straps at
+y 144.6 um, and straps that reach the notch's edge are left for the next
+build.
 
 5 Clock trees
 =============
