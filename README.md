@@ -11,43 +11,52 @@ and loads new taps on one clk_core edge. Configuration and status ride an
 fakeram SRAMs, on an L-shaped outline whose northeast notch belongs to the
 feedback receiver.
 
-![Routed design](runs/routed.png)
+![Final layout](runs/final.png)
 
-The picture is the routed layout of run r12 (SRAMs in green, the notch in
-purple).
+The picture is the final layout of run r15 (commit 07baed9 of the flow):
+SRAMs by function, standard cells coloured by unit, the notch hatched, pins
+by interface along the edges. The routed wire picture of the same layout is
+`runs/routed.png`.
 
 ## Targets and results
 
-The RTL is frozen at commit 50ed830. The figures below come from run r12: the
-flow of commit 37459d2 built from an empty `build/` and signed off with the
-pending list committed with this README (records in `runs/`). Sign-off figures are
-those of `signoff run signoff/iqmc.toml` on the final layout, with extracted
-parasitics, worst over both modes and the SS, TT and FF corners; the own
-checks ran on the same layout (`make final-checks`).
+The RTL is frozen at commit 50ed830. The figures below come from run r15:
+the flow of commit 6c88e2f built from an empty `build/` in a new clone, with
+the stage `12_reroute` added at 07baed9 and the layout's views committed at
+901a2cd, and signed off at 3f2ae8e (record `runs/r15_closure_build.rst`).
+Sign-off figures are those of `signoff run signoff/iqmc.toml` on the final
+layout, with extracted parasitics, worst over both modes and the SS, TT and
+FF corners; the own checks ran on the same layout (`make final-checks`).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| TX throughput | 1.0 sample per clk_core cycle | 1.0 | r12 sign-off, bench `test=workload` |
-| TX in to TX out latency | at most 8 cycles | 6 | r12 sign-off, bench `test=workload` |
-| Size | about 50,000 cells, 18 SRAMs | 64,887 cells after synthesis, 70,417 placed (NUM_TAPS = 3), 18 SRAMs | r01, r12 |
-| Setup, every clock, mode and corner | slack of at least 0 | +9.6 ps (clk_core, func, SS) | r12 sign-off |
-| Hold, every mode and corner | slack of at least 0 | +0.9 ps (shift, FF); +5.7 ps in func (FF) | r12 sign-off |
-| Utilization over the L | 53% at RTL freeze | 53.1% on the final layout | r12, `scripts/utilization.tcl` |
-| Insertion delay at clk_core sinks, slow corner | at most 350 ps | 218 ps (func), 211 ps (shift) | r12, `scripts/clock_tree.tcl` |
-| Insertion delay at divided-clock sinks | at most 420 ps | 319 ps (half), 355 ps (qtr) in func; 237 and 274 ps in shift | r12, `scripts/clock_tree.tcl` |
-| Skew within each domain | at most 80 ps | 32 (core), 57 (half), 67 (qtr), 2 ps (ring) | r12, `scripts/clock_tree.tcl` |
-| Clock slew at TT | at most 60 ps | 35.3 ps | r12 sign-off |
-| Signal slew at SS | at most 0.32 ns | 2 pins over, worst 0.358 ns | r12 sign-off, open |
-| Static IR drop | at most 3% per rail | 2.49% | r12 sign-off |
-| Power, workload at TT | none given | 85.0 mW (67.0 mW of it the SRAMs' allowance) | r12 sign-off |
-| DRC, routing, LVS | clean | DRC clean (stock-block classes only), 0 router markers, no short | r12 sign-off |
-| Final netlist against the RTL | proved | 4,653 of 4,653 registers proved equal (second and third runs); the first run paired no recoded state register | r12 sign-off |
-| SLVT share | at most 28% of cells | 12.1% | r12, `scripts/slvt_share.tcl` |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | r12 sign-off, CI |
-| Line and branch coverage | 90% | 99.8%, 99.2% | r12 sign-off, CI |
-| Scan | 16 chains, no domain mixed | 16 chains of 4,615 flops flush on the final netlist | r12, `scripts/scan_shift_sim.tcl` |
-| Four-state run | no unknown control output after reset | none unknown | r12, `make check-fourstate`, CI |
-| Notch | no cell, wire or strap of the block | none | r12, `scripts/notch.tcl` |
+| TX throughput | 1.0 sample per clk_core cycle | 1.0 | r15 sign-off, bench `test=workload` |
+| TX in to TX out latency | at most 8 cycles | 6 | r15 sign-off, bench `test=workload` |
+| Size | about 50,000 cells, 18 SRAMs | 64,722 cells after synthesis, 70,572 placed with 648 spare cells (NUM_TAPS = 3), 18 SRAMs | r15 |
+| Outline | at most 60,570 um2 | 208 x 291.2 um, 60,570 um2 | r15 sign-off |
+| Setup, every clock, mode and corner | slack of at least 0 | +22.0 ps (clk_core, func, SS, the filter's tap sum) | r15 sign-off |
+| Hold, every mode and corner | slack of at least 0 | +0.7 ps (shift, FF); +9.8 ps in func (FF) | r15 sign-off |
+| Utilization over the L | 53% at RTL freeze | 53.1% on the final layout | r15, `scripts/utilization.tcl` |
+| Insertion delay at clk_core sinks, slow corner | at most 350 ps | 235 ps (func), 228 ps (shift) | r15, `scripts/clock_tree.tcl` |
+| Insertion delay at divided-clock sinks | at most 420 ps | 300 ps (half), 355 ps (qtr) in func; 218 and 274 ps in shift | r15, `scripts/clock_tree.tcl` |
+| Skew within each domain | at most 80 ps | 49 (core), 28 (half), 67 (qtr), 2 ps (ring) | r15, `scripts/clock_tree.tcl` |
+| Clock slew at TT | at most 60 ps | 45.1 ps | r15 sign-off |
+| Signal slew at SS | at most 0.32 ns | no pin over | r15 sign-off |
+| Static IR drop | at most 3% per rail | 3.25% (VDD), **open** | r15 sign-off |
+| Power, workload at TT | none given | 84.9 mW (67.0 mW of it the SRAMs' allowance) | r15 sign-off |
+| DRC, routing, LVS | clean | DRC clean (stock-block classes only), 0 router markers, no short | r15 sign-off |
+| Final netlist against the RTL | proved | every register proved or simulated equal, with the sequencer's state listed as moved by synthesis | r15 sign-off |
+| SLVT share | at most 28% of cells | 11.2% | r15, `scripts/slvt_share.tcl` |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | r15 sign-off, CI |
+| Line and branch coverage | 90% | 99.8%, 99.2% | r15 sign-off, CI |
+| Scan | 16 chains, no domain mixed | 16 chains of 4,609 flops flush on the final netlist | r15, `scripts/scan_shift_sim.tcl` |
+| Four-state run | no unknown control output after reset | none unknown | r15, `make check-fourstate`, CI |
+| Notch | no cell, wire or strap of the block | none | r15, `scripts/notch.tcl` |
+| Liberty models against the block | within 3 ps | worst 2.6 ps (clock to output, SS) | r15, `scripts/liberty_check.tcl` |
+
+The block is **not signed off**: the verdict of r15 is SIGNOFF OPEN, 27
+checks passed, with the static IR drop of VDD the one item open
+(`signoff/pending`).
 
 ## Status
 
@@ -63,63 +72,66 @@ Closed:
   review or a failing test; none was made.
 - Self-checking testbench (`tb/`), eleven runs, all passing on the RTL and on
   the synthesized and final netlists; mutants and coverage run in CI.
-- Outline resized at freeze to 208 um by 291.2 um (53% over the L at freeze,
-  53.1% on the final layout), pins on their tracks, macros placed by query.
-- Clock trees built from the root: dividers, muxes and clock gates fixed
-  beside the clk_core pin behind a BUFx12 port buffer, SLVT trees, SRAM trees
-  balanced with their domains, long leaves split. Insertion delay, skew and
-  clock slew meet their targets in both modes on the routed layout.
+- Outline of 208 um by 291.2 um, 53.1% over the L on the final layout, pins
+  on their tracks, macros placed by query.
+- Clock trees built from the root, with SLVT trees and SRAM trees balanced
+  with their domains; insertion delay, skew and clock slew meet their targets
+  in both modes on the routed layout.
 - Scan: 16 single-domain chains, flushed by the project's scan-shift
   simulation on the final layout.
-- Hold in both modes at every corner: repaired under the func constraints at
-  the tree and global route, under the shift constraints in a stage of its
-  own, on the detailed route's extraction by the ECO stage, and by threshold
-  swaps on the routed database (r09 to r12).
-- Detailed route with no marker, fill, GDS and the hand-off views
-  (`make views`, each corner's Liberty model written in a session of its
-  own).
-- `make signoff` from an empty `build/` (r12: `make route views`, then
-  `make signoff RECORD=1`, which found nothing to rebuild) reaches GDS, the
-  views and a full sign-off verdict in both modes at SS, TT and FF: SIGNOFF
-  OPEN, 27 checks passed, among them DRC, LVS, IR drop, power, setup and
-  hold everywhere, equivalence with the synthesized netlist and with the
-  RTL, gate-level simulation and crossings; open: electrical (slew). The
-  verdict is that of the third sign-off run on this build (see the RTL check
-  below). Every own check passes on the final layout and
-  has failed on its bad inputs.
+- Synthesis keeps the RTL's state codes (`-nofsm`), and the sequencer's
+  state is listed under `[[retimed]]`, because synthesis registers its
+  status-phase decode. The RTL check then passes alone and under load, with
+  592 of 16,565 compare points resting on random cycles (r15).
+- Signal slew: the ECO stage reroutes only the nets it changes (r13), and the
+  global route repeats its slew repair after timing repair; no pin is over
+  the limit (r15).
+- Setup and hold in both modes at every corner (r15).
+- Spare cells: 648 tied-off gates in 54 groups over the filter and the
+  estimator, placed by query in the stage `8_spares`
+  (`doc/integration.rst`, section 9).
+- Views: `make views` builds GDS, LEF (obstructions over the L only),
+  netlist, SPEF per corner, SDC per mode, the pin order and a Liberty model
+  at SS, TT and FF, each written in a session with its corner alone. The LEF,
+  pin order, Liberty models and SDC are committed in `views/`, and sign-off
+  proves them equal to the ones built. The project's Liberty check compares
+  every port arc with the block's own timing.
+- Each run record names the worst path of every clock in each mode
+  (`make worst-paths`).
+- Power grid: the IR map shows that the filter band does not set the drop
+  (0.78% at r12), so its denser straps are not drawn (design specification,
+  section 4.4).
+- Integration notes (`doc/integration.rst`) for the parent.
 
-Open (each failing sign-off item stands in `signoff/pending` with its figure,
-so the verdict is SIGNOFF OPEN, and nothing is signed off):
+Open:
 
-- Signal slew: 2 pins over 0.32 ns at SS (worst `place8255/A`, 0.358 ns),
-  each at the end of a single long wire whose driver is already an SLVT
-  buffer. The ECO stage repairs slew on the detailed route's extraction and
-  then routes every net again, which draws new long wires; the threshold
-  swaps after it cannot speed an SLVT driver.
-- The RTL check (`rtl`) gave two outcomes on the same files in r12. In the
-  first full sign-off run it paired none of the state registers that
-  synthesis recodes (`u_correlator.pass_state`, `u_merge.merge`,
-  `u_merge.read_kind`, `u_regs.access`, `u_sequencer.status_phase`) and read
-  1,399 registers and 52 SRAM inputs in their fan-out as differing; in the
-  second, on the same layout, it proved all 4,653 registers and 2,582 SRAM
-  inputs equal to the RTL. A third run, with the rows taken out, proved them all again. Synthesis that keeps the RTL's state
-  encoding would give the check nothing to pair, and needs a full rebuild.
-- The ECO stage routes every net again, because an incremental detailed
-  route in a new session diverged (r08); it costs about an hour.
-- The route commands of `flow/eco.tcl` repeat those of the detailed-route
-  stage; a shared procedure would change both stages' inputs and force their
-  rerun, and was left for the next rebuild.
-- The 3,159 hold buffers put in after the clock tree may be more than
-  sign-off needs: with both corners in one session, a divided clock gets the
-  slow corner's latency up to its divider at the fast one too. This was not
-  measured.
-- The denser power straps over the filter band are not drawn; the grid has
-  one pitch over the L, and IR drop passes with it.
+- Static IR drop: 3.25% on VDD against 3% (r15), at the foot's top row under
+  the notch, where the foot's M9 supply straps end 1 um below the row. It
+  stands in `signoff/pending`; the grid needs straps to the notch's edge and
+  a full rebuild.
+- About a quarter of the clock tree's hold buffers come from timing both
+  corners in one session (r14). Repair one corner a session was tried to the
+  global route (3,770 to 2,995 hold buffers) and is kept on the branch
+  `hold-by-corner`; the ECO stage needs the same split before it can join the
+  flow.
+- The ECO's detailed route stopped once on DRT-1231 and its restart in the
+  same session left 244 markers, which the stage `12_reroute` clears in a new
+  session; the two stages take 90 minutes (r15).
+- Shift-mode hold at FF is +0.7 ps at sign-off, on the ring request's write
+  data into the register map. The global route's slew repair runs after the
+  shift hold repair and is not followed by one: in r15 it put two buffers on
+  the path from `scan_in[14]`, which the flow then read at -15.5 ps with its
+  tighter scan budgets and sign-off passes.
+- The release run (`signoff run --release`) and release 1.0 wait for a
+  passing sign-off.
 - The block is about 30% over its planned size at the smallest allowed
   NUM_TAPS (r01).
 - Mutant survivors 20, 94 and 100 of the default draw and 3, 8, 99 and 105 of
   the second draw cannot be seen at the ports in a zero-delay simulation
   (r02).
+- The Liberty check once reported 75 setup arcs missing in a slow-corner
+  session on r12's layout, and passed when run again on the same files; the
+  cause was not found.
 
 ## Tools
 
@@ -138,8 +150,9 @@ the design off.
 | `make bench`, `make function` | sign-off of the bench on the RTL; with coverage and mutants as CI runs them |
 | `make place` | synthesis and the project's stages through detailed placement into `build/iqmc/` |
 | `make route` | clock trees, global and detailed routing, fill, GDS and the layout picture |
-| `make views` | hand-off views in `build/views/`: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, pin order |
-| `make signoff` | rebuilds what is missing through GDS and the views, then runs `signoff run signoff/iqmc.toml` and the own checks on the final layout (`make final-checks`); `RECORD=1` renews `runs/signoff.csv` |
+| `make views` | hand-off views in `build/views/`: GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC per mode, pin order |
+| `make views-commit` | copies the built LEF, pin order, Liberty models and SDC into `views/` |
+| `make signoff` | rebuilds what is missing through GDS and the views, then runs `signoff run signoff/iqmc.toml`, the own checks on the final layout (`make final-checks`) and the worst-path report (`make worst-paths`); `RECORD=1` renews `runs/signoff.csv` |
 | `make checks`, `make check-cases`, `make check-placed-cases` | the own checks alone, and their bad inputs, each of which must fail |
 
 `build/` holds every result and is rebuilt from the committed files.
@@ -155,6 +168,7 @@ the design off.
 | `constraints/` | SDC per mode |
 | `flow/` | ORFS synthesis settings, the project's Tcl stages, pin order |
 | `scripts/` | the project's own checks and generators |
-| `signoff/` | sign-off configuration and the specification's limits |
+| `signoff/` | sign-off configuration, the specification's limits and the pending list |
+| `views/` | committed hand-off views of the final layout, each with its generator's line |
 | `tests/cases/` | test inputs written by the project |
 | `runs/` | table of runs and their records |
