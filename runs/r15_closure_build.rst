@@ -207,6 +207,18 @@ uncertainty and 21.8 ps of reconvergence credit. The worst shift hold path
 is the ring request's write data into the register map, a crossing that
 shares scan_clk in shift.
 
+Next
+====
+
+The grid's horizontal M6 straps lie at y 0.513 um plus multiples of 5.4 um,
+so the last one in the foot is at y 140.9 um and the next falls in the notch,
+where the grid is cut. The top rows of the foot, up to y 145.6 um, are then
+fed only through the rails and the vertical M5 straps. This was read from
+``flow/pdn.tcl`` and not checked on the layout; an M6 strap just below the
+notch's edge is the first thing to try. The next rebuild also takes the hold
+repair of r14, split in the ECO stage too, and a shift hold repair after the
+global route's slew repair.
+
 Not run
 =======
 
