@@ -147,10 +147,15 @@ proc blocked_pins {log} {
     return [lsort -unique $pins]
 }
 
+# A restart in the same session passes over its markers without working them
+# (r15: 244 markers held for 60 passes), so a restart runs 8 passes and leaves
+# what remains to 12_reroute, which routes in a new session.
 set log $build/logs/12_eco.log
 set handled {}
+set passes {}
 for {set attempt 1} {1} {incr attempt} {
-    if {![catch {route_detail 12_eco} figures]} break
+    if {![catch {route_detail 12_eco {*}$passes} figures]} break
+    set passes {-droute_end_iter 8}
     set pins [blocked_pins $log]
     set nets {}
     foreach pin $pins {

@@ -56,10 +56,16 @@ foreach layer [[ord::get_db_tech] getLayers] {
     }
 }
 
-# Rows are cut back to the long leg, so no cell can be legalized into the notch
+# Rows are cut back to the long leg, so no cell can be legalized into the notch.
+# A row whose top rail lies within half a row of the notch is cut back too:
+# pdngen ends each M5 strap a spacing short of the notch's obstruction (at
+# 145.548 um), too short for the M2 to M5 via stack on the rail at 145.53 um.
+# In r15 that rail hung from the long leg through 83 um of M2 alone, and the
+# cells on it saw 22.7 mV of IR drop (3.25%).
+set rail_clearance [expr {$row_height / 2}]
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMax] <= $notch_y1 || [$box xMax] <= $notch_x1} continue
+    if {[$box yMax] + $rail_clearance <= $notch_y1 || [$box xMax] <= $notch_x1} continue
     set name   [$row getName]
     set site   [$row getSite]
     set origin [$row getOrigin]
