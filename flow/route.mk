@@ -76,13 +76,19 @@ $(IQMC_BUILD)/13_vt_eco.hash: $(IQMC_ROUTE_SETUP) flow/vt_eco.tcl $(IQMC_BUILD)/
 $(IQMC_BUILD)/13_vt_eco.odb: $(IQMC_BUILD)/13_vt_eco.hash $(IQMC_BUILD)/12_reroute.odb
 	$(call run_stage,vt_eco,13_vt_eco)
 
+# Clock sinks left on a branch of a tree, moved to a leaf and routed again
+$(IQMC_BUILD)/13_clock_sinks.hash: $(IQMC_ROUTE_SETUP) flow/clock_sinks.tcl $(IQMC_BUILD)/13_vt_eco.hash FORCE
+	$(call stamp)
+$(IQMC_BUILD)/13_clock_sinks.odb: $(IQMC_BUILD)/13_clock_sinks.hash $(IQMC_BUILD)/13_vt_eco.odb
+	$(call run_stage,clock_sinks,13_clock_sinks)
+
 # ------------------------------------------------------------------------------
 # Fill, final database and GDS
 # ------------------------------------------------------------------------------
 
-$(IQMC_BUILD)/6_final.hash: $(IQMC_ROUTE_SETUP) flow/finish.tcl $(IQMC_BUILD)/13_vt_eco.hash FORCE
+$(IQMC_BUILD)/6_final.hash: $(IQMC_ROUTE_SETUP) flow/finish.tcl $(IQMC_BUILD)/13_clock_sinks.hash FORCE
 	$(call stamp)
-$(IQMC_BUILD)/6_final.odb: $(IQMC_BUILD)/6_final.hash $(IQMC_BUILD)/13_vt_eco.odb
+$(IQMC_BUILD)/6_final.odb: $(IQMC_BUILD)/6_final.hash $(IQMC_BUILD)/13_clock_sinks.odb
 	$(call run_stage,finish,6_final)
 
 # The technology file names its LEFs relative to the DEF's folder; streamed from
