@@ -16,10 +16,10 @@ with 18 fakeram SRAMs, and runs at 1.125 GHz on clk_core. The four correctors
 share one register ring, daisy-chained through ``ring_in`` and ``ring_out``,
 and each is addressed by its HOP count from the ring master.
 
-Every figure in these notes names the run that produced it. The r15 figures
-come from the final layout of the flow of commit 07baed9, built from an empty
-build folder, and its sign-off at commit 3f2ae8e. The block is not signed
-off: the static IR drop of VDD is open (section 7.2).
+Every figure in these notes names the run that produced it. The r16 figures
+come from the final layout of release 1.0: the flow of commit 97c7f26 built
+from an empty build folder, with the stage ``13_clock_sinks`` added at
+d3de1c5, and its sign-off at commit a66342b, which gives SIGNOFF PASS.
 
 2 Outline and placement
 =======================
@@ -38,7 +38,7 @@ Supply and signals   signals on M1 to M7, supply grid on M1 to M9
 ==================== ========================================================
 
 The notch belongs to the feedback receiver's decimator and holds no cell,
-wire or strap of this block (r15, notch check on the final layout). The
+wire or strap of this block (r16, notch check on the final layout). The
 decimator can use every layer there. The LEF abstract gives the full
 rectangle as its size and obstructs M1 to M9 over the L only, with a gap of
 one spacing around each pin, so the parent's router can use the notch on
@@ -78,9 +78,9 @@ South          y 0        M5    scan_in[0:15]        x 120.0 (bit 0) to 150.0
 South          y 0        M5    scan_out[0:15]       x 155.0 (bit 0) to 185.0
 ============== ========== ===== ==================== ===========================
 
-The north edge and the notch's east and north sides carry no pin. In the r15
-pin order file the built centres lie within 0.07 um of these positions, after
-the snap to the track grid (obs_in_data[15] was also moved 0.048 um clear of
+The north edge and the notch's east and north sides carry no pin. In the r16
+pin order file, the same as r15's, the built centres lie within 0.07 um of
+these positions, after the snap to the track grid (obs_in_data[15] was also moved 0.048 um clear of
 a supply strap). The file lists the 156 signal pins with the edges of the
 table above (``notch_south`` and ``notch_west`` for the notch), and the views
 stage stops if a LEF pin lies on another edge or more than two tracks from
@@ -112,34 +112,34 @@ the two dividers and the core clock mux, all fixed beside the pin at x 104.
 
 The parent must allow for the block's insertion delay when it balances its
 own tree at these pins. The following table gives the delay from each clock
-port to the register clock pins of each domain, measured on the r15 final
+port to the register clock pins of each domain, measured on the r16 final
 layout at SS without derates, with extracted parasitics (clock-tree check).
 
 ======== ====== ============ =============== ===========
 Port     Mode   Domain       Insertion (ps)  Limit (ps)
 ======== ====== ============ =============== ===========
-clk_core func   core         186 to 235      350
-clk_core func   half         273 to 300      420
+clk_core func   core         164 to 218      350
+clk_core func   half         263 to 300      420
 clk_core func   qtr          288 to 355      420
-clk_ring func   ring         109 to 110      none
-scan_clk shift  core         179 to 228      none
-scan_clk shift  half         190 to 218      none
+clk_ring func   ring         108 to 110      none
+scan_clk shift  core         157 to 211      none
+scan_clk shift  half         180 to 217      none
 scan_clk shift  qtr          207 to 274      none
 scan_clk shift  ring         124 to 126      none
 ======== ====== ============ =============== ===========
 
 The divider flops are left out of the core figure. The Liberty models carry
 the clock tree path of each functional clock port as the parent's timer will
-see it. The following table gives those arcs from the r15 models (rise, then
+see it. The following table gives those arcs from the r16 models (rise, then
 fall).
 
 ======== ======================== ========================
 Port     SS model, min to max     FF model, min to max
 ======== ======================== ========================
-clk_core 17.6 to 289.9 ps,        12.0 to 197.9 ps,
-         19.9 to 320.9 ps         11.6 to 206.5 ps
-clk_ring 186.9 to 206.1 ps,       116.1 to 131.7 ps,
-         192.5 to 219.0 ps        119.8 to 139.4 ps
+clk_core 17.7 to 267.6 ps,        12.0 to 179.2 ps,
+         19.9 to 293.4 ps         11.6 to 188.2 ps
+clk_ring 185.0 to 203.8 ps,       114.7 to 130.4 ps,
+         190.6 to 216.5 ps        118.0 to 137.7 ps
 ======== ======================== ========================
 
 4.3 Port budgets
@@ -163,9 +163,9 @@ scan_in*, scan_out* scan_clk 4.0 ns         0, shift mode only
 
 Sign-off takes every input as driven by BUFx2_ASAP7_75t_R, the clock ports by
 BUFx4_ASAP7_75t_R, and every output as loaded with 5 fF. Every port that
-switches has a buffer at its pin. The r15 sign-off meets these budgets with
-a worst setup slack of +22.0 ps (clk_core, func, SS) and a worst hold slack
-of +0.7 ps (shift, FF).
+switches has a buffer at its pin. The r16 sign-off meets these budgets with
+a worst setup slack of +12.7 ps (clk_core, func, SS) and a worst hold slack
+of +0.07 ps (shift, FF).
 
 5 Resets
 ========
@@ -220,7 +220,7 @@ input inverted at ``scan_out``. The divider and synchronizer flops and the
 SRAMs are not scanned.
 
 No chain mixes clock domains. The following table lists the chains of the
-r15 build (scan stitch report), 4,609 flops in all, each shifted on scan_clk.
+r16 build (scan stitch report), 4,609 flops in all, each shifted on scan_clk.
 
 ===== ====== ===== ===== ====== =====
 Chain Domain Flops Chain Domain Flops
@@ -236,7 +236,7 @@ Chain Domain Flops Chain Domain Flops
 ===== ====== ===== ===== ====== =====
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The project's scan-shift
-simulation flushed all 16 chains on the r15 final netlist.
+simulation flushed all 16 chains on the r16 final netlist.
 
 7 Power
 =======
@@ -273,26 +273,31 @@ block. Parent routing over the block was not checked.
 The static IR drop limit of 3% per rail holds for the chip, so the block and
 the parent share it. The block's own drop was analysed with ideal supplies at
 its M9 pins (0.70 V at TT), the workload run's activity and each SRAM at its
-power allowance (section 8). The following table gives the r15 figures.
+power allowance (section 8). The following table gives the r16 figures,
+from the sign-off's voltage map.
 
 ===== ============= ===================================================
 Rail  Worst drop    Where
 ===== ============= ===================================================
-VDD   3.25% (22.7   top row of the foot under the notch, x 149 to
-      mV)           208 um, y 145.5 um, over 3% along that row
-VDD   1.81%         worst point below y 140 um, at the capture SRAMs
-VDD   0.76% (5.3    worst point in the filter band (y below 42 um)
+VDD   1.81% (12.7   supply pins of the capture SRAM ``u_cap_ref_2`` in
+      mV)           the foot, x 184.9 um, y 115.2 um
+VDD   1.28% (9.0    worst standard cell, x 184.7 um, y 90.5 um, in the
+      mV)           foot beside the capture SRAMs
+VDD   0.86% (6.0    worst in the foot's top rows under the notch
       mV)
-VSS   1.79% (12.6   capture SRAMs in the foot
+VDD   0.76% (5.3    worst in the filter band (y below 42 um)
+      mV)
+VSS   1.79% (12.6   supply pins of ``u_cap_ref_2``
+      mV)
+VSS   1.22% (8.6    worst standard cell, x 207.3 um, y 90.2 um
       mV)
 ===== ============= ===================================================
 
-The block's own VDD drop breaks the 3% limit on the foot's top row, where the
-foot's M9 supply straps end at y 144.6 um, so the block is not signed off and
-leaves the parent no share there. Elsewhere the parent's share is at least
-1.19% (8.3 mV) on VDD, and 1.21% (8.5 mV) on VSS. The top row lies along the
-notch, beside the decimator's own load. A grid whose straps reach the notch's
-edge is planned for the next build and will change these figures.
+The parent's share is therefore at least 1.19% (8.3 mV) on VDD and 1.21% (8.5
+mV) on VSS, and more away from the capture SRAMs. The cell rows stop at least
+half a row short of the notch, so every rail under the notch has its via to
+the M5 straps; in r15 the foot's top rail had none and dropped 3.25% (design
+specification, section 4.4).
 
 8 SRAM power and estimates
 ==========================
@@ -303,14 +308,14 @@ times every SRAM arc with a derate of 10% instead of the cells' 5%. The
 following figures rest on these assumptions and are estimates.
 
 ============================== ================ ==============================
-Figure                         r15              Rests on
+Figure                         r16              Rests on
 ============================== ================ ==============================
 Power, workload at TT          84.9 mW, of it   2.5 mW per enabled SRAM
                                67.0 mW SRAMs
-Static IR drop (section 7.2)   3.25% VDD,       2.5 mW per enabled SRAM
+Static IR drop (section 7.2)   1.81% VDD,       2.5 mW per enabled SRAM
                                1.79% VSS
-Setup and hold slack of paths  at least +22.0   typical-only SRAM views,
-to and from the SRAMs, SS, FF  and +0.7 ps      10% derate
+Setup and hold slack of paths  at least +12.7   typical-only SRAM views,
+to and from the SRAMs, SS, FF  and +0.07 ps     10% derate
 ============================== ================ ==============================
 
 9 Spare cells
@@ -336,7 +341,7 @@ TIELOx1              54    tie-low of the group's inputs
 
 The groups are spread evenly over the placed cells of two regions, found from
 the registers' unit names on 10 um tiles. The following table gives them for
-run r15.
+run r16, the same as for r15.
 
 ========== ====== ========================== ============
 Region     Groups Place (um)                 Cell area
@@ -384,9 +389,14 @@ The project's Liberty check (``make check-liberty``) times the block from the
 final database and its extraction at each corner, as the models are written,
 and compares every setup, hold and clock-to-output arc of the TX, observation
 and ring ports with the model. It fails where one differs by more than 3 ps.
-On r15 the input arcs agree exactly, and the clock-to-output arcs differ by
-at most 2.6 ps (``ring_out_data[2]`` at SS), because a model builds them from
-the output driver's table without the wire to the pin.
+On r16 the input arcs agree to 0.01 ps, and the clock-to-output arcs differ
+by up to 3.58 ps (``ring_out_data[4]`` at SS, the model 312.1 ps against the
+block's 315.6 ps), over the 3 ps margin; on r15 they differed by up to
+2.6 ps. The model builds these arcs from the output driver's table without
+the wire to the pin, so it reads the clock-to-output time of ``ring_out_*``
+up to 3.6 ps early at SS. The parent should add 4 ps to these arcs, or
+time ``ring_out_*`` with that margin; the ring runs at 100 MHz with an output
+budget of 4.0 ns. The check's miss is listed in ``signoff/pending``.
 
 The Liberty models are written in mode ``func`` on the routed layout, with
 propagated clocks and extracted parasitics. A driving cell would be counted

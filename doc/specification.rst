@@ -213,15 +213,16 @@ with each SRAM taken at 2.5 mW while enabled.
 
 The plan gave the filter band a tighter strap pitch, because it was expected
 to draw the most current. The static IR map of run r12 shows that the band
-does not set the drop. Its worst drop is 0.78% on VDD and 0.72% on VSS, while
-the block's worst, 2.49% on VDD, lies on the top rows of the foot under the
-notch (x 150 to 208 um, y 145.5 um), where the rails end furthest from the M9
-supply pins. The worst on VSS is 1.79%, at the capture SRAMs in the foot.
-Denser straps over the band are therefore not drawn. Run r15 reads the same
-pattern (band 0.76%, VSS 1.79%), but its top row of the foot drops 3.25% on
-VDD, over the limit. That row lies beyond the ends of the foot's M9 straps at
-y 144.6 um, and straps that reach the notch's edge are left for the next
-build.
+does not set the drop. Its worst drop is 0.78% on VDD and 0.72% on VSS (r12;
+0.76% in r15 and in r16), so denser straps over the band are not drawn.
+
+Cell rows stop at least half a row short of the notch. pdngen ends each M5
+strap a spacing short of the notch's obstruction, and a rail closer to the
+notch than that gets no via to M5. In r15 the top row of the foot under the
+notch had its VDD rail at y 145.53 um, 0.07 um below the notch, fed through 83
+um of M2 from the long leg, and dropped 3.25%. From r16 on, that row is cut
+back to the long leg. r16 reads 1.81% on VDD, at the supply pins of a capture
+SRAM, and 1.79% on VSS.
 
 5 Clock trees
 =============
