@@ -290,6 +290,10 @@ committed twice, each time in the same folder. The hold repair of r14 (one
 corner a session) and a shift hold repair after the global route's slew
 repair are not in this build. The clock-tree stage's cause of the branch
 sink was not fixed, since that needs a full rebuild. The Liberty models'
-clock-to-output arcs were not changed. ``make final-checks`` with the Liberty
-check's row in ``signoff/pending`` was run afterwards on the same layout (see
-the README for its result).
+clock-to-output arcs were not changed.
+
+With the Liberty check's row in ``signoff/pending`` (commit 7916612),
+``make final-checks`` ran again on the same layout: scan shift, four-state,
+clock trees, SLVT share, utilization and notch pass with the figures above,
+the Liberty check fails the same way and is marked ``(pending)``, and the
+target exits 0.

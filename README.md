@@ -62,19 +62,19 @@ and `signoff run --release` on the same layout gives SIGNOFF PASS, 29 checks
 passed with the recorded figures compared. One own check fails on the final
 layout: the Liberty check, by 0.58 ps over its 3 ps margin on one
 clock-to-output arc. It is listed in `signoff/pending` under its own name,
-which sign-off does not judge, and `make signoff` passes `make final-checks`
-only while it still fails. The worst hold slack, +0.07 ps in shift mode at FF,
-is thin (see Open).
+which sign-off does not judge; with that row `make final-checks` passes only
+while the check still fails. The worst hold slack, +0.07 ps in shift mode at
+FF, is thin (see Open).
 
 ## Release 1.0
 
-Release 1.0 is the r16 layout, signed off at commit a66342b, with the
-release notes and the figures of this README added in the commit that first
-names release 1.0 here: RTL, testbench, constraints, flow, sign-off
-configuration, the committed views in `views/` (LEF, pin order, Liberty at
-SS, TT and FF, SDC per mode) and the documents in `doc/`. GDS, final netlist and SPEF are built by `make views`. What it
-contains, its figures against every target and what was not run or checked
-are in `doc/release.rst`.
+Release 1.0 is the r16 layout, signed off at commit a66342b, with the release
+notes and the figures of this README added in the commit that first names
+release 1.0 here: RTL, testbench, constraints, flow, sign-off configuration,
+the committed views in `views/` (LEF, pin order, Liberty at SS, TT and FF, SDC
+per mode) and the documents in `doc/`. GDS, final netlist and SPEF are built
+by `make views`. What it contains, its figures against every target and what
+was not run or checked are in `doc/release.rst`.
 
 ## Status
 
