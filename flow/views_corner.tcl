@@ -66,13 +66,122 @@ foreach command $held {
 set model $views/iqmc_$corner.lib
 write_timing_model -library_name iqmc_$corner -cell_name iqmc $model.new
 
-# write_timing_model puts a pin's timing groups in no fixed order (rst_core_n
-# has one for each clock), so they are sorted to keep the committed copy equal
-# to every rebuild
 set file [open $model.new]
 set lines [split [read $file] "\n"]
 close $file
 file delete $model.new
+
+# ------------------------------------------------------------------------------
+# Clock-to-output tables from the block's own timing
+# ------------------------------------------------------------------------------
+
+# write_timing_model builds a clock-to-output table from the output driver's own
+# table, offset to the block's arrival with no load on the port. It leaves out
+# the wire between driver and pin: its resistance in series with the parent's
+# load, and the slew that the wire adds. On r16, ring_out_data[4] is driven
+# through 590 ohm and 7.1 fF of wire, and its SS arc read 312.1 ps at 5.76 fF
+# against 315.6 ps in the block, its transition 37.9 ps against 50.7 ps. So
+# every clock-to-output table (delay and transition, rise and fall) is replaced
+# by the block's own figures, timed here at each load of the table's axis with
+# the port's output delay at zero against the arc's clock.
+
+# Pass 1: each output pin's clock-to-output group and its load axis
+set outputs [dict create]
+set pin ""
+set related ""
+set type ""
+foreach line $lines {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+        set related ""
+        set type ""
+    } elseif {[regexp {^\s*timing\(\)} $line]} {
+        set related ""
+        set type ""
+    } elseif {[regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related]} {
+    } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type]} {
+    } elseif {$type eq "rising_edge" && [regexp {^\s*index_1\("([^"]*)"\)} $line -> list]} {
+        set loads [lmap value [split $list ,] {string trim $value}]
+        if {[dict exists $outputs $pin] && [dict get $outputs $pin] ne [list $related $loads]} {
+            error "views_corner: $pin has more than one clock-to-output group"
+        }
+        dict set outputs $pin [list $related $loads]
+    }
+}
+if {![dict size $outputs]} {
+    error "views_corner: the model has no clock-to-output arc"
+}
+
+# The block's arrival and slew at each port, for each load of the axis. The
+# model's times are in ps and its loads in fF, as are the session's units.
+proc port_figures {port} {
+    set figures {}
+    foreach edge {rise fall} {
+        set ends [find_timing_paths -${edge}_to $port -path_delay max \
+                      -group_path_count 1 -endpoint_path_count 1]
+        if {![llength $ends]} {
+            error "views_corner: no $edge path to [get_full_name $port]"
+        }
+        set arrival [expr {[[lindex $ends 0] data_arrival_time] * 1e12}]
+        set slew [get_property $port slew_max_$edge]
+        lappend figures $edge [list $arrival $slew]
+    }
+    return $figures
+}
+set loads_all {}
+dict for {name entry} $outputs {
+    lassign $entry related loads
+    set_output_delay 0 -clock [get_clocks $related] [get_ports $name]
+    if {$loads_all eq ""} {
+        set loads_all $loads
+    } elseif {$loads ne $loads_all} {
+        error "views_corner: $name has a load axis of its own"
+    }
+}
+set measured [dict create]
+foreach load $loads_all {
+    foreach name [dict keys $outputs] {
+        set_load $load [get_ports $name]
+    }
+    foreach name [dict keys $outputs] {
+        dict set measured $name $load [port_figures [get_ports $name]]
+    }
+}
+
+# Pass 2: the tables' values replaced
+set pin ""
+set type ""
+set table ""
+set replaced 0
+set edited {}
+foreach line $lines {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+        set type ""
+    } elseif {[regexp {^\s*timing\(\)} $line]} {
+        set type ""
+    } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type]} {
+    } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table]} {
+    } elseif {$type eq "rising_edge" && [regexp {^(\s*)values\("[^"]*"\)(.*)$} $line -> indent tail]} {
+        lassign [dict get {cell_rise {rise 0} cell_fall {fall 0}
+                           rise_transition {rise 1} fall_transition {fall 1}} $table] edge index
+        set values {}
+        foreach load $loads_all {
+            lappend values [format %.5f [lindex [dict get $measured $pin $load $edge] $index]]
+        }
+        set line "${indent}values(\"[join $values ,]\")$tail"
+        incr replaced
+    }
+    lappend edited $line
+}
+if {$replaced != 4 * [dict size $outputs]} {
+    error "views_corner: $replaced tables replaced for [dict size $outputs] outputs"
+}
+set lines $edited
+puts "views_corner: $replaced clock-to-output tables of [dict size $outputs] outputs timed at\
+      [llength $loads_all] loads"
+
+# write_timing_model puts a pin's timing groups in no fixed order (rst_core_n
+# has one for each clock), so they are sorted to keep the committed copy equal
+# to every rebuild
 
 set text   ""
 set groups {}

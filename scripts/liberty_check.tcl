@@ -6,13 +6,17 @@
 # CHECK_EDIT is sourced with the model's text in model_text and its corner in corner.
 # CHECK_WORK (build/checks/liberty_check) holds the sessions' logs.
 
-# Inputs agree with the block to rounding, and the clock-to-output tables,
-# built from the output driver's own table, read up to 1.8 ps high (r12, SS).
-# The margin covers that and stays far below the 15 ps that the port budgets
-# put into every output arc when they stood in the model's session.
+# Inputs agree with the block to rounding. The clock-to-output tables are the
+# block's own arrivals at each load of their axis (flow/views_corner.tcl), and
+# are compared here at the SDC's 5 fF, between two points of the axis, so that
+# the interpolation is checked too. Tables built from the output driver's own
+# table, as write_timing_model gives them, missed by up to 3.6 ps at SS where
+# a long wire joins the driver to the pin (r16). The margin stays far below the
+# 15 ps that the port budgets put into every output arc when they stood in the
+# model's session.
 set corners   {slow typical fast}
 set margin_ps 3.0
-set load_ff   5.76
+set load_ff   5.0
 set threads   [expr {[info exists ::env(CHECK_THREADS)] ? $::env(CHECK_THREADS) : 2}]
 set edit      [expr {[info exists ::env(CHECK_EDIT)] ? $::env(CHECK_EDIT) : ""}]
 set run       [expr {$edit ne "" ? [file rootname [file tail $edit]] : "final"}]
@@ -138,9 +142,8 @@ if {![dict size $arcs]} {
     finish FAIL "cannot check: no arc in the $corner model"
 }
 
-# The clock-to-output tables are read at load_ff, a point of their load axis
-# next to the 5 fF that the SDC puts on every output, and the block's outputs
-# get the same load
+# The clock-to-output tables are read at load_ff, the load that the SDC puts on
+# every output, and the block's outputs get the same load
 proc at_load {loads values load} {
     if {[llength $values] == 1} {
         return [lindex $values 0]
