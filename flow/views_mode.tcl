@@ -27,7 +27,9 @@ set constraints $views/iqmc_$mode.sdc
 write_sdc -no_timestamp $constraints.new
 
 # write_sdc lists the derates of the lib cells in no fixed order, so each run of
-# them is sorted to keep the committed copy equal to every rebuild
+# them is sorted to keep the committed copy equal to every rebuild. The pattern
+# is braced: in a quoted one the bracket opened a character class, nothing
+# matched, and r17's rebuild listed the derates in another order than r16's.
 set file [open $constraints.new]
 set lines [split [read $file] "\n"]
 close $file
@@ -35,9 +37,11 @@ file delete $constraints.new
 
 set text    ""
 set derates {}
+set count   0
 foreach line $lines {
-    if {[string match "set_timing_derate * \[get_lib_cells *" $line]} {
+    if {[string match {set_timing_derate * \[get_lib_cells *} $line]} {
         lappend derates $line
+        incr count
         continue
     }
     foreach derate [lsort $derates] {
@@ -45,6 +49,11 @@ foreach line $lines {
     }
     set derates {}
     append text $line "\n"
+}
+
+# The SDC sets SRAM derates, so a run without one means the pattern missed
+if {[llength $derates] || !$count} {
+    error "views_mode: $count lib cell derates sorted, [llength $derates] left at the end"
 }
 
 set file [open $constraints w]
