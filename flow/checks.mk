@@ -31,7 +31,9 @@ SLVT_RUN        = CHECK_DATABASE=$(SLVT_DATABASE) $(CHECK_OPENROAD) scripts/slvt
 UTILIZATION_RUN = CHECK_DATABASE=$(UTILIZATION_DATABASE) CHECK_BAND="$(UTILIZATION_BAND)" \
                   $(CHECK_OPENROAD) scripts/utilization.tcl
 NOTCH_RUN       = CHECK_DATABASE=$(NOTCH_DATABASE) $(CHECK_OPENROAD) scripts/notch.tcl
-PATHS_RUN       = CHECK_DATABASE=$(PATHS_DATABASE) CHECK_SPEF=$(PATHS_SPEF) CHECK_OUTPUT=$(PATHS_OUTPUT) \
+# The report folder is named by each caller: with env, the last assignment wins,
+# and a bad case once wrote its report over the final layout's (r17)
+PATHS_RUN       = CHECK_DATABASE=$(PATHS_DATABASE) CHECK_SPEF=$(PATHS_SPEF) \
                   $(CHECK_OPENROAD) scripts/worst_paths.tcl
 LIBERTY_RUN     = CHECK_DATABASE=$(LIBERTY_DATABASE) CHECK_SPEF=$(LIBERTY_SPEF) CHECK_MODELS=$(LIBERTY_MODELS) \
                   CHECK_WORK=$(dir $(CHECK_LOGS))liberty_check CHECK_THREADS=2 tclsh scripts/liberty_check.tcl
@@ -77,7 +79,7 @@ worst-paths:
 	@failed=0; \
 	for session in $(PATHS_SESSIONS); do \
 	    mode=$${session%:*}; corner=$${session#*:}; log=$(CHECK_LOGS)/worst_paths_$${mode}_$$corner.log; \
-	    if ! env CHECK_MODE=$$mode CHECK_CORNER=$$corner $(PATHS_RUN) > $$log 2>&1; then failed=1; fi; \
+	    if ! env CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_OUTPUT=$(PATHS_OUTPUT) $(PATHS_RUN) > $$log 2>&1; then failed=1; fi; \
 	    grep -E '^(mode |func |shift |note: |FAIL )' $$log || true; \
 	    grep -m1 '^worst_paths: ' $$log || { echo "worst_paths: FAIL $$mode $$corner: no summary line, see $$log"; failed=1; }; \
 	done; \
