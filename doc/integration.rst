@@ -16,10 +16,14 @@ with 18 fakeram SRAMs, and runs at 1.125 GHz on clk_core. The four correctors
 share one register ring, daisy-chained through ``ring_in`` and ``ring_out``,
 and each is addressed by its HOP count from the ring master.
 
-Every figure in these notes names the run that produced it. The r16 figures
-come from the final layout of release 1.0: the flow of commit 97c7f26 built
-from an empty build folder, with the stage ``13_clock_sinks`` added at
-d3de1c5, and its sign-off at commit a66342b, which gives SIGNOFF PASS.
+Every figure in these notes names the run that produced it. Runs r16 and
+r17 give the same layout, the release layout. r16 built it from the flow of
+commit 97c7f26 in an empty build folder, with the stage ``13_clock_sinks``
+added at d3de1c5 in the same folder. r17 built it again from an empty
+build folder at commit 6b2925b, and its sign-off at commit 53db3cb, after a
+fix to the SDC views' line order, gives SIGNOFF PASS with every own check
+passing; release 1.1 carries r17's views. The r16
+figures below are those of the same layout.
 
 2 Outline and placement
 =======================
@@ -388,15 +392,22 @@ the one just built.
 The project's Liberty check (``make check-liberty``) times the block from the
 final database and its extraction at each corner, as the models are written,
 and compares every setup, hold and clock-to-output arc of the TX, observation
-and ring ports with the model. It fails where one differs by more than 3 ps.
-On r16 the input arcs agree to 0.01 ps, and the clock-to-output arcs differ
-by up to 3.58 ps (``ring_out_data[4]`` at SS, the model 312.1 ps against the
-block's 315.6 ps), over the 3 ps margin; on r15 they differed by up to
-2.6 ps. The model builds these arcs from the output driver's table without
-the wire to the pin, so it reads the clock-to-output time of ``ring_out_*``
-up to 3.6 ps early at SS. The parent should add 4 ps to these arcs, or
-time ``ring_out_*`` with that margin; the ring runs at 100 MHz with an output
-budget of 4.0 ns. The check's miss is listed in ``signoff/pending``.
+and ring ports with the model. It reads the clock-to-output tables at the
+SDC's 5 fF, between two points of their load axis, and fails where an arc
+differs by more than 3 ps. On r17 it passes at every corner: the input arcs
+agree to 0.01 ps, the clock-to-output arcs to 1.09 ps (``ring_out_data[0]``
+at SS, between the axis points).
+
+The clock-to-output tables (delay and transition, rise and fall) are the
+block's own arrival and slew at the port, timed at each load of the table's
+axis with the port's output delay at zero. The tables that
+``write_timing_model`` builds from the output driver's own table leave out
+the wire from the driver to the pin: on the release layout ``ring_out_data[4]``
+is driven through 590 ohm and 7.1 fF of wire, and such a table read its SS
+clock-to-output 3.6 ps early and its transition 12.8 ps fast (releases up to
+1.0 carried those tables). Where the block's arrival does not grow with load
+below the wire's own capacitance, the table is flat there too:
+``ring_out_data[4]`` reads 315.6 ps at SS from 1.44 to 5.76 fF.
 
 The Liberty models are written in mode ``func`` on the routed layout, with
 propagated clocks and extracted parasitics. A driving cell would be counted
@@ -412,6 +423,13 @@ The models contain:
 They leave out shift mode (``scan_clk``, ``scan_en``, ``test_mode``,
 ``scan_in`` and ``scan_out`` carry a capacitance and no arc), all power, and
 every path inside the block.
+
+Each clock-to-output table holds the latest arrival at its corner. The
+earliest arrival at an output can lie earlier where paths of different
+lengths reach it: at FF, on the r16 layout (the release layout) at 5 fF, by
+up to 8.7 ps (``tx_out_data[30]``, rising). A parent's hold check on
+``tx_out_*`` and ``ring_out_*`` against the fast model should therefore
+allow 9 ps, or be made on the flat netlist with the block's SPEF.
 
 The SDC files hold the clocks and generated clocks, uncertainties, derates,
 case analysis, port budgets, driving cells, loads and every timing

@@ -1,16 +1,21 @@
 .. ============================================================================
-.. release.rst    Release 1.0 of Nausori-IQMC
+.. release.rst    Releases of Nausori-IQMC
 .. ============================================================================
 
-============
-Release 1.0
-============
+========
+Releases
+========
 
-1 Contents
-==========
+Release 1.1 is the current release. Release 1.0, which it replaces, is
+described in section 6.
 
-Release 1.0 is the block ``iqmc`` as built by the flow of commit d3de1c5 from
-an empty build folder (run r16, record ``runs/r16_release_build.rst``). It
+1 Contents of release 1.1
+=========================
+
+Release 1.1 is the block ``iqmc`` as built from an empty build folder at
+commit 6b2925b and signed off at commit 53db3cb (run r17, record
+``runs/r17_clean_signoff.rst``). Its layout is the layout of release 1.0:
+the final DEF and the final netlist equal r16's byte for byte. It
 contains:
 
 - the RTL, frozen at commit 50ed830 and unchanged since,
@@ -25,34 +30,41 @@ contains:
 - the design specification, interface specification, units document,
   integration notes and review table (``doc/``).
 
+Against release 1.0, the Liberty models' clock-to-output tables changed
+(section 5); LEF, pin order, SDC, GDS, netlist and SPEF are those of the
+same layout.
+
 2 How it was built
 ==================
 
-The release commit's flow was cloned into a new folder with an empty
-``build/``, and built by the following steps, in the same folder:
+Commit 6b2925b was cloned into a new folder with an empty ``build/``, and
+built by the following steps, in the same folder, at 8 threads a stage:
 
-#. ``make views`` at commit 97c7f26 built every stage from synthesis to
-   the views.
-#. The views were committed (``make views-commit``, commit 21a195b), and
-   ``make signoff RECORD=1`` gave SIGNOFF FAIL with one check failed: clock
-   slew at TT, 84.5 ps at one register's clock pin against 60 ps.
-#. The stage ``13_clock_sinks`` was added (commit d3de1c5). ``make`` then
-   ran only that stage and the ones after it; every stage before it is the
-   one built from empty.
-#. The views were committed again (commit a66342b), and ``make signoff
-   RECORD=1`` and ``signoff run signoff/iqmc.toml --release`` ran on the
-   final layout at commit a66342b.
+#. ``make signoff RECORD=1`` at 6b2925b built every stage from synthesis to
+   the views in 2 h 38 min. Its sign-off failed one check, ``rebuilt``: the
+   two committed SDC files held the same lines as the built ones, with the
+   SRAM derates in another order. The run was stopped there.
+#. The view stage's sort of those lines was fixed (commit 53db3cb), and the
+   folder was brought to that commit. ``make signoff RECORD=1`` rebuilt only
+   the views, since no layout stage's input had changed, ran ``signoff run
+   signoff/iqmc.toml``, the own checks on the final layout (``make
+   final-checks``) and the worst-path report, and exited 0.
+#. ``signoff run signoff/iqmc.toml --release`` ran on the same build with
+   its own output folder.
+
+So the sign-off that passed was not one uninterrupted ``make signoff`` from
+an empty folder; every layout stage was built from empty.
 
 3 Figures against the targets
 =============================
 
-The following table gives the figures of run r16 against every target.
-Sign-off figures are those of ``signoff run signoff/iqmc.toml`` at a66342b,
+The following table gives the figures of run r17 against every target.
+Sign-off figures are those of ``signoff run signoff/iqmc.toml`` at 53db3cb,
 worst over both modes and the SS, TT and FF corners; the others come from the
 project's own checks on the same layout.
 
 =============================== ========================== ======================================= ==========
-Target                          Required                   r16                                     Met
+Target                          Required                   r17                                     Met
 =============================== ========================== ======================================= ==========
 TX throughput                   1.0 sample per cycle       1.0 (bench ``test=workload``)           yes
 TX in to TX out latency         at most 8 cycles           6                                       yes
@@ -79,7 +91,7 @@ Line and branch coverage        90%                        99.8%, 99.2%         
 Scan                            16 chains, no domain mixed 16 chains, 4,609 flops, flushed         yes
 Four-state run                  no unknown control output  none unknown                            yes
 Notch                           no cell, wire or strap     none                                    yes
-Liberty models against block    within 3 ps                3.58 ps (``ring_out_data[4]``, SS)      no
+Liberty models against block    within 3 ps                1.09 ps (``ring_out_data[0]``, SS)      yes
 =============================== ========================== ======================================= ==========
 
 The block is about 30% over its planned size of about 50,000 cells at the
@@ -89,10 +101,11 @@ estimate, and sign-off's size check passes.
 4 Sign-off
 ==========
 
-``make signoff RECORD=1`` at a66342b gave SIGNOFF PASS:
+``make signoff RECORD=1`` at 53db3cb gave SIGNOFF PASS and exited 0:
 
 .. code-block:: text
 
+   PASS  rebuilt      7 of 7 items passed, 0 s
    SIGNOFF PASS iqmc: 28 passed; not applicable: lock, frozen, antenna, levels,
    faults, record
 
@@ -102,7 +115,7 @@ figures of ``runs/signoff.csv``:
 
 .. code-block:: text
 
-   PASS  record       18 of 18 items passed
+   PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS iqmc: 29 passed; not applicable: lock, frozen, antenna, levels,
    faults
 
@@ -112,25 +125,52 @@ reason for a check that is not applicable is printed by sign-off: the
 configuration freezes nothing, the kit has no antenna rules, no macro is a
 hardened block, and no fault is listed.
 
-Of the project's own checks on the final layout, scan shift, four-state,
-insertion delay and skew per domain, SLVT share, utilization over the L and
-the notch pass. The Liberty check fails: the models' clock-to-output arc of
-``ring_out_data[4]`` at SS is 312.1 ps against the block's 315.6 ps, 3.58 ps
-against a 3 ps margin, where r15 read 2.6 ps. The models build these arcs
-from the output driver's table without the wire to the pin. The miss is
-listed in ``signoff/pending`` and in the README, and the integration notes
-(section 10) tell the parent to add 4 ps to the ring outputs' arcs. Because
-of it, ``make signoff`` exited 1 at a66342b.
-
-The worst hold slack is +0.07 ps, in shift mode at FF, on
+Every own check passes on the final layout: scan shift, four-state,
+insertion delay and skew per domain, SLVT share, utilization over the L, the
+notch, and the Liberty check (worst +1.09 ps at outputs, ``ring_out_data[0]``
+at SS; inputs within 0.01 ps). ``signoff/pending`` and ``tb/pending`` hold no
+row. The worst hold slack is +0.07 ps, in shift mode at FF, on
 ``u_gearbox.pack_addr[3]`` to ``u_capture.write_addr[3]``.
 
-5 Not run or not checked
+5 Changes against release 1.0
+=============================
+
+- Liberty models: the clock-to-output tables (delay and transition, rise and
+  fall) of every ``tx_out_*`` and ``ring_out_*`` port are the block's own
+  arrival and slew at the port, timed at each load of the table's axis
+  (``flow/views_corner.tcl``). Release 1.0's tables came from
+  ``write_timing_model``, which builds them from the output driver's own
+  table and leaves out the wire from the driver to the pin; its SS arc of
+  ``ring_out_data[4]`` read 312.1 ps at 5.76 fF against the block's
+  315.6 ps. The integration notes' advice of release 1.0, to add 4 ps to the
+  ring outputs' arcs, is withdrawn.
+- The Liberty check reads the tables at the SDC's 5 fF, between two points
+  of the axis, and has a third bad input, a table 3.6 ps early, which fails
+  it.
+- The view stage sorts the SRAM derates of the SDC files, as it was meant
+  to, so that a rebuild from empty equals the committed files.
+- ``signoff/pending`` holds no row.
+
+6 Release 1.0
+=============
+
+Release 1.0 was the r16 layout with the views and notes of commit 7916612
+(record ``runs/r16_release_build.rst``). It was not built by one
+uninterrupted ``make signoff``: the stage ``13_clock_sinks`` was added after
+a first sign-off had failed on one clock pin's slew, and the views were
+committed twice, all in the same folder. Sign-off gave SIGNOFF PASS (28
+checks) and the release run SIGNOFF PASS (29), but the project's Liberty
+check failed by 0.58 ps on the clock-to-output arc above, and ``make
+signoff`` exited 1. Release 1.1 replaces it; its layout is the same.
+
+7 Not run or not checked
 ========================
 
-The following were not run or not checked for this release, or were run
+The following were not run or not checked for release 1.1, or were run
 with a limit that the sign-off states:
 
+- One uninterrupted ``make signoff`` from an empty build folder at the
+  release commit was not run (section 2).
 - The lock comparison is not applicable in the release clone, which has no
   locked files beside it. It was run in the project's own checkout with
   ``signoff run signoff/iqmc.toml --only lock``.
@@ -149,10 +189,15 @@ with a limit that the sign-off states:
   is not timed, since only modes ``func`` and ``shift`` are constrained.
 - Orientations other than R0 and parent routing over the block were not
   checked.
+- Each clock-to-output table holds the latest arrival at its corner. At FF
+  the earliest arrival at an output lies up to 8.7 ps earlier
+  (``tx_out_data[30]``, rising, at 5 fF), which a parent's hold check on the
+  fast model does not see; the integration notes (section 10) ask for 9 ps
+  of allowance there.
 - Hold is repaired with both corners in one session; the repair one corner a
   session (r14) is not in this release.
 - The timing that the stage ``13_clock_sinks`` prints after its route does
-  not match a new session on its saved database (r16 record); the
+  not match a new session on its saved database (r16 and r17 records); the
   sign-off's own timing is the one that counts.
 - Mutant survivors 20, 94 and 100 of the default draw and 3, 8, 99 and 105
   of the second draw are not caught at the ports in a zero-delay

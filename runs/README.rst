@@ -33,4 +33,5 @@ r13 ECO rerouting its nets      ECO on r12     +7.6     0        -3.3 0        0
 r14 hold one corner a session   global route   +1.0     0        +8.2 0        n/a see r14
 r15 whole flow, for closure     sign-off       +22.0    0        +0.7 0        0   70,572 + 18 SRAM
 r16 whole flow, for release     sign-off       +12.7    0        +0.1 0        0   70,600 + 18 SRAM
+r17 make signoff, empty folder  sign-off       +12.7    0        +0.1 0        0   70,600 + 18 SRAM
 === =========================== ============== ======== ======== ==== ======== === ======================
