@@ -22,8 +22,10 @@ commit 97c7f26 in an empty build folder, with the stage ``13_clock_sinks``
 added at d3de1c5 in the same folder. r17 built it again from an empty
 build folder at commit 6b2925b, and its sign-off at commit 53db3cb, after a
 fix to the SDC views' line order, gives SIGNOFF PASS with every own check
-passing; release 1.1 carries r17's views. The r16
-figures below are those of the same layout.
+passing; release 1.1 carries r17's views. r18 built the same layout and
+views once more from an empty build folder at commit f60f78c, in one
+uninterrupted ``make signoff`` that signs it off. The r16 figures below are
+those of the same layout.
 
 2 Outline and placement
 =======================

@@ -15,7 +15,10 @@ described in section 6.
 Release 1.1 is the block ``iqmc`` as built from an empty build folder at
 commit 6b2925b and signed off at commit 53db3cb (run r17, record
 ``runs/r17_clean_signoff.rst``). Its layout is the layout of release 1.0:
-the final DEF and the final netlist equal r16's byte for byte. It
+the final DEF and the final netlist equal r16's byte for byte. Run r18
+built it again from an empty build folder at commit f60f78c, in one
+uninterrupted ``make signoff``, and signed it off with the same layout,
+views and figures (record ``runs/r18_uninterrupted_signoff.rst``). It
 contains:
 
 - the RTL, frozen at commit 50ed830 and unchanged since,
@@ -52,14 +55,22 @@ built by the following steps, in the same folder, at 8 threads a stage:
 #. ``signoff run signoff/iqmc.toml --release`` ran on the same build with
    its own output folder.
 
-So the sign-off that passed was not one uninterrupted ``make signoff`` from
-an empty folder; every layout stage was built from empty.
+So r17's sign-off was not one uninterrupted ``make signoff`` from an empty
+folder. Run r18 was: commit f60f78c, which changes no flow, constraint or
+view file against 53db3cb, was cloned into a new folder with an empty
+``build/``, and ``make signoff RECORD=1`` built every stage and the views,
+ran sign-off, the own checks and the worst-path report, and exited 0 in
+3 h 23 min. ``signoff run signoff/iqmc.toml --release`` followed on the
+same build. The final DEF and netlist equal r16's and r17's byte for byte,
+the built views equal the committed ones, and ``runs/signoff.csv`` did not
+change.
 
 3 Figures against the targets
 =============================
 
-The following table gives the figures of run r17 against every target.
-Sign-off figures are those of ``signoff run signoff/iqmc.toml`` at 53db3cb,
+The following table gives the figures of run r17 against every target;
+run r18 gave the same figures. Sign-off figures are those of ``signoff run
+signoff/iqmc.toml`` at 53db3cb,
 worst over both modes and the SS, TT and FF corners; the others come from the
 project's own checks on the same layout.
 
@@ -119,6 +130,11 @@ figures of ``runs/signoff.csv``:
    SIGNOFF PASS iqmc: 29 passed; not applicable: lock, frozen, antenna, levels,
    faults
 
+Run r18's ``make signoff RECORD=1`` at f60f78c, from an empty folder, and
+its release run on the same build gave the same results: SIGNOFF PASS with
+28 checks passed, and SIGNOFF PASS with 29 and the 18 recorded figures
+compared.
+
 Lock is not applicable in the release clone; ``signoff run
 signoff/iqmc.toml --only lock`` passed in the project's own checkout. Every
 reason for a check that is not applicable is printed by sign-off: the
@@ -169,8 +185,6 @@ signoff`` exited 1. Release 1.1 replaces it; its layout is the same.
 The following were not run or not checked for release 1.1, or were run
 with a limit that the sign-off states:
 
-- One uninterrupted ``make signoff`` from an empty build folder at the
-  release commit was not run (section 2).
 - The lock comparison is not applicable in the release clone, which has no
   locked files beside it. It was run in the project's own checkout with
   ``signoff run signoff/iqmc.toml --only lock``.
@@ -196,6 +210,11 @@ with a limit that the sign-off states:
   of allowance there.
 - Hold is repaired with both corners in one session; the repair one corner a
   session (r14) is not in this release.
+- The threshold ECO's shift-hold search was meant to take every endpoint
+  below 2 ps at FF and took only those below 0, since its limit was given in
+  the wrong unit (r18 record). The fix is not in this release; the worst
+  hold slack, +0.07 ps in shift at FF, is one of the endpoints it passed
+  over.
 - The timing that the stage ``13_clock_sinks`` prints after its route does
   not match a new session on its saved database (r16 and r17 records); the
   sign-off's own timing is the one that counts.

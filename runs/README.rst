@@ -34,4 +34,5 @@ r14 hold one corner a session   global route   +1.0     0        +8.2 0        n
 r15 whole flow, for closure     sign-off       +22.0    0        +0.7 0        0   70,572 + 18 SRAM
 r16 whole flow, for release     sign-off       +12.7    0        +0.1 0        0   70,600 + 18 SRAM
 r17 make signoff, empty folder  sign-off       +12.7    0        +0.1 0        0   70,600 + 18 SRAM
+r18 one make signoff, empty     sign-off       +12.7    0        +0.1 0        0   70,600 + 18 SRAM
 === =========================== ============== ======== ======== ==== ======== === ======================
