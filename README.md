@@ -154,7 +154,11 @@ Open:
   every shift endpoint below 2 ps at FF up, but gave its search limit in
   seconds where `find_timing_paths` takes ps, so it took only those below 0
   and passed over this one (r18 record). The fix, with a 6 ps target, is on
-  the branch `vt-hold-target` and not in this build.
+  the branch `vt-hold-target` and not in this build: built there from r17's
+  databases through `12_reroute` and signed off (SIGNOFF PASS, every own
+  check passing), it took shift hold at FF to +5.7 ps with 66 cells swapped
+  to RVT and no wire changed, setup and power as before (r19 record). It
+  still needs a build from an empty folder before it can join the flow.
 - The synthesis stamp hashes a command line that names files by absolute
   path, so a checkout in another folder reruns every stage on the same
   sources (r18 record); the fix is on the branch `vt-hold-target`.
