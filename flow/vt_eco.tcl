@@ -61,10 +61,16 @@ puts "vt_eco: $slew_swaps drivers to SLVT for slew"
 # Hold in shift mode
 # ------------------------------------------------------------------------------
 
-# Each endpoint below 2 ps at FF has the cells of its worst path taken to RVT,
+# Each endpoint below 6 ps at FF has the cells of its worst path taken to RVT,
 # the slowest threshold, one at a time from the endpoint back to the launching
-# register, until it is 2 ps clear. These paths cross domains, which in func
-# are timed with a relaxed hold or none, and in shift share scan_clk.
+# register, until it is 6 ps clear. These paths cross domains, which in func
+# are timed with a relaxed hold or none, and in shift share scan_clk. The 6 ps
+# are the hold that the block keeps in hand for the parent's flat timing, which
+# on this kit read hold inside a block 4 to 6 ps worse than the block alone;
+# func hold ends at +5.7 ps at FF (r17). Until r17 the target was 2 ps, but the
+# search limit was given in seconds where find_timing_paths takes the session's
+# unit (ps), so only endpoints below 0 were taken up, and sign-off read +0.07 ps
+# in shift at FF on an endpoint that this stage passed over.
 # The path's pins run from the endpoint back through the data path to the
 # launching register's clock pin, and on through the clock tree
 proc path_cells {path_end} {
@@ -89,10 +95,11 @@ proc endpoint_slack {name} {
 
 # The scan inputs' hold budgets are 10 ps tighter here than at sign-off, as in
 # every stage under the shift constraints (read_constraints in setup.tcl)
+set target_ps 6.0
 set hold_swaps 0
 set missed {}
 set ends [find_timing_paths -path_delay min -corner fast -group_path_count 1000 \
-    -endpoint_path_count 1 -slack_max [sta::time_ui_sta 2.0]]
+    -endpoint_path_count 1 -slack_max $target_ps]
 set todo {}
 foreach path_end $ends {
     lappend todo [get_full_name [$path_end pin]] [path_cells $path_end]
@@ -100,18 +107,18 @@ foreach path_end $ends {
 foreach {endpoint cells} $todo {
     set slack [endpoint_slack $endpoint]
     foreach inst $cells {
-        if {$slack >= 2.0} break
+        if {$slack >= $target_ps} break
         if {[swap $inst R]} {
             incr hold_swaps
             set slack [endpoint_slack $endpoint]
         }
     }
     puts [format "vt_eco: %s hold %.1f ps" $endpoint $slack]
-    if {$slack < 0.0} {
+    if {$slack < $target_ps} {
         lappend missed $endpoint
     }
 }
-puts "vt_eco: $hold_swaps cells to RVT for hold, [llength $missed] endpoints still below 0"
+puts "vt_eco: [expr {[llength $todo] / 2}] endpoints below $target_ps ps, $hold_swaps cells to RVT for hold, [llength $missed] endpoints still below $target_ps ps"
 puts [format "vt_eco: shift hold %.1f ps, setup %.1f ps" [sta::worst_slack -min] [sta::worst_slack -max]]
 report_check_types -max_slew -violators
 
