@@ -53,8 +53,10 @@ endef
 # Synthesis
 # ------------------------------------------------------------------------------
 
+# The synthesis command names its files by absolute path; the stamp takes them
+# relative to the checkout, so that a checkout in another folder keeps its stages
 $(IQMC_BUILD)/1_synth.hash: flow/config.mk $(IQMC_RTL) FORCE
-	$(call stamp,$(ORFS))
+	$(call stamp,$(subst $(CURDIR)/,,$(ORFS)))
 
 $(IQMC_BUILD)/1_synth.v: $(IQMC_BUILD)/1_synth.hash
 	@echo "[flow] 1_synth"
