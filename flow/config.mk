@@ -36,7 +36,12 @@ export ASAP7_USE_VT       = LVT RVT SLVT
 export SYNTH_HDL_FRONTEND = slang
 export ADDER_MAP_FILE     =
 # Yosys recodes state machines by default, which leaves the final netlist's
-# state registers without partners in the RTL: -nofsm keeps the RTL's codes
-export SYNTH_ARGS         = -noabc -nofsm
+# state registers without partners in the RTL: -nofsm keeps the RTL's codes.
+# Its memory pass also folds the address register of a case table or register
+# file into the read port (memory_dff), which memory_map then rebuilds as a
+# register on the data side: u_sequencer.status_phase[2:0] stood in place of
+# the state register's read of the status table, and u_merge.g_i and g_q lost
+# their read address registers. -nordff keeps the registers as written.
+export SYNTH_ARGS         = -noabc -nofsm -nordff
 export SYNTH_HIER_SEPARATOR = .
 export SKIP_REPORT_METRICS  = 1

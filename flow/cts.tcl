@@ -101,6 +101,49 @@ foreach iterm $root_pins {
 }
 
 # ------------------------------------------------------------------------------
+# Registers on a branch
+# ------------------------------------------------------------------------------
+
+# The builder gives a leaf buffer only to a cluster of two sinks or more. A
+# register that clustering leaves alone hangs straight on the branch net, beside
+# the leaf buffers it drives (r18: 35 clusters and 34 leaf buffers on
+# u_gearbox.sample_clk, 93 and 92 on u_channelizer.mix_clk). There it sat at the
+# far end of a long branch, with 89 ps of slew at SS, and was clocked one level
+# early. Each such register moves to the nearest leaf of its branch.
+source flow/clock_branches.tcl
+
+proc nearest_leaf {iterm net} {
+    lassign [[$iterm getInst] getLocation] x y
+    set best ""
+    set best_distance 0
+    foreach load [$net getITerms] {
+        if {[$load isOutputSignal]} continue
+        set inst [$load getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set leaf [[$inst findITerm Y] getNet]
+        if {$leaf eq "NULL" || [$leaf getITermCount] < 2 || [feeds_clock_buffer $leaf]} continue
+        lassign [$inst getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+foreach item [clock_branch_sinks $block] {
+    lassign $item iterm net
+    set leaf [nearest_leaf $iterm $net]
+    if {$leaf eq ""} {
+        error "cts: [[$iterm getInst] getName] hangs on the branch [$net getName] and no leaf of it feeds registers only"
+    }
+    puts "cts: [[$iterm getInst] getName]/CLK from the branch [$net getName] to the leaf [$leaf getName]"
+    $iterm disconnect
+    $iterm connect $leaf
+}
+
+# ------------------------------------------------------------------------------
 # Constraints on the built tree
 # ------------------------------------------------------------------------------
 
@@ -243,15 +286,24 @@ foreach root $sram_roots {
 report_route_stage 9_cts_pre_repair
 
 # ------------------------------------------------------------------------------
-# Repair at both corners
+# Setup repair at both corners
 # ------------------------------------------------------------------------------
 
+# Hold is repaired in the next stages, one corner a session
 repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+set stranded [clock_branch_sinks $block]
+if {[llength $stranded]} {
+    foreach item $stranded {
+        lassign $item iterm net
+        puts "cts: [[$iterm getInst] getName]/CLK still hangs on the branch [$net getName]"
+    }
+    error "cts: [llength $stranded] register clock pins on a branch net"
+}
 
 estimate_parasitics -placement
 report_route_stage 9_cts

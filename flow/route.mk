@@ -33,16 +33,25 @@ $(IQMC_BUILD)/8_spares.hash: $(IQMC_SETUP) flow/spares.tcl $(IQMC_BUILD)/8_detai
 $(IQMC_BUILD)/8_spares.odb: $(IQMC_BUILD)/8_spares.hash $(IQMC_BUILD)/8_detail_place.odb
 	$(call run_stage,spares,8_spares)
 
-$(IQMC_BUILD)/9_cts.hash: $(IQMC_ROUTE_SETUP) flow/cts.tcl $(IQMC_BUILD)/8_spares.hash FORCE
+$(IQMC_BUILD)/9_cts.hash: $(IQMC_ROUTE_SETUP) flow/cts.tcl flow/clock_branches.tcl $(IQMC_BUILD)/8_spares.hash FORCE
 	$(call stamp)
 $(IQMC_BUILD)/9_cts.odb: $(IQMC_BUILD)/9_cts.hash $(IQMC_BUILD)/8_spares.odb
 	$(call run_stage,cts,9_cts)
 
-# Hold under the shift constraints, in a session of its own
-$(IQMC_BUILD)/9_shift_hold.hash: $(IQMC_SETUP) flow/shift_hold.tcl $(IQMC_BUILD)/9_cts.hash FORCE
-	$(call stamp)
-$(IQMC_BUILD)/9_shift_hold.odb: $(IQMC_BUILD)/9_shift_hold.hash $(IQMC_BUILD)/9_cts.odb
-	$(call run_stage,shift_hold,9_shift_hold)
+# Hold, one corner and mode a session (flow/hold.tcl): func at FF and SS, then
+# shift, where every tree carries scan_clk and the ring's crossings into the qtr
+# domain become paths of one clock
+define hold_stage
+$(IQMC_BUILD)/$(1).hash: $(IQMC_ROUTE_SETUP) flow/hold.tcl $(IQMC_BUILD)/$(2).hash FORCE
+	$$(call stamp,$(3))
+$(IQMC_BUILD)/$(1).odb: $(IQMC_BUILD)/$(1).hash $(IQMC_BUILD)/$(2).odb
+	$$(call run_stage,hold,$(1),$(1),IQMC_FROM=$(2) $(3))
+endef
+
+$(eval $(call hold_stage,9_hold_fast,9_cts,IQMC_CORNER=fast IQMC_MODE=func))
+$(eval $(call hold_stage,9_hold_slow,9_hold_fast,IQMC_CORNER=slow IQMC_MODE=func))
+$(eval $(call hold_stage,9_shift_hold_fast,9_hold_slow,IQMC_CORNER=fast IQMC_MODE=shift))
+$(eval $(call hold_stage,9_shift_hold,9_shift_hold_fast,IQMC_CORNER=slow IQMC_MODE=shift))
 
 # ------------------------------------------------------------------------------
 # Routing
@@ -53,9 +62,16 @@ $(IQMC_BUILD)/10_global_route.hash: $(IQMC_ROUTE_SETUP) flow/global_route.tcl $(
 $(IQMC_BUILD)/10_global_route.odb: $(IQMC_BUILD)/10_global_route.hash $(IQMC_BUILD)/9_shift_hold.odb
 	$(call run_stage,global_route,10_global_route)
 
-$(IQMC_BUILD)/11_detail_route.hash: $(IQMC_ROUTE_SETUP) flow/detail_route.tcl $(IQMC_BUILD)/10_global_route.hash FORCE
+# The global route's last slew repair follows its setup repair, and hold is
+# repaired after both, on the routed parasitics, so that no repair undoes it
+$(eval $(call hold_stage,10_hold_fast,10_global_route,IQMC_CORNER=fast IQMC_MODE=func IQMC_ROUTED=1))
+$(eval $(call hold_stage,10_hold_slow,10_hold_fast,IQMC_CORNER=slow IQMC_MODE=func IQMC_ROUTED=1))
+$(eval $(call hold_stage,10_shift_hold_fast,10_hold_slow,IQMC_CORNER=fast IQMC_MODE=shift IQMC_ROUTED=1))
+$(eval $(call hold_stage,10_shift_hold,10_shift_hold_fast,IQMC_CORNER=slow IQMC_MODE=shift IQMC_ROUTED=1))
+
+$(IQMC_BUILD)/11_detail_route.hash: $(IQMC_ROUTE_SETUP) flow/detail_route.tcl $(IQMC_BUILD)/10_shift_hold.hash FORCE
 	$(call stamp)
-$(IQMC_BUILD)/11_detail_route.odb: $(IQMC_BUILD)/11_detail_route.hash $(IQMC_BUILD)/10_global_route.odb
+$(IQMC_BUILD)/11_detail_route.odb: $(IQMC_BUILD)/11_detail_route.hash $(IQMC_BUILD)/10_shift_hold.odb
 	$(call run_stage,detail_route,11_detail_route)
 
 # Last repairs on extracted parasitics, and the route again
@@ -76,19 +92,13 @@ $(IQMC_BUILD)/13_vt_eco.hash: $(IQMC_ROUTE_SETUP) flow/vt_eco.tcl $(IQMC_BUILD)/
 $(IQMC_BUILD)/13_vt_eco.odb: $(IQMC_BUILD)/13_vt_eco.hash $(IQMC_BUILD)/12_reroute.odb
 	$(call run_stage,vt_eco,13_vt_eco)
 
-# Clock sinks left on a branch of a tree, moved to a leaf and routed again
-$(IQMC_BUILD)/13_clock_sinks.hash: $(IQMC_ROUTE_SETUP) flow/clock_sinks.tcl $(IQMC_BUILD)/13_vt_eco.hash FORCE
-	$(call stamp)
-$(IQMC_BUILD)/13_clock_sinks.odb: $(IQMC_BUILD)/13_clock_sinks.hash $(IQMC_BUILD)/13_vt_eco.odb
-	$(call run_stage,clock_sinks,13_clock_sinks)
-
 # ------------------------------------------------------------------------------
 # Fill, final database and GDS
 # ------------------------------------------------------------------------------
 
-$(IQMC_BUILD)/6_final.hash: $(IQMC_ROUTE_SETUP) flow/finish.tcl $(IQMC_BUILD)/13_clock_sinks.hash FORCE
+$(IQMC_BUILD)/6_final.hash: $(IQMC_ROUTE_SETUP) flow/finish.tcl $(IQMC_BUILD)/13_vt_eco.hash FORCE
 	$(call stamp)
-$(IQMC_BUILD)/6_final.odb: $(IQMC_BUILD)/6_final.hash $(IQMC_BUILD)/13_clock_sinks.odb
+$(IQMC_BUILD)/6_final.odb: $(IQMC_BUILD)/6_final.hash $(IQMC_BUILD)/13_vt_eco.odb
 	$(call run_stage,finish,6_final)
 
 # The technology file names its LEFs relative to the DEF's folder; streamed from

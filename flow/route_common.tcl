@@ -50,12 +50,12 @@ proc route_warning {stage figures} {
 # Run after the database is saved, because extraction drops the router's
 # patches. The kit has one rule set, so every corner reads the same file.
 proc extract_stage {stage} {
-    global build platform
+    global build platform corners
     set_propagated_clock [all_clocks]
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $build/$stage.spef
-    foreach corner {slow fast} {
+    foreach corner $corners {
         read_spef -corner $corner $build/$stage.spef
     }
 }

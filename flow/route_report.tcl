@@ -49,16 +49,19 @@ proc sink_latencies {clock} {
 }
 
 proc report_route_stage {stage {extra {}}} {
-    global route_clocks build
+    global route_clocks build corners
+    set setup_corner [expr {"slow" in $corners ? "slow" : [lindex $corners 0]}]
+    set hold_corner  [expr {"fast" in $corners ? "fast" : [lindex $corners 0]}]
     set reports $build/reports
     file mkdir $reports
     set out [open $reports/$stage.txt w]
 
     # Slack per clock
+    puts $out "setup at $setup_corner, hold at $hold_corner"
     puts $out [format "%-9s %10s %12s %8s %10s %8s" clock setup_ps tns_ps failing hold_ps failing]
     foreach clock $route_clocks {
-        lassign [group_slack $clock max slow] setup_wns setup_tns setup_count
-        lassign [group_slack $clock min fast] hold_wns hold_tns hold_count
+        lassign [group_slack $clock max $setup_corner] setup_wns setup_tns setup_count
+        lassign [group_slack $clock min $hold_corner] hold_wns hold_tns hold_count
         puts $out [format "%-9s %10.1f %12.1f %8d %10.1f %8d" $clock \
             $setup_wns $setup_tns $setup_count $hold_wns $hold_count]
     }

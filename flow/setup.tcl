@@ -13,10 +13,15 @@ set_thread_count 8
 # Corners
 # ------------------------------------------------------------------------------
 
-# Cells at SS and FF; the SRAMs have one typical view, so it serves both corners
-define_corners slow fast
+# Cells at SS and FF; the SRAMs have one typical view, so it serves both corners.
+# Hold is repaired in sessions of one corner (IQMC_CORNER): with both loaded, a
+# divided clock takes the slow latency up to its divider at FF as well, and the
+# repair then mends hold misses that sign-off, one corner a session, never sees.
+set corners [expr {[info exists ::env(IQMC_CORNER)] ? $::env(IQMC_CORNER) : {slow fast}}]
+define_corners {*}$corners
 
 foreach {corner tag} {slow SS fast FF} {
+    if {$corner ni $corners} continue
     foreach vt $vt_flavours {
         set vt_name [expr {$vt eq "L" ? "LVT" : $vt eq "R" ? "RVT" : "SLVT"}]
         foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {

@@ -110,13 +110,3 @@ built     = "build/views/iqmc_func.sdc"
 committed = "views/iqmc_shift.sdc"
 built     = "build/views/iqmc_shift.sdc"
 
-# ------------------------------------------------------------------------------
-# Registers moved by synthesis
-# ------------------------------------------------------------------------------
-
-# The sequencer's status phase is decoded from its state after the state
-# register in the RTL; synthesis registers the decode, so the final netlist
-# holds u_sequencer.status_phase[2:0] registers beside the state register
-[[retimed]]
-registers = ["u_sequencer.state*"]
-reason    = "synthesis moves the status-phase decode of the sequencer's state ahead of the state register"
