@@ -6,7 +6,7 @@ source flow/setup.tcl
 source flow/route_report.tcl
 source flow/route_common.tcl
 set ::clock_tree_built 1
-load_stage 11_detail_route
+load_stage 12_hold_slow
 
 set block [ord::get_db_block]
 set reports $build/reports
@@ -40,32 +40,50 @@ proc cell_states {} {
 }
 
 eco_figures before
-set before [cell_states]
+
+# Cells as the detailed route left them, before the hold sessions
+set before [dict create]
+set states [open $build/11_detail_route.cells]
+foreach line [split [string trim [read $states]] "\n"] {
+    dict set before [lindex $line 0] [lrange $line 1 end]
+}
+close $states
+set started_with [cell_states]
 
 # The global router keeps the guides of every net from the saved database and
-# tracks the nets that the repairs touch, so that only those get new guides
+# tracks the nets that change while it is open. The hold sessions' cells were
+# placed before it opened, so their pins are joined to their nets again here.
 set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
 set_global_routing_layer_adjustment $route_signal_layers 0.25
 global_route -start_incremental
+set touched 0
+dict for {name state} $started_with {
+    if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        $iterm disconnect
+        $iterm connect $net
+        incr touched
+    }
+}
+puts "eco: $touched pins of the hold sessions' cells joined again"
 
 # ------------------------------------------------------------------------------
 # Repairs on extracted parasitics
 # ------------------------------------------------------------------------------
 
-# At r09 sign-off read 2 pins over 0.32 ns at SS and hold -10.4 ps at FF on the
-# SRAMs' write data; both show on these parasitics as they did at sign-off.
-# The second repair_design takes the nets of the new hold buffers, which the
-# first never saw.
-repair_design -slew_margin 20 -cap_margin 10
-repair_timing -hold -hold_margin 10 -max_buffer_percent 2
+# At r09 sign-off read 2 pins over 0.32 ns at SS, which show on these
+# parasitics as they did at sign-off. Hold was repaired before, at one corner
+# a session (12_hold_fast, 12_hold_slow).
 repair_design -slew_margin 20 -cap_margin 10
 
 # New and resized cells are legalized with every other cell locked
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
-        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[dict exists $started_with $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [lindex [dict get $started_with $name] 0] eq [[$inst getMaster] getName]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }

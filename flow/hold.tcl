@@ -3,16 +3,20 @@
 # ==============================================================================
 
 # IQMC_FROM names the stage to repair, IQMC_CORNER the one corner loaded (see
-# setup.tcl), IQMC_MODE the constraints, and IQMC_ROUTED=1 a globally routed
-# database, whose repaired nets get new guides.
+# setup.tcl) and IQMC_MODE the constraints. IQMC_ROUTED=1 marks a globally
+# routed database, whose repaired nets get new guides; IQMC_SPEF names the
+# extraction of a detail-routed one, whose new cells the ECO routes.
 source flow/setup.tcl
 source flow/route_report.tcl
 set ::clock_tree_built 1
-set mode   [expr {[info exists ::env(IQMC_MODE)] ? $::env(IQMC_MODE) : "func"}]
-set routed [expr {[info exists ::env(IQMC_ROUTED)] && $::env(IQMC_ROUTED)}]
-set stage  $::env(IQMC_STAGE)
+set mode    [expr {[info exists ::env(IQMC_MODE)] ? $::env(IQMC_MODE) : "func"}]
+set routed  [expr {[info exists ::env(IQMC_ROUTED)] && $::env(IQMC_ROUTED)}]
+set spef    [expr {[info exists ::env(IQMC_SPEF)] ? $::env(IQMC_SPEF) : ""}]
+set stage   $::env(IQMC_STAGE)
+set buffers 30
 load_stage $::env(IQMC_FROM) $mode
 
+set block [ord::get_db_block]
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 if {$routed} {
@@ -21,6 +25,12 @@ if {$routed} {
     set_global_routing_layer_adjustment $route_signal_layers 0.25
     global_route -start_incremental
     estimate_parasitics -global_routing
+} elseif {$spef ne ""} {
+    # Nets of an earlier session's hold buffers are not in the extraction and
+    # carry pin loads only. At r09 sign-off read -10.4 ps at FF on the SRAMs'
+    # write data, which showed on these parasitics as it did there.
+    read_spef -corner $corners $build/$spef.spef
+    set buffers 2
 } else {
     estimate_parasitics -placement
 }
@@ -41,14 +51,43 @@ proc hold_figures {label} {
 
 # The 10 ps margin left no internal hold miss at sign-off at r08, where the
 # estimated trees were slower, and further apart, than the extracted ones
-hold_figures before
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+# The ECO routes every net on a cell that is new, resized or moved since the
+# detailed route, whose cells the first session after it lists
+if {$spef ne "" && $::env(IQMC_FROM) eq $spef} {
+    set states [open $build/$spef.cells w]
+    foreach inst [$block getInsts] {
+        puts $states [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    close $states
+}
 
+hold_figures before
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+}
+repair_timing -hold -hold_margin 10 -max_buffer_percent $buffers
+
+# On a detail-routed database only the new and resized cells are legalized
+set locked {}
+if {$spef ne ""} {
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+            && [dict get $before $name] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 if {$routed} {
     global_route -end_incremental -congestion_report_file $build/reports/${stage}_congestion.rpt
     estimate_parasitics -global_routing
-} else {
+} elseif {$spef eq ""} {
     estimate_parasitics -placement
 }
 check_placement -verbose

@@ -74,10 +74,14 @@ $(IQMC_BUILD)/11_detail_route.hash: $(IQMC_ROUTE_SETUP) flow/detail_route.tcl $(
 $(IQMC_BUILD)/11_detail_route.odb: $(IQMC_BUILD)/11_detail_route.hash $(IQMC_BUILD)/10_shift_hold.odb
 	$(call run_stage,detail_route,11_detail_route)
 
-# Last repairs on extracted parasitics, and the route again
-$(IQMC_BUILD)/12_eco.hash: $(IQMC_ROUTE_SETUP) flow/eco.tcl $(IQMC_BUILD)/11_detail_route.hash FORCE
+# Last repairs on extracted parasitics, hold one corner a session, and the
+# route again
+$(eval $(call hold_stage,12_hold_fast,11_detail_route,IQMC_CORNER=fast IQMC_MODE=func IQMC_SPEF=11_detail_route))
+$(eval $(call hold_stage,12_hold_slow,12_hold_fast,IQMC_CORNER=slow IQMC_MODE=func IQMC_SPEF=11_detail_route))
+
+$(IQMC_BUILD)/12_eco.hash: $(IQMC_ROUTE_SETUP) flow/eco.tcl $(IQMC_BUILD)/12_hold_slow.hash FORCE
 	$(call stamp)
-$(IQMC_BUILD)/12_eco.odb: $(IQMC_BUILD)/12_eco.hash $(IQMC_BUILD)/11_detail_route.odb
+$(IQMC_BUILD)/12_eco.odb: $(IQMC_BUILD)/12_eco.hash $(IQMC_BUILD)/12_hold_slow.odb
 	$(call run_stage,eco,12_eco)
 
 # The ECO's route again in a new session, where it left markers
