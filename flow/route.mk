@@ -90,19 +90,25 @@ $(IQMC_BUILD)/12_reroute.hash: $(IQMC_ROUTE_SETUP) flow/reroute.tcl $(IQMC_BUILD
 $(IQMC_BUILD)/12_reroute.odb: $(IQMC_BUILD)/12_reroute.hash $(IQMC_BUILD)/12_eco.odb
 	$(call run_stage,reroute,12_reroute)
 
-# Threshold swaps, which change no wire
+# Threshold swaps, which change no wire, for slew and then hold under the
+# shift constraints and under func's
 $(IQMC_BUILD)/13_vt_eco.hash: $(IQMC_ROUTE_SETUP) flow/vt_eco.tcl $(IQMC_BUILD)/12_reroute.hash FORCE
 	$(call stamp)
 $(IQMC_BUILD)/13_vt_eco.odb: $(IQMC_BUILD)/13_vt_eco.hash $(IQMC_BUILD)/12_reroute.odb
-	$(call run_stage,vt_eco,13_vt_eco)
+	$(call run_stage,vt_eco,13_vt_eco,13_vt_eco,IQMC_FROM=12_reroute IQMC_MODE=shift)
+
+$(IQMC_BUILD)/13_vt_func.hash: $(IQMC_ROUTE_SETUP) flow/vt_eco.tcl $(IQMC_BUILD)/13_vt_eco.hash FORCE
+	$(call stamp)
+$(IQMC_BUILD)/13_vt_func.odb: $(IQMC_BUILD)/13_vt_func.hash $(IQMC_BUILD)/13_vt_eco.odb
+	$(call run_stage,vt_eco,13_vt_func,13_vt_func,IQMC_FROM=13_vt_eco IQMC_MODE=func)
 
 # ------------------------------------------------------------------------------
 # Fill, final database and GDS
 # ------------------------------------------------------------------------------
 
-$(IQMC_BUILD)/6_final.hash: $(IQMC_ROUTE_SETUP) flow/finish.tcl $(IQMC_BUILD)/13_vt_eco.hash FORCE
+$(IQMC_BUILD)/6_final.hash: $(IQMC_ROUTE_SETUP) flow/finish.tcl $(IQMC_BUILD)/13_vt_func.hash FORCE
 	$(call stamp)
-$(IQMC_BUILD)/6_final.odb: $(IQMC_BUILD)/6_final.hash $(IQMC_BUILD)/13_vt_eco.odb
+$(IQMC_BUILD)/6_final.odb: $(IQMC_BUILD)/6_final.hash $(IQMC_BUILD)/13_vt_func.odb
 	$(call run_stage,finish,6_final)
 
 # The technology file names its LEFs relative to the DEF's folder; streamed from

@@ -1,11 +1,12 @@
 # ==============================================================================
-# vt_eco.tcl    Threshold swaps on the routed iqmc, under the shift constraints
+# vt_eco.tcl    Threshold swaps on the routed iqmc, one mode a session
 # ==============================================================================
 
 source flow/setup.tcl
 source flow/route_report.tcl
 set ::clock_tree_built 1
-load_stage 12_reroute shift
+set mode [expr {[info exists ::env(IQMC_MODE)] ? $::env(IQMC_MODE) : "shift"}]
+load_stage $::env(IQMC_FROM) $mode
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -58,19 +59,18 @@ foreach pin [get_pins -hierarchical *] {
 puts "vt_eco: $slew_swaps drivers to SLVT for slew"
 
 # ------------------------------------------------------------------------------
-# Hold in shift mode
+# Hold
 # ------------------------------------------------------------------------------
 
 # Each endpoint below 6 ps at FF has the cells of its worst path taken to RVT,
 # the slowest threshold, one at a time from the endpoint back to the launching
-# register, until it is 6 ps clear. These paths cross domains, which in func
-# are timed with a relaxed hold or none, and in shift share scan_clk. The 6 ps
-# are the hold that the block keeps in hand for the parent's flat timing, which
-# on this kit read hold inside a block 4 to 6 ps worse than the block alone;
-# func hold ends at +5.7 ps at FF (r17). Until r17 the target was 2 ps, but the
-# search limit was given in seconds where find_timing_paths takes the session's
-# unit (ps), so only endpoints below 0 were taken up, and sign-off read +0.07 ps
-# in shift at FF on an endpoint that this stage passed over.
+# register, until it is 6 ps clear. In shift most of these paths cross the
+# func domains, which there share scan_clk. The 6 ps are the hold that the
+# block keeps in hand for the parent's flat timing, which on this kit read hold
+# inside a block 4 to 6 ps worse than the block alone. Until r18 the target was
+# 2 ps, but the search limit was given in seconds where find_timing_paths takes
+# the session's unit (ps), so only endpoints below 0 were taken up, and sign-off
+# read +0.07 ps in shift at FF on an endpoint that this stage passed over.
 # The path's pins run from the endpoint back through the data path to the
 # launching register's clock pin, and on through the clock tree
 proc path_cells {path_end} {
@@ -94,8 +94,12 @@ proc endpoint_slack {name} {
 }
 
 # The scan inputs' hold budgets are 10 ps tighter here than at sign-off, as in
-# every stage under the shift constraints (read_constraints in setup.tcl)
+# every stage under the shift constraints (read_constraints in setup.tcl). In
+# func a swap that takes setup at SS below 5 ps, or below its start if that is
+# lower, is undone, since the func paths at FF share cells with the slowest
+# paths at SS.
 set target_ps 6.0
+set setup_floor [expr {min(5.0, [sta::worst_slack -max])}]
 set hold_swaps 0
 set missed {}
 set ends [find_timing_paths -path_delay min -corner fast -group_path_count 1000 \
@@ -108,10 +112,15 @@ foreach {endpoint cells} $todo {
     set slack [endpoint_slack $endpoint]
     foreach inst $cells {
         if {$slack >= $target_ps} break
-        if {[swap $inst R]} {
-            incr hold_swaps
-            set slack [endpoint_slack $endpoint]
+        set master [$inst getMaster]
+        if {![swap $inst R]} continue
+        if {$mode eq "func" && [sta::worst_slack -max] < $setup_floor} {
+            puts "vt_eco: [$inst getName] back to [$master getName] for setup"
+            $inst swapMaster $master
+            continue
         }
+        incr hold_swaps
+        set slack [endpoint_slack $endpoint]
     }
     puts [format "vt_eco: %s hold %.1f ps" $endpoint $slack]
     if {$slack < $target_ps} {
@@ -119,7 +128,7 @@ foreach {endpoint cells} $todo {
     }
 }
 puts "vt_eco: [expr {[llength $todo] / 2}] endpoints below $target_ps ps, $hold_swaps cells to RVT for hold, [llength $missed] endpoints still below $target_ps ps"
-puts [format "vt_eco: shift hold %.1f ps, setup %.1f ps" [sta::worst_slack -min] [sta::worst_slack -max]]
+puts [format "vt_eco: %s hold %.1f ps, setup %.1f ps" $mode [sta::worst_slack -min] [sta::worst_slack -max]]
 report_check_types -max_slew -violators
 
-save_stage 13_vt_eco
+save_stage $::env(IQMC_STAGE)
