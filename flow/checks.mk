@@ -18,6 +18,7 @@ PATHS_DATABASE       ?= $(IQMC_BUILD)/6_final.odb
 PATHS_SPEF           ?= $(IQMC_BUILD)/6_final.spef
 PATHS_OUTPUT         ?= $(IQMC_BUILD)/reports
 PATHS_SESSIONS       ?= func:SS shift:SS func:FF shift:FF
+BRANCH_DATABASE      ?= $(IQMC_BUILD)/6_final.odb
 LIBERTY_DATABASE     ?= $(IQMC_BUILD)/6_final.odb
 LIBERTY_SPEF         ?= $(IQMC_BUILD)/6_final.spef
 LIBERTY_MODELS       ?= $(or $(IQMC_VIEWS),build/views)
@@ -31,6 +32,7 @@ SLVT_RUN        = CHECK_DATABASE=$(SLVT_DATABASE) $(CHECK_OPENROAD) scripts/slvt
 UTILIZATION_RUN = CHECK_DATABASE=$(UTILIZATION_DATABASE) CHECK_BAND="$(UTILIZATION_BAND)" \
                   $(CHECK_OPENROAD) scripts/utilization.tcl
 NOTCH_RUN       = CHECK_DATABASE=$(NOTCH_DATABASE) $(CHECK_OPENROAD) scripts/notch.tcl
+BRANCH_RUN      = CHECK_DATABASE=$(BRANCH_DATABASE) $(CHECK_OPENROAD) scripts/clock_branches.tcl
 # The report folder is named by each caller: with env, the last assignment wins,
 # and a bad case once wrote its report over the final layout's (r17)
 PATHS_RUN       = CHECK_DATABASE=$(PATHS_DATABASE) CHECK_SPEF=$(PATHS_SPEF) \
@@ -38,13 +40,13 @@ PATHS_RUN       = CHECK_DATABASE=$(PATHS_DATABASE) CHECK_SPEF=$(PATHS_SPEF) \
 LIBERTY_RUN     = CHECK_DATABASE=$(LIBERTY_DATABASE) CHECK_SPEF=$(LIBERTY_SPEF) CHECK_MODELS=$(LIBERTY_MODELS) \
                   CHECK_WORK=$(dir $(CHECK_LOGS))liberty_check CHECK_THREADS=2 tclsh scripts/liberty_check.tcl
 
-.PHONY: checks final-checks check-scan check-fourstate check-clocks check-slvt check-utilization check-notch \
+.PHONY: checks final-checks check-scan check-fourstate check-clocks check-slvt check-utilization check-notch check-branches \
         check-cases worst-paths
 .PHONY: check-liberty
 
 # Each check uses up to two threads, so they run one at a time
 .NOTPARALLEL: checks
-checks: check-fourstate check-scan check-clocks check-slvt check-utilization check-notch
+checks: check-fourstate check-scan check-clocks check-slvt check-utilization check-notch check-branches
 checks: check-liberty
 
 # ------------------------------------------------------------------------------
@@ -68,6 +70,9 @@ check-utilization:
 
 check-notch:
 	$(NOTCH_RUN)
+
+check-branches:
+	$(BRANCH_RUN)
 
 check-liberty:
 	$(LIBERTY_RUN)
@@ -110,6 +115,7 @@ final-checks: $(IQMC_BUILD)/6_final.odb
 	check slvt_share $(SLVT_RUN) || failed=1; \
 	check utilization $(UTILIZATION_RUN) || failed=1; \
 	check notch $(NOTCH_RUN) || failed=1; \
+	check clock_branches $(BRANCH_RUN) || failed=1; \
 	check liberty_check $(LIBERTY_RUN) || failed=1; \
 	exit $$failed
 
@@ -154,6 +160,9 @@ check-cases:
 	done; \
 	for input in tests/cases/notch/*.tcl; do \
 	    expect notch $$input CHECK_EDIT=$$input $(NOTCH_RUN) || missed=1; \
+	done; \
+	for input in tests/cases/clock_branches/*.tcl; do \
+	    expect clock_branches $$input CHECK_EDIT=$$input $(BRANCH_RUN) || missed=1; \
 	done; \
 	for input in tests/cases/worst_paths/*.tcl; do \
 	    expect worst_paths $$input CHECK_EDIT=$$input CHECK_MODE=func CHECK_CORNER=SS \
