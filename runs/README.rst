@@ -35,5 +35,5 @@ r15 whole flow, for closure     sign-off       +22.0    0        +0.7 0        0
 r16 whole flow, for release     sign-off       +12.7    0        +0.1 0        0   70,600 + 18 SRAM
 r17 make signoff, empty folder  sign-off       +12.7    0        +0.1 0        0   70,600 + 18 SRAM
 r18 one make signoff, empty     sign-off       +12.7    0        +0.1 0        0   70,600 + 18 SRAM
-r19 shift hold target, branch   sign-off       +12.7    0        +5.7 0        0   70,600 + 18 SRAM
+r19 shift hold target, trial    sign-off       +12.7    0        +5.7 0        0   70,600 + 18 SRAM
 === =========================== ============== ======== ======== ==== ======== === ======================

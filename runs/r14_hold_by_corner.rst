@@ -71,6 +71,6 @@ The ECO stage repairs hold on the detailed route's extraction with both
 corners loaded too, and was not split. Since the crossings read about 50 ps
 worse there as well, it would be expected to put buffers back once more; this
 was reasoned from the measurement and not run. The change was therefore not taken into the
-closure build, which had started from the earlier stages, and is kept on the
-branch ``hold-by-corner`` for the next rebuild. Power was not measured, and
+closure build, which had started from the earlier stages. Its scripts were
+not kept; the split was written again, for every hold repair, in r20. Power was not measured, and
 no run went past global route or through sign-off.

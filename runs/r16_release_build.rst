@@ -64,7 +64,7 @@ Hold repair one corner a session
 r14 measured that one corner a session saves 775 of 3,770 hold buffers and
 52 um^2 of cell area at global route. Its power was measured for this
 record on the two global-routed databases of r14 (r12's flow, and the
-branch ``hold-by-corner``), with placement parasitics, an input activity of
+trial of one corner a session, whose scripts were not kept), with placement parasitics, an input activity of
 0.1 and the SS scene, in one session each:
 
 =============================== =============== ===============

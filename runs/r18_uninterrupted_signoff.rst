@@ -152,8 +152,9 @@ with one mode's constraints:
   figure it prints still comes from the route in the same session; the
   cause was not found.
 
-Fixes for the first two are on the branch ``vt-hold-target`` (r19); they
-change a layout stage and are not in this build.
+Fixes for the first two were tried in r19, outside the main line, and
+made again on the main line for r20; they change a layout stage and are not
+in this build.
 
 Results
 =======

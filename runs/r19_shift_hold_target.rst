@@ -6,9 +6,13 @@
 R19 Threshold ECO with a 6 ps shift-hold target
 ================================================
 
-A trial on the branch ``vt-hold-target``, built from r17's databases
-through ``12_reroute`` (the release layout up to that stage) and signed
-off. It is not in the main line, and not built from an empty folder.
+A trial of the threshold ECO's fix, built from r17's databases through
+``12_reroute`` (the release layout up to that stage) and signed off. It
+was made outside the main line and was not built from an empty folder.
+Its two changes were made again on the main line at f19c266 (the
+threshold ECO's limit in ps and its 6 ps target) and fbe1fd4 (the
+synthesis stamp free of the checkout's path), and first built there in
+r20. The trial's own commits and views were not kept.
 
 Cause
 =====
@@ -30,13 +34,12 @@ tighter than sign-off's).
 Change
 ======
 
-Commit 3a5260a on the branch: the limit is given in ps, and the target is
-6 ps. The sign-off tool's notes on closing (``signoff help closing``,
+The limit is given in ps, and the target is 6 ps. The sign-off tool's notes on closing (``signoff help closing``,
 section "asap7, at 20,000 cells and more") report hold inside a block
 reading 4 to 6 ps worse in a parent's flat timing than in the block alone;
-func hold ends at +5.7 ps at FF. Views were rebuilt and committed (61f9c49), and
-the synthesis stamp was made free of the checkout's path (dfbed62, after
-the sign-off; it changes every stage's stamp once and no stage's inputs).
+func hold ends at +5.7 ps at FF. Views were rebuilt from the trial's
+layout, and the synthesis stamp was made free of the checkout's path after
+the sign-off (it changes every stage's stamp once and no stage's inputs).
 
 ``13_vt_eco`` on r17's ``12_reroute`` database:
 
@@ -65,8 +68,8 @@ Build and sign-off
 ==================
 
 ``make views`` then ran ``13_vt_eco``, ``13_clock_sinks`` (2,333 s, the
-same pin moved), ``6_final`` and the views; ``make signoff RECORD=1`` at
-61f9c49 on that build:
+same pin moved), ``6_final`` and the views; ``make signoff RECORD=1`` with
+those views on that build:
 
 .. code-block:: text
 
@@ -116,6 +119,6 @@ report at FF.
 Not run
 =======
 
-The branch was not built from an empty folder, and its release run was not
+The trial was not built from an empty folder, and its release run was not
 made. Its stages before ``13_vt_eco`` are r17's. The synthesis stamp's
 change came after this sign-off.
