@@ -92,6 +92,8 @@ if {$routed} {
 }
 check_placement -verbose
 hold_figures after
-report_route_stage $stage
+if {$mode eq "func"} {
+    report_route_stage $stage
+}
 
 save_stage $stage
