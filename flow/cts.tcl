@@ -6,6 +6,13 @@ source flow/setup.tcl
 source flow/route_report.tcl
 load_stage 8_spares
 
+# One thread, so that the placement repeats. The last optimize_mirroring takes
+# nets of equal wire length in the order of their addresses, which the tree
+# and repair leave different on every threaded run: from one input, four runs
+# at 8 threads mirrored 26,063 to 26,066 cells, and three at one thread gave
+# the same database byte for byte.
+set_thread_count 1
+
 set block [ord::get_db_block]
 
 # Clock wires are estimated on M5, where the tree is routed; the platform's

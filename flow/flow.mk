@@ -14,9 +14,7 @@ IQMC_SDC     := constraints/iqmc_func.sdc constraints/iqmc_shift.sdc constraints
 IQMC_SETUP   := flow/setup.tcl $(IQMC_SDC)
 IQMC_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 IQMC_ORFS     = $(IQMC_BUILD)/orfs/results/asap7/iqmc
-# Every session runs without address randomization, so that an order taken
-# from heap addresses repeats from run to run
-OPENROAD      = setarch $(shell uname -m) -R openroad -exit -no_init -threads $(IQMC_THREADS)
+OPENROAD      = openroad -exit -no_init -threads $(IQMC_THREADS)
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(IQMC_BUILD)/orfs) \
