@@ -150,12 +150,12 @@ $(IQMC_BUILD)/final.png: $(IQMC_BUILD)/6_final.odb flow/picture.py
 IQMC_VIEW_CORNERS := slow typical fast
 IQMC_VIEW_ENV      = IQMC_VIEWS=$(IQMC_VIEWS) IQMC_THREADS=$(IQMC_THREADS)
 IQMC_COMMITTED    ?= views
-IQMC_COMMIT_FILES  = iqmc.lef iqmc.pins $(foreach corner,$(IQMC_VIEW_CORNERS),iqmc_$(corner).lib) \
+IQMC_COMMIT_FILES  = iqmc.lef iqmc.pins $(foreach corner,$(IQMC_VIEW_CORNERS),iqmc_$(corner).lib iqmc_$(corner)_min.lib) \
                      $(foreach mode,func shift,iqmc_$(mode).sdc)
 
 .PHONY: views-commit
 
-views: $(foreach corner,$(IQMC_VIEW_CORNERS),$(IQMC_VIEWS)/iqmc_$(corner).lib $(IQMC_VIEWS)/iqmc_$(corner).spef)
+views: $(foreach corner,$(IQMC_VIEW_CORNERS),$(foreach view,.lib _min.lib .spef,$(IQMC_VIEWS)/iqmc_$(corner)$(view)))
 
 # The committed views are the built ones, byte for byte; GDS, netlist and SPEF
 # stay in the build folder
@@ -175,8 +175,9 @@ $(IQMC_VIEWS)/iqmc.lef $(IQMC_VIEWS)/iqmc.v $(IQMC_VIEWS)/iqmc.pins &: $(IQMC_BU
 	$(call run_stage,views,views,,$(IQMC_VIEW_ENV))
 
 # Each corner has a session of its own, since with both loaded the fast model
-# takes the slow corner's clock-to-output
-$(IQMC_VIEWS)/iqmc_%.lib $(IQMC_VIEWS)/iqmc_%.spef &: $(IQMC_BUILD)/views.hash $(IQMC_BUILD)/6_final.odb
+# takes the slow corner's clock-to-output. The min model also matches
+# iqmc_%.lib, and make takes the shorter stem (fast, not fast_min).
+$(IQMC_VIEWS)/iqmc_%.lib $(IQMC_VIEWS)/iqmc_%_min.lib $(IQMC_VIEWS)/iqmc_%.spef &: $(IQMC_BUILD)/views.hash $(IQMC_BUILD)/6_final.odb
 	$(call run_stage,views_corner,views_$*,,$(IQMC_VIEW_ENV) IQMC_CORNER=$*)
 
 $(IQMC_VIEWS)/iqmc_%.sdc: $(IQMC_BUILD)/views.hash $(IQMC_BUILD)/6_final.odb

@@ -1,5 +1,5 @@
 # ==============================================================================
-# views_corner.tcl    Liberty model and SPEF of iqmc at one corner
+# views_corner.tcl    Liberty models and SPEF of iqmc at one corner
 # ==============================================================================
 
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -85,7 +85,13 @@ file delete $model.new
 # by the block's own figures, timed here at each load of the table's axis with
 # the port's output delay at zero against the arc's clock.
 
-# Pass 1: each output pin's clock-to-output group and its load axis
+# Each table holds one arrival only. The model takes the latest and the min
+# model beside it the earliest, with the same arcs otherwise, since a parent
+# reads the min model for its hold checks and its timer maps the two models arc
+# by arc. At FF the earliest arrival at tx_out_data[30] is 8.7 ps before the
+# latest (r16).
+
+# Clock-to-output group and load axis of each output
 set outputs [dict create]
 set pin ""
 set related ""
@@ -113,16 +119,16 @@ if {![dict size $outputs]} {
 
 # The block's arrival and slew at each port, for each load of the axis. The
 # model's times are in ps and its loads in fF, as are the session's units.
-proc port_figures {port} {
+proc port_figures {port side} {
     set figures {}
     foreach edge {rise fall} {
-        set ends [find_timing_paths -${edge}_to $port -path_delay max \
+        set ends [find_timing_paths -${edge}_to $port -path_delay $side \
                       -group_path_count 1 -endpoint_path_count 1]
         if {![llength $ends]} {
-            error "views_corner: no $edge path to [get_full_name $port]"
+            error "views_corner: no $side $edge path to [get_full_name $port]"
         }
         set arrival [expr {[[lindex $ends 0] data_arrival_time] * 1e12}]
-        set slew [get_property $port slew_max_$edge]
+        set slew [get_property $port slew_${side}_$edge]
         lappend figures $edge [list $arrival $slew]
     }
     return $figures
@@ -143,68 +149,81 @@ foreach load $loads_all {
         set_load $load [get_ports $name]
     }
     foreach name [dict keys $outputs] {
-        dict set measured $name $load [port_figures [get_ports $name]]
+        foreach side {max min} {
+            dict set measured $side $name $load [port_figures [get_ports $name] $side]
+        }
     }
 }
 
-# Pass 2: the tables' values replaced
-set pin ""
-set type ""
-set table ""
-set replaced 0
-set edited {}
-foreach line $lines {
-    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
-        set type ""
-    } elseif {[regexp {^\s*timing\(\)} $line]} {
-        set type ""
-    } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type]} {
-    } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table]} {
-    } elseif {$type eq "rising_edge" && [regexp {^(\s*)values\("[^"]*"\)(.*)$} $line -> indent tail]} {
-        lassign [dict get {cell_rise {rise 0} cell_fall {fall 0}
-                           rise_transition {rise 1} fall_transition {fall 1}} $table] edge index
-        set values {}
-        foreach load $loads_all {
-            lappend values [format %.5f [lindex [dict get $measured $pin $load $edge] $index]]
-        }
-        set line "${indent}values(\"[join $values ,]\")$tail"
-        incr replaced
-    }
-    lappend edited $line
-}
-if {$replaced != 4 * [dict size $outputs]} {
-    error "views_corner: $replaced tables replaced for [dict size $outputs] outputs"
-}
-set lines $edited
-puts "views_corner: $replaced clock-to-output tables of [dict size $outputs] outputs timed at\
-      [llength $loads_all] loads"
+# ------------------------------------------------------------------------------
+# Models
+# ------------------------------------------------------------------------------
 
 # write_timing_model puts a pin's timing groups in no fixed order (rst_core_n
 # has one for each clock), so they are sorted to keep the committed copy equal
 # to every rebuild
+set written [dict create max [list $views/iqmc_$corner.lib iqmc_$corner "func mode"] \
+                         min [list $views/iqmc_${corner}_min.lib iqmc_${corner}_min "func mode, earliest arrivals"]]
+dict for {side entry} $written {
+    lassign $entry model library title
 
-set text   ""
-set groups {}
-set group  {}
-foreach line $lines {
-    if {[llength $group]} {
-        lappend group $line
-        if {$line eq "      \}"} {
-            lappend groups [join $group "\n"]
-            set group {}
+    # Tables replaced
+    set pin ""
+    set type ""
+    set table ""
+    set replaced 0
+    set edited {}
+    foreach line $lines {
+        if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+            set type ""
+        } elseif {[regexp {^\s*timing\(\)} $line]} {
+            set type ""
+        } elseif {[regexp {^library \(} $line]} {
+            set line "library ($library) \{"
+        } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type]} {
+        } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table]} {
+        } elseif {$type eq "rising_edge" && [regexp {^(\s*)values\("[^"]*"\)(.*)$} $line -> indent tail]} {
+            lassign [dict get {cell_rise {rise 0} cell_fall {fall 0}
+                               rise_transition {rise 1} fall_transition {fall 1}} $table] edge index
+            set values {}
+            foreach load $loads_all {
+                lappend values [format %.5f [lindex [dict get $measured $side $pin $load $edge] $index]]
+            }
+            set line "${indent}values(\"[join $values ,]\")$tail"
+            incr replaced
         }
-    } elseif {$line eq "      timing() \{"} {
-        set group [list $line]
-    } else {
-        foreach timing [lsort $groups] {
-            append text $timing "\n"
-        }
-        set groups {}
-        append text $line "\n"
+        lappend edited $line
     }
-}
+    if {$replaced != 4 * [dict size $outputs]} {
+        error "views_corner: $replaced $side tables replaced for [dict size $outputs] outputs"
+    }
+    puts "views_corner: $replaced $side clock-to-output tables of [dict size $outputs] outputs timed at\
+          [llength $loads_all] loads"
 
-set file [open $model w]
-puts $file "/* Written by flow/views_corner.tcl from the final layout of iqmc, $corner corner, func mode */"
-puts -nonewline $file [string range $text 0 end-1]
-close $file
+    # Timing groups sorted
+    set text   ""
+    set groups {}
+    set group  {}
+    foreach line $edited {
+        if {[llength $group]} {
+            lappend group $line
+            if {$line eq "      \}"} {
+                lappend groups [join $group "\n"]
+                set group {}
+            }
+        } elseif {$line eq "      timing() \{"} {
+            set group [list $line]
+        } else {
+            foreach timing [lsort $groups] {
+                append text $timing "\n"
+            }
+            set groups {}
+            append text $line "\n"
+        }
+    }
+
+    set file [open $model w]
+    puts $file "/* Written by flow/views_corner.tcl from the final layout of iqmc, $corner corner, $title */"
+    puts -nonewline $file [string range $text 0 end-1]
+    close $file
+}
