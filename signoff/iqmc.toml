@@ -103,6 +103,18 @@ committed = "views/iqmc_fast.lib"
 built     = "build/views/iqmc_fast.lib"
 
 [[rebuilt]]
+committed = "views/iqmc_slow_min.lib"
+built     = "build/views/iqmc_slow_min.lib"
+
+[[rebuilt]]
+committed = "views/iqmc_typical_min.lib"
+built     = "build/views/iqmc_typical_min.lib"
+
+[[rebuilt]]
+committed = "views/iqmc_fast_min.lib"
+built     = "build/views/iqmc_fast_min.lib"
+
+[[rebuilt]]
 committed = "views/iqmc_func.sdc"
 built     = "build/views/iqmc_func.sdc"
 
