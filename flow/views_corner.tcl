@@ -85,7 +85,7 @@ file delete $model.new
 # by the block's own figures, timed here at each load of the table's axis with
 # the port's output delay at zero against the arc's clock.
 
-# Each table holds one arrival only. The model takes the latest and the min
+# Each table holds one arrival only. The max model takes the latest and the min
 # model beside it the earliest, with the same arcs otherwise, since a parent
 # reads the min model for its hold checks and its timer maps the two models arc
 # by arc. At FF the earliest arrival at tx_out_data[30] is 8.7 ps before the

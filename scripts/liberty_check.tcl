@@ -3,7 +3,8 @@
 # ==============================================================================
 #
 # CHECK_DATABASE=X.odb CHECK_SPEF=X.spef CHECK_MODELS=DIR [CHECK_EDIT=case.tcl] tclsh scripts/liberty_check.tcl
-# CHECK_EDIT is sourced with the model's text in model_text and its corner in corner.
+# CHECK_EDIT is sourced for each model with its text in model_text, its corner
+# in corner and max or min in bound.
 # CHECK_WORK (build/checks/liberty_check) holds the sessions' logs.
 
 # Inputs agree with the block to rounding. The clock-to-output tables are the
@@ -13,7 +14,9 @@
 # table, as write_timing_model gives them, missed by up to 3.6 ps at SS where
 # a long wire joins the driver to the pin (r16). The margin stays far below the
 # 15 ps that the port budgets put into every output arc when they stood in the
-# model's session.
+# model's session. The min model of each corner is held to the block's earliest
+# arrivals in the same way, and its input arcs to the same figures as the
+# latest model's.
 set corners   {slow typical fast}
 set margin_ps 3.0
 set load_ff   5.0
@@ -90,56 +93,64 @@ if {[catch {
             error "$path is not readable"
         }
     }
-    set model $::env(CHECK_MODELS)/iqmc_$corner.lib
-    if {![file readable $model]} {
-        error "no model $model"
-    }
-    set model_text [read_text $model]
-    if {$edit ne ""} {
-        source $edit
-    }
     file mkdir $work
-    set copy $work/iqmc_$corner.lib
-    set file [open $copy w]
-    puts -nonewline $file $model_text
-    close $file
-    read_liberty $copy
+    foreach bound {max min} {
+        set model $::env(CHECK_MODELS)/iqmc_$corner[dict get {max "" min _min} $bound].lib
+        if {![file readable $model]} {
+            error "no model $model"
+        }
+        set model_text [read_text $model]
+        if {$edit ne ""} {
+            source $edit
+        }
+        dict set texts $bound $model_text
+        set copy $work/[file tail $model]
+        set file [open $copy w]
+        puts -nonewline $file $model_text
+        close $file
+        read_liberty $copy
+    }
 } message]} {
-    finish FAIL "cannot read the $corner model: $message"
+    finish FAIL "cannot read the $corner models: $message"
 }
 
 # ------------------------------------------------------------------------------
 # Model arcs
 # ------------------------------------------------------------------------------
 
-# {port type table} -> {related_pin loads values}, times in ps and loads in fF
-if {![regexp -line {^\s*time_unit\s*:\s*"1ps"\s*;} $model_text] ||
-    ![regexp -line {^\s*capacitive_load_unit\s*\(1,\s*fF\)\s*;} $model_text]} {
-    finish FAIL "cannot check: the $corner model is not in ps and fF"
-}
+# {bound port type table} -> {related_pin loads values}, times in ps and loads in fF
 set arcs {}
-set pin ""
-foreach line [split $model_text "\n"] {
-    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
-        set related ""
-        set type ""
-    } elseif {[regexp {^\s*timing\(\)} $line]} {
-        set related ""
-        set type ""
-        set table ""
-        set loads {}
-    } elseif {[regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related]} {
-    } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type]} {
-    } elseif {[regexp {^\s*(rise_constraint|fall_constraint|cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table]} {
-        set loads {}
-    } elseif {[regexp {^\s*index_1\("([^"]*)"\)} $line -> list]} {
-        set loads [lmap value [split $list ,] {string trim $value}]
-    } elseif {[regexp {^\s*values\("([^"]*)"\)} $line -> list]} {
-        dict set arcs [list $pin $type $table] [list $related $loads [lmap value [split $list ,] {string trim $value}]]
+dict for {bound model_text} $texts {
+    if {![regexp -line {^\s*time_unit\s*:\s*"1ps"\s*;} $model_text] ||
+        ![regexp -line {^\s*capacitive_load_unit\s*\(1,\s*fF\)\s*;} $model_text]} {
+        finish FAIL "cannot check: the $corner $bound model is not in ps and fF"
     }
-}
-if {![dict size $arcs]} {
-    finish FAIL "cannot check: no arc in the $corner model"
+    set pin ""
+    set count 0
+    foreach line [split $model_text "\n"] {
+        if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+            set related ""
+            set type ""
+        } elseif {[regexp {^\s*timing\(\)} $line]} {
+            set related ""
+            set type ""
+            set table ""
+            set loads {}
+        } elseif {[regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related]} {
+        } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type]} {
+        } elseif {[regexp {^\s*(rise_constraint|fall_constraint|cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table]} {
+            set loads {}
+        } elseif {[regexp {^\s*index_1\("([^"]*)"\)} $line -> list]} {
+            set loads [lmap value [split $list ,] {string trim $value}]
+        } elseif {[regexp {^\s*values\("([^"]*)"\)} $line -> list]} {
+            dict set arcs [list $bound $pin $type $table] \
+                [list $related $loads [lmap value [split $list ,] {string trim $value}]]
+            incr count
+        }
+    }
+    if {!$count} {
+        finish FAIL "cannot check: no arc in the $corner $bound model"
+    }
 }
 
 # The clock-to-output tables are read at load_ff, the load that the SDC puts on
@@ -216,72 +227,79 @@ proc worst_path {args} {
 # Comparison
 # ------------------------------------------------------------------------------
 
+# Each model's input arcs are held to the same figures: setup to the latest
+# arrival at the register, hold to the earliest. Its clock-to-output arcs are
+# held to the latest arrival at the port in the model and to the earliest in
+# the min model.
 set failures {}
 set compared 0
-set worst    [dict create input {0.0 none} output {0.0 none}]
-foreach {pattern direction clock} $ports {
-    foreach port [get_ports $pattern] {
-        set name [get_full_name $port]
-        if {$direction eq "input"} {
-            set checks {
-                setup_rising rise_constraint max rise
-                setup_rising fall_constraint max fall
-                hold_rising  rise_constraint min rise
-                hold_rising  fall_constraint min fall
-            }
-        } else {
-            set checks {
-                rising_edge cell_rise max rise
-                rising_edge cell_fall max fall
-            }
-        }
-        foreach {type table side edge} $checks {
-            set label "$name $type $edge"
-            if {![dict exists $arcs [list $name $type $table]]} {
-                lappend failures "no $type $edge arc for $name"
-                continue
-            }
-            lassign [dict get $arcs [list $name $type $table]] related loads values
-            if {$related ne $clock} {
-                lappend failures "$label is related to $related, not $clock"
-                continue
-            }
-
+set worst    [dict create input {0.0 none} max {0.0 none} min {0.0 none}]
+foreach bound {max min} {
+    foreach {pattern direction clock} $ports {
+        foreach port [get_ports $pattern] {
+            set name [get_full_name $port]
             if {$direction eq "input"} {
-                set path [worst_path -${edge}_from $port -to [get_clocks $clock] -path_delay $side]
+                set checks {
+                    setup_rising rise_constraint max rise
+                    setup_rising fall_constraint max fall
+                    hold_rising  rise_constraint min rise
+                    hold_rising  fall_constraint min fall
+                }
             } else {
-                set path [worst_path -from [get_clocks $clock] -${edge}_to $port -path_delay $side]
+                set checks [list \
+                    rising_edge cell_rise $bound rise \
+                    rising_edge cell_fall $bound fall]
             }
-            if {$path eq ""} {
-                lappend failures "no timed path for $label"
-                continue
-            }
-            set arrival [$path data_arrival_time]
-            if {$direction eq "output"} {
-                set block [expr {$arrival * 1e12}]
-                set model [at_load $loads $values $load_ff]
-            } elseif {$side eq "max"} {
-                set block [expr {($arrival - [$path target_clk_delay] + [$path margin]) * 1e12}]
-                set model [lindex $values 0]
-            } else {
-                set block [expr {([$path target_clk_delay] - $arrival + [$path margin]) * 1e12}]
-                set model [lindex $values 0]
-            }
+            foreach {type table side edge} $checks {
+                set label "$bound model, $name $type $edge"
+                if {![dict exists $arcs [list $bound $name $type $table]]} {
+                    lappend failures "no $type $edge arc for $name in the $bound model"
+                    continue
+                }
+                lassign [dict get $arcs [list $bound $name $type $table]] related loads values
+                if {$related ne $clock} {
+                    lappend failures "$label is related to $related, not $clock"
+                    continue
+                }
 
-            incr compared
-            set difference [expr {$model - $block}]
-            if {abs($difference) > abs([lindex [dict get $worst $direction] 0])} {
-                dict set worst $direction [list $difference $label]
-            }
-            if {abs($difference) > $margin_ps} {
-                lappend failures [format "%s: model %.1f ps, block %.1f ps" $label $model $block]
+                if {$direction eq "input"} {
+                    set path [worst_path -${edge}_from $port -to [get_clocks $clock] -path_delay $side]
+                } else {
+                    set path [worst_path -from [get_clocks $clock] -${edge}_to $port -path_delay $side]
+                }
+                if {$path eq ""} {
+                    lappend failures "no timed path for $label"
+                    continue
+                }
+                set arrival [$path data_arrival_time]
+                if {$direction eq "output"} {
+                    set block [expr {$arrival * 1e12}]
+                    set model [at_load $loads $values $load_ff]
+                } elseif {$side eq "max"} {
+                    set block [expr {($arrival - [$path target_clk_delay] + [$path margin]) * 1e12}]
+                    set model [lindex $values 0]
+                } else {
+                    set block [expr {([$path target_clk_delay] - $arrival + [$path margin]) * 1e12}]
+                    set model [lindex $values 0]
+                }
+
+                incr compared
+                set difference [expr {$model - $block}]
+                set group [expr {$direction eq "input" ? "input" : $bound}]
+                if {abs($difference) > abs([lindex [dict get $worst $group] 0])} {
+                    dict set worst $group [list $difference $label]
+                }
+                if {abs($difference) > $margin_ps} {
+                    lappend failures [format "%s: model %.1f ps, block %.1f ps" $label $model $block]
+                }
             }
         }
     }
 }
 
-set summary [format "%d arcs, worst %+.2f ps at inputs (%s), %+.2f ps at outputs (%s)" $compared \
-    {*}[dict get $worst input] {*}[dict get $worst output]]
+set summary [format "%d arcs, worst %+.2f ps at inputs (%s), %+.2f ps at latest outputs (%s),\
+    %+.2f ps at earliest outputs (%s)" $compared \
+    {*}[dict get $worst input] {*}[dict get $worst max] {*}[dict get $worst min]]
 if {[llength $failures]} {
     finish FAIL "[llength $failures] over $margin_ps ps or missing, such as [lindex $failures 0]; $summary"
 }

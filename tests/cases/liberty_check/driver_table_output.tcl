@@ -4,7 +4,10 @@
 
 # write_timing_model's own table for ring_out_data[4] at SS read 3.6 ps under
 # the block's timing at 5.76 fF (r16), since it leaves out the wire from the
-# output driver to the pin. This puts such a table back in every corner.
+# output driver to the pin. This puts such a table back in the max model of
+# every corner.
+if {$bound ne "max"} return
+
 set pin [string first {pin("ring_out_data[4]")} $model_text]
 if {$pin < 0} {
     error "the model has no pin ring_out_data\[4\]"

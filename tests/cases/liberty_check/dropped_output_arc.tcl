@@ -1,6 +1,8 @@
 # ==============================================================================
-# dropped_output_arc.tcl    Turns one clock-to-output arc into a plain delay
+# dropped_output_arc.tcl    Turns one max-model clock-to-output arc into a plain delay
 # ==============================================================================
+
+if {$bound ne "max"} return
 
 set pin [string first {pin("ring_out_valid")} $model_text]
 if {$pin < 0} {

@@ -1,6 +1,8 @@
 # ==============================================================================
-# shifted_setup.tcl    Adds 10 ps to one setup arc of the model
+# shifted_setup.tcl    Adds 10 ps to one setup arc of the max model
 # ==============================================================================
+
+if {$bound ne "max"} return
 
 set pin [string first {pin("tx_in_data[5]")} $model_text]
 if {$pin < 0} {
