@@ -376,8 +376,9 @@ GDS                      layout with the kit's cells, and the fakeram
 LEF                      abstract of the bounding box, with pins, supply
                          straps and M1 to M9 obstructions over the L, and
                          none in the notch
-Liberty, SS, TT and FF   timing model, each written in a session with only
-                         that corner's cells loaded, with the ports undriven
+Liberty, SS, TT and FF   max and min timing models of each corner, written
+                         in a session with only that corner's cells loaded,
+                         with the ports undriven
 SDC, func and shift      the block's constraints of each mode, resolved on
                          the final layout
 Netlist                  final netlist with scan, without tap and fill cells
@@ -387,18 +388,61 @@ Pin order                every pin with its edge, layer and centre, read
                          from the layout
 ======================== ==================================================
 
-The LEF, the pin order, the three Liberty models and the two SDC files of the
+The LEF, the pin order, the six Liberty models and the two SDC files of the
 release are also committed in ``views/``, and sign-off proves each equal to
 the one just built.
+
+Each corner has a max model for setup and a min model for hold. The two hold
+the same arcs and differ only in their clock-to-output tables, which give the
+block's latest arrival and slew at the port in the max model and its earliest
+in the min model. Both models give setup from the latest arrival at the
+block's registers and hold from the earliest. The following table lists the
+files.
+
+======= ================ ==========================
+Corner  Max model        Min model
+======= ================ ==========================
+SS      iqmc_slow.lib    iqmc_slow_min.lib
+TT      iqmc_typical.lib iqmc_typical_min.lib
+FF      iqmc_fast.lib    iqmc_fast_min.lib
+======= ================ ==========================
+
+A parent reads both models of a corner, each for its own analysis, so that
+its hold checks on ``tx_out_*`` and ``ring_out_*`` take the earliest arrival.
+In OpenSTA this is:
+
+.. code-block:: tcl
+
+   read_liberty -max views/iqmc_fast.lib
+   read_liberty -min views/iqmc_fast_min.lib
+
+Read alone, the max model gives the latest arrival to hold checks as well.
+Where paths of different lengths reach an output, the earliest arrival lies
+up to 16.7 ps earlier at SS (``tx_out_data[7]``) and 8.7 ps at FF
+(``tx_out_data[30]``), both rising at 5.76 fF. A parent register that
+captures ``tx_out_data[30]`` on clk_core, with 5 fF on the net and the FF
+models read as above, sees 273.3 ps for setup and 264.5 ps for hold.
 
 The project's Liberty check (``make check-liberty``) times the block from the
 final database and its extraction at each corner, as the models are written,
 and compares every setup, hold and clock-to-output arc of the TX, observation
-and ring ports with the model. It reads the clock-to-output tables at the
-SDC's 5 fF, between two points of their load axis, and fails where an arc
-differs by more than 3 ps. On r17 it passes at every corner: the input arcs
-agree to 0.01 ps, the clock-to-output arcs to 1.09 ps (``ring_out_data[0]``
-at SS, between the axis points).
+and ring ports in both models of the corner with the block. The max model's
+clock-to-output arcs are held to the latest arrival and the min model's to the
+earliest. It reads the clock-to-output tables at the SDC's 5 fF, between two
+points of their load axis, and fails where an arc differs by more than 3 ps.
+The following table gives its worst differences on the release layout, where
+it passes at every corner.
+
+======= ======== ============== ================ ===========================
+Corner  Arcs     Input arcs     Latest outputs   Earliest outputs
+======= ======== ============== ================ ===========================
+SS      768      below 0.01 ps  +1.09 ps         +1.09 ps
+TT      768      below 0.01 ps  +0.78 ps         +0.78 ps
+FF      768      below 0.01 ps  +0.61 ps         +0.61 ps
+======= ======== ============== ================ ===========================
+
+The worst output arc is ``ring_out_data[0]`` (rising) in both models at every
+corner, between the axis points.
 
 The clock-to-output tables (delay and transition, rise and fall) are the
 block's own arrival and slew at the port, timed at each load of the table's
@@ -422,16 +466,15 @@ The models contain:
 - the clock tree paths of clk_core and clk_ring (section 4.2),
 - the capacitance of every pin.
 
-They leave out shift mode (``scan_clk``, ``scan_en``, ``test_mode``,
-``scan_in`` and ``scan_out`` carry a capacitance and no arc), all power, and
-every path inside the block.
-
-Each clock-to-output table holds the latest arrival at its corner. The
-earliest arrival at an output can lie earlier where paths of different
-lengths reach it: at FF, on the r16 layout (the release layout) at 5 fF, by
-up to 8.7 ps (``tx_out_data[30]``, rising). A parent's hold check on
-``tx_out_*`` and ``ring_out_*`` against the fast model should therefore
-allow 9 ps, or be made on the flat netlist with the block's SPEF.
+They leave out shift mode (``scan_clk``, ``scan_en``, ``test_mode`` and
+``scan_in`` carry a capacitance and no arc), all power, and every path inside
+the block. ``scan_out[0]`` to ``scan_out[5]`` and ``scan_out[15]`` carry a
+clock-to-output arc of mode ``func``, because the last register of their
+chains is a functional register. The func constraints bound ``scan_out`` only
+by a ``set_max_delay`` that ignores clock latency, so these arcs of the max
+model leave out the clock insertion (``scan_out[4]`` at SS and 5.76 fF reads
+229.6 ps, against an earliest arrival of 472.1 ps). They must not be used to
+time ``scan_out``.
 
 The SDC files hold the clocks and generated clocks, uncertainties, derates,
 case analysis, port budgets, driving cells, loads and every timing
