@@ -6,7 +6,7 @@ source flow/setup.tcl
 source flow/route_report.tcl
 source flow/route_common.tcl
 set ::clock_tree_built 1
-load_stage 10_shift_hold
+load_stage 10_global_route
 
 set reports $build/reports
 file mkdir $reports

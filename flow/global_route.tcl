@@ -43,7 +43,6 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/10_congestion_design.rpt
 
-# Hold is repaired after this stage, one corner and mode a session
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -repair_tns 100
 global_route -start_incremental
@@ -58,6 +57,18 @@ repair_design -slew_margin 30 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/10_congestion_final.rpt
+
+# Hold last, so that no repair after it undoes it (r18 read +0.07 ps in shift
+# at FF after this stage's slew repair had followed the shift hold repair). A
+# session of its own, with one corner, could not route its buffers: its
+# incremental route ended in overflow (GRT-0116), where this session's route
+# had needed nine extra iterations. So hold is repaired here with both corners
+# and under func alone; shift hold after the route is the threshold ECO's.
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/10_congestion_hold.rpt
 
 # ------------------------------------------------------------------------------
 # Antennas

@@ -3,14 +3,12 @@
 # ==============================================================================
 
 # IQMC_FROM names the stage to repair, IQMC_CORNER the one corner loaded (see
-# setup.tcl) and IQMC_MODE the constraints. IQMC_ROUTED=1 marks a globally
-# routed database, whose repaired nets get new guides; IQMC_SPEF names the
-# extraction of a detail-routed one, whose new cells the ECO routes.
+# setup.tcl) and IQMC_MODE the constraints. IQMC_SPEF names the extraction of
+# a detail-routed database, whose new cells the ECO routes.
 source flow/setup.tcl
 source flow/route_report.tcl
 set ::clock_tree_built 1
 set mode    [expr {[info exists ::env(IQMC_MODE)] ? $::env(IQMC_MODE) : "func"}]
-set routed  [expr {[info exists ::env(IQMC_ROUTED)] && $::env(IQMC_ROUTED)}]
 set spef    [expr {[info exists ::env(IQMC_SPEF)] ? $::env(IQMC_SPEF) : ""}]
 set stage   $::env(IQMC_STAGE)
 set buffers 30
@@ -19,13 +17,7 @@ load_stage $::env(IQMC_FROM) $mode
 set block [ord::get_db_block]
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
-if {$routed} {
-    source flow/route_common.tcl
-    set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
-    set_global_routing_layer_adjustment $route_signal_layers 0.25
-    global_route -start_incremental
-    estimate_parasitics -global_routing
-} elseif {$spef ne ""} {
+if {$spef ne ""} {
     # Nets of an earlier session's hold buffers are not in the extraction and
     # carry pin loads only. At r09 sign-off read -10.4 ps at FF on the SRAMs'
     # write data, which showed on these parasitics as it did there.
@@ -84,10 +76,7 @@ detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
-if {$routed} {
-    global_route -end_incremental -congestion_report_file $build/reports/${stage}_congestion.rpt
-    estimate_parasitics -global_routing
-} elseif {$spef eq ""} {
+if {$spef eq ""} {
     estimate_parasitics -placement
 }
 check_placement -verbose

@@ -62,16 +62,9 @@ $(IQMC_BUILD)/10_global_route.hash: $(IQMC_ROUTE_SETUP) flow/global_route.tcl $(
 $(IQMC_BUILD)/10_global_route.odb: $(IQMC_BUILD)/10_global_route.hash $(IQMC_BUILD)/9_shift_hold.odb
 	$(call run_stage,global_route,10_global_route)
 
-# The global route's last slew repair follows its setup repair, and hold is
-# repaired after both, on the routed parasitics, so that no repair undoes it
-$(eval $(call hold_stage,10_hold_fast,10_global_route,IQMC_CORNER=fast IQMC_MODE=func IQMC_ROUTED=1))
-$(eval $(call hold_stage,10_hold_slow,10_hold_fast,IQMC_CORNER=slow IQMC_MODE=func IQMC_ROUTED=1))
-$(eval $(call hold_stage,10_shift_hold_fast,10_hold_slow,IQMC_CORNER=fast IQMC_MODE=shift IQMC_ROUTED=1))
-$(eval $(call hold_stage,10_shift_hold,10_shift_hold_fast,IQMC_CORNER=slow IQMC_MODE=shift IQMC_ROUTED=1))
-
-$(IQMC_BUILD)/11_detail_route.hash: $(IQMC_ROUTE_SETUP) flow/detail_route.tcl $(IQMC_BUILD)/10_shift_hold.hash FORCE
+$(IQMC_BUILD)/11_detail_route.hash: $(IQMC_ROUTE_SETUP) flow/detail_route.tcl $(IQMC_BUILD)/10_global_route.hash FORCE
 	$(call stamp)
-$(IQMC_BUILD)/11_detail_route.odb: $(IQMC_BUILD)/11_detail_route.hash $(IQMC_BUILD)/10_shift_hold.odb
+$(IQMC_BUILD)/11_detail_route.odb: $(IQMC_BUILD)/11_detail_route.hash $(IQMC_BUILD)/10_global_route.odb
 	$(call run_stage,detail_route,11_detail_route)
 
 # Last repairs on extracted parasitics, hold one corner a session, and the
