@@ -16,16 +16,15 @@ with 18 fakeram SRAMs, and runs at 1.125 GHz on clk_core. The four correctors
 share one register ring, daisy-chained through ``ring_in`` and ``ring_out``,
 and each is addressed by its HOP count from the ring master.
 
-Every figure in these notes names the run that produced it. Runs r16 and
-r17 give the same layout, the release layout. r16 built it from the flow of
-commit 97c7f26 in an empty build folder, with the stage ``13_clock_sinks``
-added at d3de1c5 in the same folder. r17 built it again from an empty
-build folder at commit 6b2925b, and its sign-off at commit 53db3cb, after a
-fix to the SDC views' line order, gives SIGNOFF PASS with every own check
-passing; release 1.1 carries r17's views. r18 built the same layout and
-views once more from an empty build folder at commit f60f78c, in one
-uninterrupted ``make signoff`` that signs it off. The r16 figures below are
-those of the same layout.
+Every figure in these notes names the run that produced it. Run r20 gives
+the release layout, that of release 1.2, built by a respun flow from the
+RTL, outline and floorplan of release 1.1. The run holds two builds: the
+first build of the respun flow, made stage by stage, and a build from an
+empty build folder in one uninterrupted ``make signoff``. The r20 figures
+below come from the first build's final layout, and the release notes give
+the commit of each build. The post-route stage ``13_clock_sinks`` of release
+1.1 no longer exists, since the clock-tree stage now moves a register that
+sink clustering leaves on a branch to a leaf.
 
 2 Outline and placement
 =======================
@@ -44,7 +43,7 @@ Supply and signals   signals on M1 to M7, supply grid on M1 to M9
 ==================== ========================================================
 
 The notch belongs to the feedback receiver's decimator and holds no cell,
-wire or strap of this block (r16, notch check on the final layout). The
+wire or strap of this block (r20, notch check on the final layout). The
 decimator can use every layer there. The LEF abstract gives the full
 rectangle as its size and obstructs M1 to M9 over the L only, with a gap of
 one spacing around each pin, so the parent's router can use the notch on
@@ -84,13 +83,14 @@ South          y 0        M5    scan_in[0:15]        x 120.0 (bit 0) to 150.0
 South          y 0        M5    scan_out[0:15]       x 155.0 (bit 0) to 185.0
 ============== ========== ===== ==================== ===========================
 
-The north edge and the notch's east and north sides carry no pin. In the r16
-pin order file, the same as r15's, the built centres lie within 0.07 um of
-these positions, after the snap to the track grid (obs_in_data[15] was also moved 0.048 um clear of
-a supply strap). The file lists the 156 signal pins with the edges of the
-table above (``notch_south`` and ``notch_west`` for the notch), and the views
-stage stops if a LEF pin lies on another edge or more than two tracks from
-its place in the table.
+The north edge and the notch's east and north sides carry no pin. In the r20
+pin order file, the same as release 1.1's, the built centres lie within
+0.07 um of these positions, after the snap to the track grid
+(obs_in_data[15] was also moved 0.048 um clear of a supply strap). The
+file lists the 156 signal pins with the edges of the table above
+(``notch_south`` and ``notch_west`` for the notch), and the views stage
+stops if a LEF pin lies on another edge or more than two tracks from its
+place in the table.
 
 4 Clocks
 ========
@@ -110,42 +110,44 @@ clk_ring 100 MHz    func      ring node, asynchronous to every other clock
 scan_clk 100 MHz    shift     every tree, through the clock muxes
 ======== ========== ========= ===============================================
 
-Each clock port has a buffer at its pin. clk_core's is a BUFx12 that drives
-the two dividers and the core clock mux, all fixed beside the pin at x 104.
+clk_core and scan_clk have a buffer at their pins. clk_core's is a BUFx12
+that drives the two dividers and the core clock mux, all fixed beside the
+pin at x 104. clk_ring has no buffer and drives the ring clock mux, which
+is fixed beside its pin at x 66.
 
 4.2 Insertion delay
 -------------------
 
 The parent must allow for the block's insertion delay when it balances its
 own tree at these pins. The following table gives the delay from each clock
-port to the register clock pins of each domain, measured on the r16 final
+port to the register clock pins of each domain, measured on the r20 final
 layout at SS without derates, with extracted parasitics (clock-tree check).
 
 ======== ====== ============ =============== ===========
 Port     Mode   Domain       Insertion (ps)  Limit (ps)
 ======== ====== ============ =============== ===========
-clk_core func   core         164 to 218      350
-clk_core func   half         263 to 300      420
-clk_core func   qtr          288 to 355      420
-clk_ring func   ring         108 to 110      none
-scan_clk shift  core         157 to 211      none
-scan_clk shift  half         180 to 217      none
-scan_clk shift  qtr          207 to 274      none
-scan_clk shift  ring         124 to 126      none
+clk_core func   core         186 to 218      350
+clk_core func   half         273 to 302      420
+clk_core func   qtr          288 to 338      420
+clk_ring func   ring         79 to 80        none
+scan_clk shift  core         179 to 211      none
+scan_clk shift  half         190 to 219      none
+scan_clk shift  qtr          207 to 257      none
+scan_clk shift  ring         94 to 95        none
 ======== ====== ============ =============== ===========
 
 The divider flops are left out of the core figure. The Liberty models carry
 the clock tree path of each functional clock port as the parent's timer will
-see it. The following table gives those arcs from the r16 models (rise, then
+see it. The following table gives those arcs from the r20 models (rise, then
 fall).
 
 ======== ======================== ========================
 Port     SS model, min to max     FF model, min to max
 ======== ======================== ========================
-clk_core 17.7 to 267.6 ps,        12.0 to 179.2 ps,
-         19.9 to 293.4 ps         11.6 to 188.2 ps
-clk_ring 185.0 to 203.8 ps,       114.7 to 130.4 ps,
-         190.6 to 216.5 ps        118.0 to 137.7 ps
+clk_core 17.7 to 265.1 ps,        12.0 to 178.7 ps,
+         20.0 to 290.0 ps         11.6 to 187.4 ps
+clk_ring 127.7 to 138.8 ps,       76.5 to 84.8 ps,
+         127.8 to 145.9 ps        77.9 to 89.9 ps
 ======== ======================== ========================
 
 4.3 Port budgets
@@ -169,9 +171,9 @@ scan_in*, scan_out* scan_clk 4.0 ns         0, shift mode only
 
 Sign-off takes every input as driven by BUFx2_ASAP7_75t_R, the clock ports by
 BUFx4_ASAP7_75t_R, and every output as loaded with 5 fF. Every port that
-switches has a buffer at its pin. The r16 sign-off meets these budgets with
-a worst setup slack of +12.7 ps (clk_core, func, SS) and a worst hold slack
-of +0.07 ps (shift, FF).
+switches, apart from clk_ring, has a buffer at its pin. The r20 sign-off
+meets these budgets with a worst setup slack of +24.4 ps (clk_core, func,
+SS) and a worst hold slack of +6.2 ps (shift, FF).
 
 5 Resets
 ========
@@ -226,23 +228,23 @@ input inverted at ``scan_out``. The divider and synchronizer flops and the
 SRAMs are not scanned.
 
 No chain mixes clock domains. The following table lists the chains of the
-r16 build (scan stitch report), 4,609 flops in all, each shifted on scan_clk.
+r20 build (scan stitch report), 4,604 flops in all, each shifted on scan_clk.
 
 ===== ====== ===== ===== ====== =====
 Chain Domain Flops Chain Domain Flops
 ===== ====== ===== ===== ====== =====
 0     core   300   8     half   316
-1     core   301   9     qtr    292
+1     core   301   9     qtr    291
 2     core   300   10    qtr    292
-3     core   301   11    qtr    293
+3     core   301   11    qtr    291
 4     core   300   12    qtr    292
-5     core   301   13    qtr    292
-6     half   315   14    qtr    293
+5     core   301   13    qtr    291
+6     half   315   14    qtr    292
 7     half   315   15    ring   106
 ===== ====== ===== ===== ====== =====
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The project's scan-shift
-simulation flushed all 16 chains on the r16 final netlist.
+simulation flushed all 16 chains on the r20 final netlist.
 
 7 Power
 =======
@@ -279,7 +281,7 @@ block. Parent routing over the block was not checked.
 The static IR drop limit of 3% per rail holds for the chip, so the block and
 the parent share it. The block's own drop was analysed with ideal supplies at
 its M9 pins (0.70 V at TT), the workload run's activity and each SRAM at its
-power allowance (section 8). The following table gives the r16 figures,
+power allowance (section 8). The following table gives the r20 figures,
 from the sign-off's voltage map.
 
 ===== ============= ===================================================
@@ -291,19 +293,19 @@ VDD   1.28% (9.0    worst standard cell, x 184.7 um, y 90.5 um, in the
       mV)           foot beside the capture SRAMs
 VDD   0.86% (6.0    worst in the foot's top rows under the notch
       mV)
-VDD   0.76% (5.3    worst in the filter band (y below 42 um)
+VDD   0.79% (5.5    worst in the filter band (y below 42 um)
       mV)
 VSS   1.79% (12.6   supply pins of ``u_cap_ref_2``
       mV)
-VSS   1.22% (8.6    worst standard cell, x 207.3 um, y 90.2 um
+VSS   1.23% (8.6    worst standard cell, x 207.3 um, y 91.8 um
       mV)
 ===== ============= ===================================================
 
 The parent's share is therefore at least 1.19% (8.3 mV) on VDD and 1.21% (8.5
 mV) on VSS, and more away from the capture SRAMs. The cell rows stop at least
 half a row short of the notch, so every rail under the notch has its via to
-the M5 straps; in r15 the foot's top rail had none and dropped 3.25% (design
-specification, section 4.4).
+the M5 straps. In r15 the foot's top rail had none and dropped 3.25%
+(design specification, section 4.4).
 
 8 SRAM power and estimates
 ==========================
@@ -314,14 +316,14 @@ times every SRAM arc with a derate of 10% instead of the cells' 5%. The
 following figures rest on these assumptions and are estimates.
 
 ============================== ================ ==============================
-Figure                         r16              Rests on
+Figure                         r20              Rests on
 ============================== ================ ==============================
-Power, workload at TT          84.9 mW, of it   2.5 mW per enabled SRAM
+Power, workload at TT          84.8 mW, of it   2.5 mW per enabled SRAM
                                67.0 mW SRAMs
 Static IR drop (section 7.2)   1.81% VDD,       2.5 mW per enabled SRAM
                                1.79% VSS
-Setup and hold slack of paths  at least +12.7   typical-only SRAM views,
-to and from the SRAMs, SS, FF  and +0.07 ps     10% derate
+Setup and hold slack of paths  at least +24.4   typical-only SRAM views,
+to and from the SRAMs, SS, FF  and +6.2 ps      10% derate
 ============================== ================ ==============================
 
 9 Spare cells
@@ -347,13 +349,13 @@ TIELOx1              54    tie-low of the group's inputs
 
 The groups are spread evenly over the placed cells of two regions, found from
 the registers' unit names on 10 um tiles. The following table gives them for
-run r16, the same as for r15.
+run r20.
 
 ========== ====== ========================== ============
 Region     Groups Place (um)                 Cell area
 ========== ====== ========================== ============
-Filter     27     x 60 to 140, y 0 to 90     33.85 um^2
-Estimator  27     x 20 to 130, y 0 to 250    33.85 um^2
+Filter     27     x 60 to 180, y 0 to 80     33.85 um^2
+Estimator  27     x 20 to 130, y 20 to 250   33.85 um^2
 ========== ====== ========================== ============
 
 The build writes every spare's name, cell and place to
@@ -418,10 +420,10 @@ In OpenSTA this is:
 
 Read alone, the max model gives the latest arrival to hold checks as well.
 Where paths of different lengths reach an output, the earliest arrival lies
-up to 16.7 ps earlier at SS (``tx_out_data[7]``) and 8.7 ps at FF
-(``tx_out_data[30]``), both rising at 5.76 fF. A parent register that
-captures ``tx_out_data[30]`` on clk_core, with 5 fF on the net and the FF
-models read as above, sees 273.3 ps for setup and 264.5 ps for hold.
+up to 15.9 ps earlier at SS and 8.2 ps at FF, both on ``tx_out_data[14]``
+falling at 5.76 fF (r20 models). A parent register that captures
+``tx_out_data[30]`` on clk_core, with 5 fF on the net and the FF models read
+as above, sees 240.3 ps for setup and 232.6 ps for hold (r20).
 
 The project's Liberty check (``make check-liberty``) times the block from the
 final database and its extraction at each corner, as the models are written,
@@ -430,30 +432,30 @@ and ring ports in both models of the corner with the block. The max model's
 clock-to-output arcs are held to the latest arrival and the min model's to the
 earliest. It reads the clock-to-output tables at the SDC's 5 fF, between two
 points of their load axis, and fails where an arc differs by more than 3 ps.
-The following table gives its worst differences on the release layout, where
-it passes at every corner.
+The following table gives its worst differences on the r20 layout, where it
+passes at every corner.
 
 ======= ======== ============== ================ ===========================
 Corner  Arcs     Input arcs     Latest outputs   Earliest outputs
 ======= ======== ============== ================ ===========================
-SS      768      below 0.01 ps  +1.09 ps         +1.09 ps
-TT      768      below 0.01 ps  +0.78 ps         +0.78 ps
-FF      768      below 0.01 ps  +0.61 ps         +0.61 ps
+SS      768      below 0.01 ps  +1.77 ps         +1.77 ps
+TT      768      below 0.01 ps  +1.27 ps         +1.26 ps
+FF      768      below 0.01 ps  +0.99 ps         +0.99 ps
 ======= ======== ============== ================ ===========================
 
-The worst output arc is ``ring_out_data[0]`` (rising) in both models at every
+The worst output arc is ``ring_out_valid`` (rising) in both models at every
 corner, between the axis points.
 
 The clock-to-output tables (delay and transition, rise and fall) are the
 block's own arrival and slew at the port, timed at each load of the table's
 axis with the port's output delay at zero. The tables that
 ``write_timing_model`` builds from the output driver's own table leave out
-the wire from the driver to the pin: on the release layout ``ring_out_data[4]``
-is driven through 590 ohm and 7.1 fF of wire, and such a table read its SS
-clock-to-output 3.6 ps early and its transition 12.8 ps fast (releases up to
-1.0 carried those tables). Where the block's arrival does not grow with load
-below the wire's own capacitance, the table is flat there too:
-``ring_out_data[4]`` reads 315.6 ps at SS from 1.44 to 5.76 fF.
+the wire from the driver to the pin (releases up to 1.0 carried those
+tables). On the r20 layout ``ring_out_data[5]`` is driven through 462 ohm
+and 6.1 fF of wire, and such a table reads its SS clock-to-output 2.8 ps
+early and its transition 9.0 ps fast at 5 fF. Where the block's arrival does
+not grow with load below the wire's own capacitance, the table is flat there
+too: ``ring_out_data[5]`` reads 310.9 ps at SS from 1.44 to 5.76 fF.
 
 The Liberty models are written in mode ``func`` on the routed layout, with
 propagated clocks and extracted parasitics. A driving cell would be counted
@@ -473,8 +475,8 @@ clock-to-output arc of mode ``func``, because the last register of their
 chains is a functional register. The func constraints bound ``scan_out`` only
 by a ``set_max_delay`` that ignores clock latency, so these arcs of the max
 model leave out the clock insertion (``scan_out[4]`` at SS and 5.76 fF reads
-229.6 ps, against an earliest arrival of 472.1 ps). They must not be used to
-time ``scan_out``.
+241.8 ps in the r20 max model, against an earliest arrival of 480.6 ps).
+They must not be used to time ``scan_out``.
 
 The SDC files hold the clocks and generated clocks, uncertainties, derates,
 case analysis, port budgets, driving cells, loads and every timing

@@ -6,11 +6,152 @@
 Releases
 ========
 
+Release 1.2 is the current release. Release 1.1, which it replaces, is
+described in section 6, and release 1.0 in section 7.
+
+1 Contents of release 1.2
+=========================
+
+Release 1.2 is the block ``iqmc`` as built by the respun flow of commit
+b9c927e and signed off at commit 2dd0fbd, which adds the views of that
+layout (run r20, record ``runs/r20_release_build.rst``). Its RTL, outline,
+floorplan, constraints and limits are those of release 1.1; its layout is
+new. It contains:
+
+- the RTL, frozen at commit 50ed830 and unchanged since,
+- the testbench, the reference model and the bench cases,
+- the constraints of modes ``func`` and ``shift`` (``constraints/``),
+- the flow: ORFS synthesis settings and the project's Tcl stages (``flow/``),
+- the sign-off configuration and the specification's limits (``signoff/``),
+- the committed views (``views/``): LEF, pin order, a max and a min Liberty
+  model at SS, TT and FF, and SDC of each mode,
+- the views that ``make views`` builds and that are not committed: GDS,
+  final netlist and SPEF at each corner,
+- the design specification, interface specification, units document,
+  integration notes and review table (``doc/``).
+
+2 How it was built
+==================
+
+The flow was built stage by stage in a new clone with an empty ``build/``.
+Three starts stopped on faults of the new stages, each mended before the
+next (r20 record), and the last ``make route views`` ran every stage from
+the hold repair after the clock tree to the views at b9c927e, at 8 threads
+a stage and the clock-tree stage on one thread. The views were committed at
+2dd0fbd, where ``signoff run signoff/iqmc.toml`` ran on that build, then
+``make final-checks`` and ``make check-cases``.
+
+A second clone built the same commit from an empty folder as one ``make
+signoff RECORD=1``. Its databases equalled the first build's byte for byte
+through the hold stages after the clock tree, and logically (every cell,
+place, orientation, connection and route guide) after the global route. Its
+detailed route was killed for memory, because the first build's sign-off
+and checks ran beside it. So release 1.2 was not built by one uninterrupted
+``make signoff`` from an empty folder, and its release run
+(``signoff run --release``) was not made. A third clone at 2dd0fbd started
+that run again; its result is not part of this release.
+
+3 Figures against the targets
+=============================
+
+The following table gives the figures of run r20 against every target.
+Sign-off figures are those of ``signoff run signoff/iqmc.toml`` at 2dd0fbd,
+worst over both modes and the SS, TT and FF corners; the others come from
+the project's own checks on the same layout.
+
+=============================== ========================== ======================================= ==========
+Target                          Required                   r20                                     Met
+=============================== ========================== ======================================= ==========
+TX throughput                   1.0 sample per cycle       1.0 (bench ``test=workload``)           yes
+TX in to TX out latency         at most 8 cycles           6                                       yes
+Size                            about 50,000 cells,        65,528 cells after synthesis, 71,324    see note
+                                18 SRAMs                   placed with 648 spares, 18 SRAMs
+Outline                         at most 60,570 um^2        208 x 291.2 um, 60,570 um^2             yes
+Setup, every clock, mode and    slack of at least 0        +24.4 ps (clk_core, func, SS, the       yes
+corner                                                     filter's tap sum)
+Hold, every mode and corner     slack of at least 0        +6.2 ps (shift, FF); +9.4 ps in func    yes
+                                                           (FF); no endpoint under 6 ps
+Utilization over the L          53% at RTL freeze          53.2%                                   yes
+Insertion delay, clk_core       at most 350 ps             218 ps (func), 211 ps (shift)           yes
+Insertion delay, divided clocks at most 420 ps             338 ps (qtr, func)                      yes
+Skew within each domain         at most 80 ps              50 ps (qtr)                             yes
+Clock slew at TT                at most 60 ps              41.0 ps                                 yes
+Signal slew at SS               at most 0.32 ns            no pin over                             yes
+Static IR drop                  at most 3% per rail        1.81% VDD, 1.79% VSS                    yes
+Power, workload at TT           none given                 84.8 mW, 67.0 mW of it SRAMs            n/a
+DRC, routing, LVS               clean                      clean (stock-block DRC classes not      yes
+                                                           judged), 0 router markers
+Final netlist against the RTL   proved                     every compare point proved              yes
+SLVT share                      at most 28% of cells       12.4%                                   yes
+Mutants caught                  26 of 30, 14 of 20 control 29 of 30, 18 of 20                      yes
+Line and branch coverage        90%                        99.8%, 99.2%                            yes
+Scan                            16 chains, no domain mixed 16 chains, 4,604 flops, flushed         yes
+Four-state run                  no unknown control output  none unknown                            yes
+Notch                           no cell, wire or strap     none                                    yes
+Liberty models against block    within 3 ps                1.77 ps (``ring_out_valid``, SS, max    yes
+                                                           and min models)
+=============================== ========================== ======================================= ==========
+
+The block is about 30% over its planned size of about 50,000 cells at the
+smallest allowed NUM_TAPS (r01); the requirement gives the size as an
+estimate, and sign-off's size check passes.
+
+4 Sign-off
+==========
+
+``signoff run signoff/iqmc.toml`` at 2dd0fbd on the r20 layout:
+
+.. code-block:: text
+
+   PASS  rebuilt      10 of 10 items passed, 0 s
+   PASS  slack        48 of 48 items passed, 876 s
+   PASS  rtl          6 of 6 items passed, 1525 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS iqmc: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+The record check compared the 18 figures of ``runs/signoff.csv``, which
+still holds release 1.1's run, within 2%. Every own check passes on the final
+layout: scan shift (16 chains, 4,604 flops), four-state, insertion delay and
+skew per domain, SLVT share (12.4%), utilization over the L (53.2%), the
+notch, no register clock pin on a branch net, and the Liberty check (worst
++1.77 ps at outputs in both models, ``ring_out_valid`` at SS; inputs within
+0.01 ps). Every bad input of the own checks but one fails on its own
+finding (``make check-cases``): the Liberty check's ``driver_table_output``,
+which takes 3.6 ps off the tables of ``ring_out_data[4]``, leaves that arc
+2.2 ps early at SS on this layout, inside the 3 ps margin, and passes.
+``signoff/pending`` holds no row. Sign-off's hold
+slack is +6.2 ps in shift and +9.4 ps in func at FF, and no endpoint of
+either mode lies under 6 ps at SS, TT or FF.
+
+5 Changes against release 1.1
+=============================
+
+- Hold is repaired one corner and mode a session after the clock tree
+  (func at FF and SS, then shift at FF and SS) and before the ECO (func at FF
+  and SS), and last in the global route's session. With both corners loaded
+  a divided clock takes the slow latency up to its divider at FF as well.
+- The threshold ECO takes every shift endpoint below 6 ps at FF, with its
+  limit in ps, and a second session does the same under func.
+- The clock-tree stage moves a register that sink clustering leaves on a
+  branch net to the nearest leaf, fails if one remains, and runs on one
+  thread so that its placement repeats. The post-route stage
+  ``13_clock_sinks`` is gone. The own check ``clock_branches`` repeats the
+  search on the final layout.
+- Synthesis keeps the RTL's registers (``-nordff``), so the final netlist
+  has no registers that the RTL lacks, and the RTL check proves every
+  compare point. The ``[[retimed]]`` entry is gone.
+- Each corner has a min Liberty model beside the max model, with the block's
+  earliest clock-to-output arrival, for the parent's hold checks. The
+  integration notes' 9 ps hold allowance at FF is withdrawn. The Liberty check
+  compares both models with the block and has a bad input of each kind.
+- The synthesis stamp names no path of the checkout, so a clone in another
+  folder rebuilds the same databases.
+
+6 Release 1.1
+=============
+
 Release 1.1 is the current release. Release 1.0, which it replaces, is
 described in section 6.
-
-1 Contents of release 1.1
-=========================
 
 Release 1.1 is the block ``iqmc`` as built from an empty build folder at
 commit 6b2925b and signed off at commit 53db3cb (run r17, record
@@ -37,8 +178,8 @@ Against release 1.0, the Liberty models' clock-to-output tables changed
 (section 5); LEF, pin order, SDC, GDS, netlist and SPEF are those of the
 same layout.
 
-2 How it was built
-==================
+How it was built
+----------------
 
 Commit 6b2925b was cloned into a new folder with an empty ``build/``, and
 built by the following steps, in the same folder, at 8 threads a stage:
@@ -65,8 +206,8 @@ same build. The final DEF and netlist equal r16's and r17's byte for byte,
 the built views equal the committed ones, and ``runs/signoff.csv`` did not
 change.
 
-3 Figures against the targets
-=============================
+Figures against the targets
+---------------------------
 
 The following table gives the figures of run r17 against every target;
 run r18 gave the same figures. Sign-off figures are those of ``signoff run
@@ -109,8 +250,8 @@ The block is about 30% over its planned size of about 50,000 cells at the
 smallest allowed NUM_TAPS (r01); the requirement gives the size as an
 estimate, and sign-off's size check passes.
 
-4 Sign-off
-==========
+Sign-off
+--------
 
 ``make signoff RECORD=1`` at 53db3cb gave SIGNOFF PASS and exited 0:
 
@@ -148,8 +289,8 @@ at SS; inputs within 0.01 ps). ``signoff/pending`` and ``tb/pending`` hold no
 row. The worst hold slack is +0.07 ps, in shift mode at FF, on
 ``u_gearbox.pack_addr[3]`` to ``u_capture.write_addr[3]``.
 
-5 Changes against release 1.0
-=============================
+Changes against release 1.0
+---------------------------
 
 - Liberty models: the clock-to-output tables (delay and transition, rise and
   fall) of every ``tx_out_*`` and ``ring_out_*`` port are the block's own
@@ -167,7 +308,7 @@ row. The worst hold slack is +0.07 ps, in shift mode at FF, on
   to, so that a rebuild from empty equals the committed files.
 - ``signoff/pending`` holds no row.
 
-6 Release 1.0
+7 Release 1.0
 =============
 
 Release 1.0 was the r16 layout with the views and notes of commit 7916612
@@ -179,45 +320,46 @@ checks) and the release run SIGNOFF PASS (29), but the project's Liberty
 check failed by 0.58 ps on the clock-to-output arc above, and ``make
 signoff`` exited 1. Release 1.1 replaces it; its layout is the same.
 
-7 Not run or not checked
+8 Not run or not checked
 ========================
 
-The following were not run or not checked for release 1.1, or were run
+The following were not run or not checked for release 1.2, or were run
 with a limit that the sign-off states:
 
-- The lock comparison is not applicable in the release clone, which has no
-  locked files beside it. It was run in the project's own checkout with
-  ``signoff run signoff/iqmc.toml --only lock``.
+- One uninterrupted ``make signoff RECORD=1`` from an empty folder did not
+  complete (section 2), so ``runs/signoff.csv`` was not renewed and
+  ``signoff run --release`` was not run on this layout.
+- The lock comparison is not applicable in a clone, which has no locked
+  files beside it.
 - ASAP7 has no LVS deck: sign-off traced the GDS's metal and vias to the
   cells' pins and extracted no device. The kit has no antenna rules, so the
   antenna check is not applicable.
-- The DRC deck ran on 126 of the die's 630 windows, and markers in the rules
+- The DRC deck ran on part of the die's windows, and markers in the rules
   that stock blocks break too are not judged.
 - The fakeram SRAMs have no layout, no characterized power and only typical
   timing views. Power, IR drop and every path to or from an SRAM are
   estimates (integration notes, section 8).
 - The RTL check compares with ``scan_en`` and ``test_mode`` at 0 and leaves
-  the scan outputs out; some of its compare points rest on random cycles
-  rather than a proof.
+  the scan outputs out.
 - A capture cycle in test mode (``scan_en`` at 0 with ``test_mode`` at 1)
   is not timed, since only modes ``func`` and ``shift`` are constrained.
 - Orientations other than R0 and parent routing over the block were not
   checked.
-- Each clock-to-output table holds the latest arrival at its corner. At FF
-  the earliest arrival at an output lies up to 8.7 ps earlier
-  (``tx_out_data[30]``, rising, at 5 fF), which a parent's hold check on the
-  fast model does not see; the integration notes (section 10) ask for 9 ps
-  of allowance there.
-- Hold is repaired with both corners in one session; the repair one corner a
-  session (r14) is not in this release.
-- The threshold ECO's shift-hold search was meant to take every endpoint
-  below 2 ps at FF and took only those below 0, since its limit was given in
-  the wrong unit (r18 record). The fix is not in this release; the worst
-  hold slack, +0.07 ps in shift at FF, is one of the endpoints it passed
-  over.
-- The timing that the stage ``13_clock_sinks`` prints after its route does
-  not match a new session on its saved database (r16 and r17 records); the
-  sign-off's own timing is the one that counts.
+- The global route repairs hold with both corners loaded, since a session of
+  its own at one corner could not route its buffers (``GRT-0116``); it put in
+  1,063 of the layout's 4,004 hold buffers.
+- Two stages print a timing figure that a new session on their saved
+  database does not reproduce: ``9_cts`` (clk_core hold -61.4 ps against
+  -64.6 ps, on a port path whose input budget takes its reference register
+  when the constraints are read, which the stage does before its last
+  repair) and ``12_hold_fast`` (10.0 ps against 9.0 ps, since the new nets
+  keep the resizer's estimates until the extraction is read again). Sign-off
+  times the final layout itself.
+- The max models' func-mode arcs of ``scan_out[0]`` to ``scan_out[5]`` and
+  ``scan_out[15]`` leave out the clock insertion (integration notes,
+  section 10); they must not be used to time ``scan_out``.
+- The Liberty check's bad input ``driver_table_output`` passes on this
+  layout (section 4), so ``make check-cases`` fails.
 - Mutant survivors 20, 94 and 100 of the default draw and 3, 8, 99 and 105
   of the second draw are not caught at the ports in a zero-delay
   simulation.
