@@ -330,7 +330,8 @@ with a limit that the sign-off states:
   complete (section 2), so ``runs/signoff.csv`` was not renewed and
   ``signoff run --release`` was not run on this layout.
 - The lock comparison is not applicable in a clone, which has no locked
-  files beside it.
+  files beside it. ``signoff run signoff/iqmc.toml --only lock`` passed in
+  the project's own checkout at eae9384.
 - ASAP7 has no LVS deck: sign-off traced the GDS's metal and vias to the
   cells' pins and extracted no device. The kit has no antenna rules, so the
   antenna check is not applicable.
