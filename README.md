@@ -14,8 +14,8 @@ feedback receiver.
 ![Final layout](runs/final.png)
 
 The picture is the final layout of run r20, release 1.2 (built at commit
-b9c927e): SRAMs by function, standard cells coloured by unit, the notch hatched, pins by interface along the edges. The routed
-wire picture of the same layout is `runs/routed.png`.
+b9c927e): SRAMs by function, standard cells coloured by unit, the notch
+hatched, pins by interface along the edges. The routed wire picture of the same layout is `runs/routed.png`.
 
 ## Targets and results
 
@@ -24,8 +24,8 @@ The RTL is frozen at commit 50ed830. The figures below come from run r20
 flow of commit b9c927e built every stage and the views in a new clone, the
 views were committed at 2dd0fbd, and `signoff run signoff/iqmc.toml`, the
 own checks (`make final-checks`), their bad inputs (`make check-cases`) and
-the worst-path report ran there on that build. Sign-off figures are those of `signoff run
-signoff/iqmc.toml` on the final layout, with extracted parasitics, worst
+the worst-path report ran there on that build. Sign-off figures are those
+of `signoff run signoff/iqmc.toml` on the final layout, with extracted parasitics, worst
 over both modes and the SS, TT and FF corners; the own checks ran on the
 same layout (`make final-checks`).
 
@@ -70,8 +70,8 @@ Open). The commits after 2dd0fbd change only documents and `runs/`.
 
 Release 1.2 is the r20 build of commit b9c927e, signed off at 2dd0fbd,
 with the release notes and the figures of this README added in the commit
-that first names release 1.2 here: RTL, testbench, constraints, flow, sign-off configuration, the
-committed views in `views/` (LEF, pin order, a max and a min Liberty model
+that first names release 1.2 here: RTL, testbench, constraints, flow,
+sign-off configuration, the committed views in `views/` (LEF, pin order, a max and a min Liberty model
 at SS, TT and FF, SDC per mode) and the documents in `doc/`. GDS, final
 netlist and SPEF are built by `make views`. It is a respin of the flow on
 the RTL, outline and floorplan of release 1.1, which it replaces. What it
@@ -104,8 +104,12 @@ Closed:
   stage that moved such pins is gone.
 - Hold is repaired one corner and mode a session after the clock tree and
   before the ECO, and last in the global route's session (r20 record).
-- The clock-tree stage runs on one thread, so that its placement repeats; a
-  clone in another folder rebuilds every stage byte for byte (r20).
+- The clock-tree stage runs on one thread, so that its placement repeats,
+  and the synthesis stamp names no path of the checkout. A clone in another
+  folder rebuilt every database through the hold stages after the tree byte
+  for byte, and the global route with every cell, place, connection and
+  guide the same (r20); the later stages were not compared, since that
+  build stopped in its detailed route.
 - Synthesis keeps the RTL's state codes (`-nofsm`) and its registers
   (`-nordff`), so the final netlist's registers are the RTL's, and the RTL
   check proves every compare point (r20).
