@@ -15,7 +15,8 @@ feedback receiver.
 
 The picture is the final layout of run r20, release 1.2 (built at commit
 b9c927e): SRAMs by function, standard cells coloured by unit, the notch
-hatched, pins by interface along the edges. The routed wire picture of the same layout is `runs/routed.png`.
+hatched, pins by interface along the edges. The routed wire picture of the
+same layout is `runs/routed.png`.
 
 ## Targets and results
 
@@ -24,10 +25,10 @@ The RTL is frozen at commit 50ed830. The figures below come from run r20
 flow of commit b9c927e built every stage and the views in a new clone, the
 views were committed at 2dd0fbd, and `signoff run signoff/iqmc.toml`, the
 own checks (`make final-checks`), their bad inputs (`make check-cases`) and
-the worst-path report ran there on that build. Sign-off figures are those
-of `signoff run signoff/iqmc.toml` on the final layout, with extracted parasitics, worst
-over both modes and the SS, TT and FF corners; the own checks ran on the
-same layout (`make final-checks`).
+the worst-path report ran there on that build. Sign-off figures are those of
+`signoff run signoff/iqmc.toml` on the final layout, with extracted
+parasitics, worst over both modes and the SS, TT and FF corners; the own
+checks ran on the same layout (`make final-checks`).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
