@@ -16,13 +16,13 @@ with 18 fakeram SRAMs, and runs at 1.125 GHz on clk_core. The four correctors
 share one register ring, daisy-chained through ``ring_in`` and ``ring_out``,
 and each is addressed by its HOP count from the ring master.
 
-Every figure in these notes names the run that produced it. Run r20 gives
-the release layout, that of release 1.2, built by a respun flow from the
-RTL, outline and floorplan of release 1.1. The run holds two builds: the
-first build of the respun flow, made stage by stage, and a build from an
-empty build folder in one uninterrupted ``make signoff``. The r20 figures
-below come from the first build's final layout, and the release notes give
-the commit of each build. The post-route stage ``13_clock_sinks`` of release
+Every figure in these notes names the run that produced it. Run r20 is the
+first build of release 1.2's layout, made stage by stage by a respun flow
+from the RTL, outline and floorplan of release 1.1. Run r22 built the same
+layout from an empty build folder in one uninterrupted ``make signoff`` and
+signed it off; its final DEF and views equal r20's byte for byte. The r20
+figures below were measured on the first build's final layout, and the
+release notes give the commit of each build. The post-route stage ``13_clock_sinks`` of release
 1.1 no longer exists, since the clock-tree stage now moves a register that
 sink clustering leaves on a branch to a leaf.
 

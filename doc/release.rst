@@ -12,11 +12,13 @@ described in section 6, and release 1.0 in section 7.
 1 Contents of release 1.2
 =========================
 
-Release 1.2 is the block ``iqmc`` as built by the respun flow of commit
-b9c927e and signed off at commit 2dd0fbd, which adds the views of that
-layout (run r20, record ``runs/r20_release_build.rst``). Its RTL, outline,
-floorplan, constraints and limits are those of release 1.1; its layout is
-new. It contains:
+Release 1.2 is the block ``iqmc`` as built and signed off at commit 71333e4
+by one uninterrupted ``make signoff RECORD=1`` from an empty build folder
+(run r22, record ``runs/r22_clean_signoff.rst``). The flow is the respun
+flow of commit b9c927e, and 71333e4 adds the views of its first build
+(run r20, record ``runs/r20_release_build.rst``) and documents. Its RTL,
+outline, floorplan, constraints and limits are those of release 1.1; its
+layout is new. It contains:
 
 - the RTL, frozen at commit 50ed830 and unchanged since,
 - the testbench, the reference model and the bench cases,
@@ -33,34 +35,35 @@ new. It contains:
 2 How it was built
 ==================
 
-The flow was built stage by stage in a new clone with an empty ``build/``.
-Three starts stopped on faults of the new stages, each mended before the
-next (r20 record), and the last ``make route views`` ran every stage from
-the hold repair after the clock tree to the views at b9c927e, at 8 threads
-a stage and the clock-tree stage on one thread. The views were committed at
-2dd0fbd, where ``signoff run signoff/iqmc.toml`` ran on that build, then
-``make final-checks`` and ``make check-cases``.
+Commit 71333e4 was cloned into a new folder with no ``build/``, and ``make
+signoff RECORD=1 THREADS=12`` ran once, uninterrupted, in 3 h 41 min (run
+r22). It built every stage from synthesis to the views (3 h 5 min), each
+stage at its own pinned thread count (8, and one for the clock-tree stage),
+ran ``signoff run signoff/iqmc.toml --record``, the own checks on the final
+layout and the worst-path report, and exited 0. ``signoff run
+signoff/iqmc.toml --release`` followed on the same build. Nothing else ran
+on the machine during its detailed routes.
 
-A second clone built the same commit from an empty folder as one ``make
-signoff RECORD=1``. Its databases equalled the first build's byte for byte
-through the hold stages after the clock tree, and logically (every cell,
-place, orientation, connection and route guide) after the global route. Its
-detailed route was killed for memory, because the first build's sign-off
-and checks ran beside it. So release 1.2 was not built by one uninterrupted
-``make signoff`` from an empty folder, and its release run
-(``signoff run --release``) was not made. A third clone at 2dd0fbd started
-that run again; its result is not part of this release.
+The respun flow had first been built stage by stage in another clone (run
+r20): three starts stopped on faults of the new stages, each mended before
+the next, and the last ``make route views`` ran at b9c927e. The views were
+committed from that build at 2dd0fbd. Run r22's final DEF, views and every
+database but the global route's equal that build's byte for byte; the
+global route's has every cell, place, orientation, connection and route
+guide the same. Two earlier runs from an empty folder did not finish: one
+was killed for memory in its detailed route, since the first build's
+sign-off ran beside it, and one stopped with the session that ran it.
 
 3 Figures against the targets
 =============================
 
-The following table gives the figures of run r20 against every target.
-Sign-off figures are those of ``signoff run signoff/iqmc.toml`` at 2dd0fbd,
-worst over both modes and the SS, TT and FF corners; the others come from
-the project's own checks on the same layout.
+The following table gives the figures of run r22 against every target.
+Sign-off figures are those of ``signoff run signoff/iqmc.toml`` in ``make
+signoff`` at 71333e4, worst over both modes and the SS, TT and FF corners;
+the others come from the project's own checks on the same layout.
 
 =============================== ========================== ======================================= ==========
-Target                          Required                   r20                                     Met
+Target                          Required                   r22                                     Met
 =============================== ========================== ======================================= ==========
 TX throughput                   1.0 sample per cycle       1.0 (bench ``test=workload``)           yes
 TX in to TX out latency         at most 8 cycles           6                                       yes
@@ -99,29 +102,31 @@ estimate, and sign-off's size check passes.
 4 Sign-off
 ==========
 
-``signoff run signoff/iqmc.toml`` at 2dd0fbd on the r20 layout:
+In run r22, ``make signoff RECORD=1`` ran ``signoff run signoff/iqmc.toml
+--record`` on the final layout, and the release run followed on the same
+build:
 
 .. code-block:: text
 
-   PASS  rebuilt      10 of 10 items passed, 0 s
-   PASS  slack        48 of 48 items passed, 876 s
-   PASS  rtl          6 of 6 items passed, 1525 s
-   PASS  record       18 of 18 items passed, 0 s
-   SIGNOFF PASS iqmc: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   make signoff:  SIGNOFF PASS iqmc: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+                  N/A record  16 figures were written to runs/signoff.csv, not compared
+   --release:     PASS  record       18 of 18 items passed, 0 s
+                  SIGNOFF PASS iqmc: 29 passed; not applicable: lock, frozen, antenna, levels, faults
 
-The record check compared the 18 figures of ``runs/signoff.csv``, which
-still holds release 1.1's run, within 2%. Every own check passes on the final
-layout: scan shift (16 chains, 4,604 flops), four-state, insertion delay and
-skew per domain, SLVT share (12.4%), utilization over the L (53.2%), the
-notch, no register clock pin on a branch net, and the Liberty check (worst
-+1.77 ps at outputs in both models, ``ring_out_valid`` at SS; inputs within
-0.01 ps). Every bad input of the own checks but one fails on its own
-finding (``make check-cases``): the Liberty check's ``driver_table_output``,
-which takes 3.6 ps off the tables of ``ring_out_data[4]``, leaves that arc
-2.2 ps early at SS on this layout, inside the 3 ps margin, and passes.
-``signoff/pending`` holds no row. Sign-off's hold
-slack is +6.2 ps in shift and +9.4 ps in func at FF, and no endpoint of
-either mode lies under 6 ps at SS, TT or FF.
+The release run compared the 16 figures that the first run wrote to
+``runs/signoff.csv`` and left no check out. The RTL check proved every
+compare point (4,655 of 4,655 registers, 2,582 of 2,582 macro inputs). Every
+own check passes on the final layout: scan shift (16 chains, 4,604 flops),
+four-state, insertion delay and skew per domain, SLVT share (12.4%),
+utilization over the L (53.2%), the notch, no register clock pin on a branch
+net, and the Liberty check (worst +1.77 ps at outputs in both models,
+``ring_out_valid`` at SS; inputs within 0.01 ps). Every bad input of the own
+checks but one fails on its own finding (``make check-cases``): the Liberty
+check's ``driver_table_output``, which takes 3.6 ps off the tables of
+``ring_out_data[4]``, leaves that arc 2.2 ps early at SS on this layout,
+inside the 3 ps margin, and passes. ``signoff/pending`` holds no row.
+Sign-off's hold slack is +6.2 ps in shift and +9.4 ps in func at FF, and no
+endpoint of either mode lies under 6 ps at SS, TT or FF.
 
 5 Changes against release 1.1
 =============================

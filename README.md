@@ -13,71 +13,74 @@ feedback receiver.
 
 ![Final layout](runs/final.png)
 
-The picture is the final layout of run r20, release 1.2 (built at commit
-b9c927e): SRAMs by function, standard cells coloured by unit, the notch
+The picture is the final layout of run r22, release 1.2 (built at commit
+71333e4): SRAMs by function, standard cells coloured by unit, the notch
 hatched, pins by interface along the edges. The routed wire picture of the
 same layout is `runs/routed.png`.
 
 ## Targets and results
 
-The RTL is frozen at commit 50ed830. The figures below come from run r20
-(record `runs/r20_release_build.rst`, release notes `doc/release.rst`): the
-flow of commit b9c927e built every stage and the views in a new clone, the
-views were committed at 2dd0fbd, and `signoff run signoff/iqmc.toml`, the
-own checks (`make final-checks`), their bad inputs (`make check-cases`) and
-the worst-path report ran there on that build. Sign-off figures are those of
+The RTL is frozen at commit 50ed830. The figures below come from run r22
+(record `runs/r22_clean_signoff.rst`, release notes `doc/release.rst`): one
+uninterrupted `make signoff RECORD=1` at commit 71333e4 in a new clone with
+no `build/` built every stage and the views, ran `signoff run
+signoff/iqmc.toml`, the own checks (`make final-checks`) and the worst-path
+report, and exited 0; `signoff run --release` followed on the same build.
+Its final layout equals that of run r20 (record `runs/r20_release_build.rst`),
+the respin's first build, byte for byte. Sign-off figures are those of
 `signoff run signoff/iqmc.toml` on the final layout, with extracted
 parasitics, worst over both modes and the SS, TT and FF corners; the own
 checks ran on the same layout (`make final-checks`).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| TX throughput | 1.0 sample per clk_core cycle | 1.0 | r20 sign-off, bench `test=workload` |
-| TX in to TX out latency | at most 8 cycles | 6 | r20 sign-off, bench `test=workload` |
-| Size | about 50,000 cells, 18 SRAMs | 65,528 cells after synthesis, 71,324 placed with 648 spare cells (NUM_TAPS = 3), 18 SRAMs | r20 |
-| Outline | at most 60,570 um2 | 208 x 291.2 um, 60,570 um2 | r20 sign-off |
-| Setup, every clock, mode and corner | slack of at least 0 | +24.4 ps (clk_core, func, SS, the filter's tap sum) | r20 sign-off |
-| Hold, every mode and corner | slack of at least 0 | +6.2 ps (shift, FF); +9.4 ps in func (FF); no endpoint under 6 ps in either mode at SS, TT or FF | r20 sign-off |
-| Utilization over the L | 53% at RTL freeze | 53.2% on the final layout | r20, `scripts/utilization.tcl` |
-| Insertion delay at clk_core sinks, slow corner | at most 350 ps | 218 ps (func), 211 ps (shift) | r20, `scripts/clock_tree.tcl` |
-| Insertion delay at divided-clock sinks | at most 420 ps | 302 ps (half), 338 ps (qtr) in func; 219 and 257 ps in shift | r20, `scripts/clock_tree.tcl` |
-| Skew within each domain | at most 80 ps | 32 (core), 29 (half), 50 (qtr), 0 ps (ring) | r20, `scripts/clock_tree.tcl` |
-| Clock slew at TT | at most 60 ps | 41.0 ps | r20 sign-off |
-| Signal slew at SS | at most 0.32 ns | no pin over (worst 0.256 ns) | r20 sign-off |
-| Static IR drop | at most 3% per rail | 1.81% (VDD), 1.79% (VSS), both at a capture SRAM's supply pins | r20 sign-off |
-| Power, workload at TT | none given | 84.8 mW (67.0 mW of it the SRAMs' allowance) | r20 sign-off |
-| DRC, routing, LVS | clean | DRC clean (stock-block classes only), 0 router markers, no short | r20 sign-off |
-| Final netlist against the RTL | proved | every register, output and macro input proved equal, none left to random cycles | r20 sign-off |
-| SLVT share | at most 28% of cells | 12.4% | r20, `scripts/slvt_share.tcl` |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | r20 sign-off, CI |
-| Line and branch coverage | 90% | 99.8%, 99.2% | r20 sign-off, CI |
-| Scan | 16 chains, no domain mixed | 16 chains of 4,604 flops flush on the final netlist | r20, `scripts/scan_shift_sim.tcl` |
-| Four-state run | no unknown control output after reset | none unknown | r20, `make check-fourstate`, CI |
-| Notch | no cell, wire or strap of the block | none | r20, `scripts/notch.tcl` |
-| Register clock pins on a branch net | none (clock-tree stage) | none of 159 branch nets | r20, `scripts/clock_branches.tcl` |
-| Liberty models against the block | within 3 ps | 1.77 ps (clock to output of `ring_out_valid` at SS, in both the max and the min model, at the SDC's 5 fF); every input arc within 0.01 ps | r20, `scripts/liberty_check.tcl` |
+| TX throughput | 1.0 sample per clk_core cycle | 1.0 | r22 sign-off, bench `test=workload` |
+| TX in to TX out latency | at most 8 cycles | 6 | r22 sign-off, bench `test=workload` |
+| Size | about 50,000 cells, 18 SRAMs | 65,528 cells after synthesis, 71,324 placed with 648 spare cells (NUM_TAPS = 3), 18 SRAMs | r22 |
+| Outline | at most 60,570 um2 | 208 x 291.2 um, 60,570 um2 | r22 sign-off |
+| Setup, every clock, mode and corner | slack of at least 0 | +24.4 ps (clk_core, func, SS, the filter's tap sum) | r22 sign-off |
+| Hold, every mode and corner | slack of at least 0 | +6.2 ps (shift, FF); +9.4 ps in func (FF); no endpoint under 6 ps in either mode at SS, TT or FF | r22 sign-off |
+| Utilization over the L | 53% at RTL freeze | 53.2% on the final layout | r22, `scripts/utilization.tcl` |
+| Insertion delay at clk_core sinks, slow corner | at most 350 ps | 218 ps (func), 211 ps (shift) | r22, `scripts/clock_tree.tcl` |
+| Insertion delay at divided-clock sinks | at most 420 ps | 302 ps (half), 338 ps (qtr) in func; 219 and 257 ps in shift | r22, `scripts/clock_tree.tcl` |
+| Skew within each domain | at most 80 ps | 32 (core), 29 (half), 50 (qtr), 0 ps (ring) | r22, `scripts/clock_tree.tcl` |
+| Clock slew at TT | at most 60 ps | 41.0 ps | r22 sign-off |
+| Signal slew at SS | at most 0.32 ns | no pin over (worst 0.256 ns) | r22 sign-off |
+| Static IR drop | at most 3% per rail | 1.81% (VDD), 1.79% (VSS), both at a capture SRAM's supply pins | r22 sign-off |
+| Power, workload at TT | none given | 84.8 mW (67.0 mW of it the SRAMs' allowance) | r22 sign-off |
+| DRC, routing, LVS | clean | DRC clean (stock-block classes only), 0 router markers, no short | r22 sign-off |
+| Final netlist against the RTL | proved | every register, output and macro input proved equal, none left to random cycles | r22 sign-off |
+| SLVT share | at most 28% of cells | 12.4% | r22, `scripts/slvt_share.tcl` |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | r22 sign-off, CI |
+| Line and branch coverage | 90% | 99.8%, 99.2% | r22 sign-off, CI |
+| Scan | 16 chains, no domain mixed | 16 chains of 4,604 flops flush on the final netlist | r22, `scripts/scan_shift_sim.tcl` |
+| Four-state run | no unknown control output after reset | none unknown | r22, `make check-fourstate`, CI |
+| Notch | no cell, wire or strap of the block | none | r22, `scripts/notch.tcl` |
+| Register clock pins on a branch net | none (clock-tree stage) | none of 159 branch nets | r22, `scripts/clock_branches.tcl` |
+| Liberty models against the block | within 3 ps | 1.77 ps (clock to output of `ring_out_valid` at SS, in both the max and the min model, at the SDC's 5 fF); every input arc within 0.01 ps | r22, `scripts/liberty_check.tcl` |
 
-The r20 layout passes sign-off: at 2dd0fbd, `signoff run signoff/iqmc.toml`
-gives SIGNOFF PASS (29 checks passed, with the 18 figures of
-`runs/signoff.csv` compared within 2%; lock, frozen, antenna, levels and
-faults not applicable, each with its reason), every own check on the final
-layout passes, every bad input of the own checks but one fails on its own
-finding (see Open), and `signoff/pending` holds no row. It is **not yet signed
-off as a release build**: one uninterrupted `make signoff RECORD=1` from an
-empty `build/` and the release run have not completed on this layout (see
-Open). The commits after 2dd0fbd change only documents and `runs/`.
+Release 1.2 is signed off. In run r22, `signoff run signoff/iqmc.toml
+--record` gave SIGNOFF PASS (28 checks passed; lock, frozen, antenna, levels,
+faults and record not applicable, each with its reason) and wrote the 16
+figures of `runs/signoff.csv`. The release run on the same build,
+`signoff run signoff/iqmc.toml --release`, gave SIGNOFF PASS (29
+checks passed, with the 16 recorded figures compared within 2%). Every own
+check on the final layout passes, every bad input of the own checks but one
+fails on its own finding (see Open), and `signoff/pending` holds no row.
+The commits after 71333e4 change only documents and `runs/`.
 
 ## Release 1.2
 
-Release 1.2 is the r20 build of commit b9c927e, signed off at 2dd0fbd,
-with the release notes and the figures of this README added in the commit
-that first names release 1.2 here: RTL, testbench, constraints, flow,
-sign-off configuration, the committed views in `views/` (LEF, pin order, a max and a min Liberty model
-at SS, TT and FF, SDC per mode) and the documents in `doc/`. GDS, final
-netlist and SPEF are built by `make views`. It is a respin of the flow on
-the RTL, outline and floorplan of release 1.1, which it replaces. What it
-contains, its figures against every target and what was not run or checked
-are in `doc/release.rst`.
+Release 1.2 is the r22 build of commit 71333e4, made and signed off there
+by one `make signoff RECORD=1` from an empty folder; the commit that adds
+its record, `runs/signoff.csv` and these figures changes only documents and
+`runs/`. It holds the RTL, testbench, constraints, flow, sign-off
+configuration, the committed views in `views/` (LEF, pin order, a max and a
+min Liberty model at SS, TT and FF, SDC per mode) and the documents in
+`doc/`. GDS, final netlist and SPEF are built by `make views`. It is a
+respin of the flow on the RTL, outline and floorplan of release 1.1, which
+it replaces. What it contains, its figures against every target and what
+was not run or checked are in `doc/release.rst`.
 
 ## Status
 
@@ -101,27 +104,27 @@ Closed:
   in both modes on the routed layout. The tree builder hangs a register that
   sink clustering leaves alone straight on the branch net; the clock-tree
   stage moves it to the nearest leaf and fails if one remains, and the own
-  check `clock_branches` finds none on the final layout (r20). The post-route
+  check `clock_branches` finds none on the final layout (r22). The post-route
   stage that moved such pins is gone.
 - Hold is repaired one corner and mode a session after the clock tree and
   before the ECO, and last in the global route's session (r20 record).
 - The clock-tree stage runs on one thread, so that its placement repeats,
-  and the synthesis stamp names no path of the checkout. A clone in another
-  folder rebuilt every database through the hold stages after the tree byte
-  for byte, and the global route with every cell, place, connection and
-  guide the same (r20); the later stages were not compared, since that
-  build stopped in its detailed route.
+  and the synthesis stamp names no path of the checkout. Run r22, in another
+  clone and folder, rebuilt every database of r20's first build byte for
+  byte but the global route's, which has every cell, place, connection and
+  guide the same, and its final DEF and views equal r20's.
 - Synthesis keeps the RTL's state codes (`-nofsm`) and its registers
   (`-nordff`), so the final netlist's registers are the RTL's, and the RTL
-  check proves every compare point (r20).
+  check proves every compare point (r22).
 - Scan: 16 single-domain chains, flushed by the project's scan-shift
   simulation on the final layout.
 - Signal slew: the ECO stage reroutes only the nets it changes, and no pin is
-  over the limit (r20).
+  over the limit (r22).
 - Static IR drop: cell rows stop at least half a row short of the notch, so
   every rail under the notch has its via to the M5 straps (design
   specification, section 4.4).
-- Setup and hold in both modes at every corner (r20).
+- Setup and hold in both modes at every corner, with hold at least +6 ps
+  (r22).
 - Spare cells: 648 tied-off gates in 54 groups over the filter and the
   estimator, placed by query in the stage `8_spares`
   (`doc/integration.rst`, section 9).
@@ -133,7 +136,7 @@ Closed:
   (`read_liberty -max` and `-min`) checks hold on the earliest arrival. The
   LEF, pin order, Liberty models and SDC are committed in `views/`, and
   sign-off proves them equal to the ones built. The project's Liberty check
-  compares every port arc of both models with the block's own timing (r20).
+  compares every port arc of both models with the block's own timing (r22).
 - Each run record names the worst path of every clock in each mode
   (`make worst-paths`).
 - Integration notes (`doc/integration.rst`) for the parent, and release 1.2
@@ -141,14 +144,6 @@ Closed:
 
 Open:
 
-- One uninterrupted `make signoff RECORD=1` from an empty `build/` has not
-  completed on this layout. The layout was built stage by stage in one
-  folder (r20), and a second clone that rebuilt it from empty matched it
-  through the global route, but its detailed route was killed for memory
-  while the first build's sign-off ran beside it. So `runs/signoff.csv` still
-  holds release 1.1's figures and the release run (`signoff run --release`)
-  was not made on this layout. A third clone at 2dd0fbd started the run
-  again; its result is not in this commit.
 - The global route repairs hold with both corners loaded. A session of its
   own at one corner could not route its buffers (its incremental route
   stopped with `GRT-0116`, where the stage's own route had needed nine extra
@@ -163,13 +158,14 @@ Open:
   9.0 ps, since the nets it changed keep the resizer's estimates; reading the
   extraction again before the figure would give 9.0 ps. Every other stage's
   printed figures were reproduced in a new session on its database (r20
-  record).
+  record; r22's databases are the same).
 - The Liberty check's bad input `driver_table_output`, which takes 3.6 ps
   off the SS, TT and FF tables of `ring_out_data[4]` (the error of
-  `write_timing_model`'s table on r16), no longer fails: on r20 the max
-  model's arc stood 1.4 ps after the block's at SS, so the case leaves it
-  2.2 ps early, inside the 3 ps margin. Every other bad input (19) fails on
-  its own finding (`make check-cases`, r20), so the target fails.
+  `write_timing_model`'s table on r16), no longer fails: on the release
+  layout the max model's arc stands 1.4 ps after the block's at SS, so the
+  case leaves it 2.2 ps early, inside the 3 ps margin. Every other bad input
+  (19) fails on its own finding (`make check-cases`, r20 and r22), so the
+  target fails.
 - The max Liberty models' func-mode arcs of `scan_out[0]` to `scan_out[5]`
   and `scan_out[15]` leave out the clock insertion, since the func
   constraints bound `scan_out` by a `set_max_delay` that ignores clock
