@@ -41,8 +41,9 @@ r22). It built every stage from synthesis to the views (3 h 5 min), each
 stage at its own pinned thread count (8, and one for the clock-tree stage),
 ran ``signoff run signoff/iqmc.toml --record``, the own checks on the final
 layout and the worst-path report, and exited 0. ``signoff run
-signoff/iqmc.toml --release`` followed on the same build. Nothing else ran
-on the machine during its detailed routes.
+signoff/iqmc.toml --release`` followed on the same build. Beside its detailed routes,
+nothing ran on the machine but two short one-thread database dumps and file
+checksums.
 
 The respun flow had first been built stage by stage in another clone (run
 r20): three starts stopped on faults of the new stages, each mended before

@@ -12,8 +12,9 @@ signoff RECORD=1 THREADS=12`` ran once, uninterrupted, from 06:30 to 10:11
 ran ``signoff run signoff/iqmc.toml --record``, the own checks on the final
 layout (``make final-checks``) and the worst-path report, and exited 0.
 ``signoff run signoff/iqmc.toml --release`` followed on the same build, with
-its own output folder. Nothing else ran on the machine during the detailed
-routes. The flow is that of r20 (record ``runs/r20_release_build.rst``): the
+its own output folder. Beside its detailed routes, nothing ran on the
+machine but two one-thread dumps of the global-routed databases (about a
+minute each, at the start of the first detailed route) and file checksums. The flow is that of r20 (record ``runs/r20_release_build.rst``): the
 commits from 2dd0fbd to 71333e4 change only documents. This run gives the
 figures of the README and of release 1.2, and renews ``runs/signoff.csv``.
 
@@ -171,10 +172,12 @@ Build to the views               2 h 46 min              3 h 5 min
 make signoff, whole              3 h 23 min              3 h 41 min
 ================================ ======================= =======================
 
-The run took 19 minutes longer to the views than r18, most of it in the
-global route (1,875 s against 1,039 s), whose hold repair now comes last
-and put in 1,063 buffers, and in the detailed route (4,007 s against
-3,178 s). The hold stages after the tree add about 6 minutes.
+The run took 19 minutes longer to the views than r18. The global route
+(1,875 s against 1,039 s), whose hold repair now comes last and put in 1,063
+buffers, the detailed route (4,007 s against 3,178 s) and the ECO (2,567 s
+against 2,184 s) took 35 minutes more, and the four hold stages after the
+tree 261 s; the post-route stage ``13_clock_sinks`` (2,048 s in r18) is
+gone.
 
 Worst paths
 ===========
