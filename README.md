@@ -188,7 +188,9 @@ The project needs the installed `signoff` command (its sign-off), and
 OpenROAD-flow-scripts with OpenROAD and Yosys (`read_slang`), KLayout,
 Verilator, Icarus Verilog and Python 3 with the ASAP7 platform of the flow.
 The environment's `FLOW_HOME` names the flow's folder
-(`/opt/orfs/flow` on the build machine); the own checks read it.
+(`/opt/orfs/flow` on the build machine); the own checks read it. The
+environment's `PYTHON_EXE` names a Python with the `klayout` module, which
+draws the layout picture in `make route`.
 Only a run of `signoff run signoff/iqmc.toml` that ends in SIGNOFF PASS signs
 the design off.
 
