@@ -311,16 +311,19 @@ the M5 straps. In r15 the foot's top rail had none and dropped 3.25%
 ==========================
 
 The fakeram macros have no characterized power and only typical timing
-views. Sign-off therefore takes each SRAM at 2.5 mW while it is enabled, and
-times every SRAM arc with a derate of 10% instead of the cells' 5%. The
-following figures rest on these assumptions and are estimates.
+views. Sign-off therefore adds 2.5 mW to each SRAM instance for the whole
+run, whatever its activity, on top of the kit's placeholder Liberty power
+(a clock-pin energy on every edge and a leakage figure), and times every
+SRAM arc with a derate of 10% instead of the cells' 5%. Run r24 splits the
+67.0 mW of release 1.2 into 45.0 mW of that addition and 22.0 mW of Liberty
+power. The following figures rest on these assumptions and are estimates.
 
 ============================== ================ ==============================
 Figure                         r20              Rests on
 ============================== ================ ==============================
-Power, workload at TT          84.8 mW, of it   2.5 mW per enabled SRAM
-                               67.0 mW SRAMs
-Static IR drop (section 7.2)   1.81% VDD,       2.5 mW per enabled SRAM
+Power, workload at TT          84.8 mW, of it   2.5 mW per SRAM for the
+                               67.0 mW SRAMs    whole run, fakeram Liberty
+Static IR drop (section 7.2)   1.81% VDD,       2.5 mW per SRAM
                                1.79% VSS
 Setup and hold slack of paths  at least +24.4   typical-only SRAM views,
 to and from the SRAMs, SS, FF  and +6.2 ps      10% derate

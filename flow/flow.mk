@@ -69,7 +69,7 @@ $(IQMC_BUILD)/1_synth.v: $(IQMC_BUILD)/1_synth.hash
 	cp $(IQMC_ORFS)/base/1_2_yosys.v $@
 	cp $(IQMC_BUILD)/orfs/reports/asap7/iqmc/base/synth_stat.txt $(IQMC_BUILD)/reports/synth_stat.txt
 
-# Per-unit count from a hierarchical run, for sizing NUM_TAPS
+# Per-unit count from a hierarchical run, and the estimator's register groups
 $(IQMC_BUILD)/reports/synth_units.txt: $(IQMC_BUILD)/1_synth.hash
 	@rm -rf $(IQMC_BUILD)/orfs/*/asap7/iqmc/units
 	@mkdir -p $(IQMC_BUILD)/logs $(IQMC_BUILD)/reports
@@ -78,6 +78,9 @@ $(IQMC_BUILD)/reports/synth_units.txt: $(IQMC_BUILD)/1_synth.hash
 	awk '/^=== /{module=$$2} /^ +[0-9]+ +[0-9.E+]+ +cells$$/{print module, $$1}' \
 	    $(IQMC_BUILD)/orfs/reports/asap7/iqmc/units/synth_stat.txt > $@
 	@cat $@
+	$(PYTHON) scripts/cell_groups.py $(IQMC_ORFS)/units/1_2_yosys.v $(FLOW_HOME)/platforms/asap7/lib/NLDM \
+	    $$(awk '/^iqmc_(channelizer|correlator|merge)/{print $$1}' $@) \
+	    > $(IQMC_BUILD)/reports/synth_groups.txt
 
 # ------------------------------------------------------------------------------
 # Floorplan, grid and scan swap

@@ -38,4 +38,6 @@ r18 one make signoff, empty     sign-off       +12.7    0        +0.1 0        0
 r19 shift hold target, trial    sign-off       +12.7    0        +5.7 0        0   70,600 + 18 SRAM
 r20 flow respin, release 1.2    sign-off       +24.4    0        +6.2 0        0   71,324 + 18 SRAM
 r22 make signoff, release 1.2   sign-off       +24.4    0        +6.2 0        0   71,324 + 18 SRAM
+r23 cells per register group    synthesis      n/a      n/a      n/a  n/a      n/a 68,739 hierarchical
+r24 power split, release 1.2    r22 sign-off   n/a      n/a      n/a  n/a      n/a 71,324 + 18 SRAM
 === =========================== ============== ======== ======== ==== ======== === ======================

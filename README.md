@@ -47,7 +47,7 @@ checks ran on the same layout (`make final-checks`).
 | Clock slew at TT | at most 60 ps | 41.0 ps | r22 sign-off |
 | Signal slew at SS | at most 0.32 ns | no pin over (worst 0.256 ns) | r22 sign-off |
 | Static IR drop | at most 3% per rail | 1.81% (VDD), 1.79% (VSS), both at a capture SRAM's supply pins | r22 sign-off |
-| Power, workload at TT | none given | 84.8 mW (67.0 mW of it the SRAMs' allowance) | r22 sign-off |
+| Power, workload at TT | none given | 84.8 mW, of it 67.0 mW SRAMs: 45.0 mW the 2.5 mW per SRAM that sign-off adds, 22.0 mW fakeram Liberty (r24) | r22 sign-off |
 | DRC, routing, LVS | clean | DRC clean (stock-block classes only), 0 router markers, no short | r22 sign-off |
 | Final netlist against the RTL | proved | every register, output and macro input proved equal, none left to random cycles | r22 sign-off |
 | SLVT share | at most 28% of cells | 12.4% | r22, `scripts/slvt_share.tcl` |
