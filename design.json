@@ -2,7 +2,9 @@
   "top": "iqmc",
   "files": [
     "rtl/cells/iqmc_clock_gate.sv",
+    "rtl/cells/iqmc_full_adder_cell.sv",
     "rtl/cells/iqmc_clock_mux.sv",
+    "rtl/cells/iqmc_sram_gate.sv",
     "rtl/cells/iqmc_sync_bit.sv",
     "rtl/mem/iqmc_sram_256x32.sv",
     "rtl/mem/iqmc_sram_256x64.sv",
@@ -20,6 +22,7 @@
     "rtl/iqmc_filter_tree.sv",
     "rtl/iqmc_gearbox.sv",
     "rtl/iqmc_merge.sv",
+    "rtl/iqmc_product_sum.sv",
     "rtl/iqmc_regs.sv",
     "rtl/iqmc_ring_node.sv",
     "rtl/iqmc_rstgen.sv",

@@ -26,6 +26,7 @@ LIBERTY_MODELS       ?= $(or $(IQMC_VIEWS),build/views)
 SCAN_RUN        = CHECK_DATABASE=$(SCAN_DATABASE) CHECK_CHAINS=$(SCAN_CHAINS) \
                   $(CHECK_OPENROAD) scripts/scan_shift_sim.tcl
 FOURSTATE_RUN   = tclsh scripts/fourstate.tcl
+FOURSTATE_SHIFT_RUN = CHECK_BENCH=tb/iqmc_fourstate_shift_tb.sv $(FOURSTATE_RUN)
 CLOCK_RUN       = CHECK_DATABASE=$(CLOCK_DATABASE) CHECK_SPEF=$(CLOCK_SPEF) \
                   $(CHECK_OPENROAD) scripts/clock_tree.tcl
 SLVT_RUN        = CHECK_DATABASE=$(SLVT_DATABASE) $(CHECK_OPENROAD) scripts/slvt_share.tcl
@@ -40,7 +41,7 @@ PATHS_RUN       = CHECK_DATABASE=$(PATHS_DATABASE) CHECK_SPEF=$(PATHS_SPEF) \
 LIBERTY_RUN     = CHECK_DATABASE=$(LIBERTY_DATABASE) CHECK_SPEF=$(LIBERTY_SPEF) CHECK_MODELS=$(LIBERTY_MODELS) \
                   CHECK_WORK=$(dir $(CHECK_LOGS))liberty_check CHECK_THREADS=2 tclsh scripts/liberty_check.tcl
 
-.PHONY: checks final-checks check-scan check-fourstate check-clocks check-slvt check-utilization check-notch check-branches \
+.PHONY: checks final-checks check-scan check-fourstate check-fourstate-shift check-clocks check-slvt check-utilization check-notch check-branches \
         check-cases worst-paths
 .PHONY: check-liberty
 
@@ -58,6 +59,9 @@ check-scan:
 
 check-fourstate:
 	$(FOURSTATE_RUN)
+
+check-fourstate-shift:
+	$(FOURSTATE_SHIFT_RUN)
 
 check-clocks:
 	$(CLOCK_RUN)
@@ -88,6 +92,55 @@ worst-paths:
 	    grep -E '^(mode |func |shift |note: |FAIL )' $$log || true; \
 	    grep -m1 '^worst_paths: ' $$log || { echo "worst_paths: FAIL $$mode $$corner: no summary line, see $$log"; failed=1; }; \
 	done; \
+	exit $$failed
+
+# ------------------------------------------------------------------------------
+# Product sum unit test
+# ------------------------------------------------------------------------------
+
+PRODUCTS_MODULE ?= rtl/iqmc_product_sum.sv
+PRODUCTS_WORK   ?= build/checks/products
+PRODUCTS_TREE    = $(PRODUCTS_MODULE) rtl/iqmc_filter_half_adder.sv rtl/cells/iqmc_full_adder_cell.sv \
+                   $(PRODUCTS_WORK)/FAx1_ASAP7_75t_L.v
+PRODUCTS_KIT     = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
+
+# bench name, A_WIDTH, B_WIDTH, TERMS
+define product_bench
+@verilator --binary -j 4 -O3 -Wall -MAKEFLAGS OPT_FAST=-O2 -GA_WIDTH=$(2) -GB_WIDTH=$(3) -GTERMS=$(4) \
+	    --top-module iqmc_product_sum_tb --Mdir $(PRODUCTS_WORK)/$(1) -o bench \
+	    tb/iqmc_product_sum_tb.sv $(PRODUCTS_TREE) > $(PRODUCTS_WORK)/$(1)_build.log 2>&1 \
+	    || { grep -m5 '%Error' $(PRODUCTS_WORK)/$(1)_build.log; echo "products: FAIL $(1) did not build"; exit 1; }
+endef
+
+.PHONY: check-products
+
+# The channelizer's shape gets the full sweep of each operand; the three
+# benches then run side by side on three threads.
+check-products:
+	@rm -rf $(PRODUCTS_WORK)
+	@mkdir -p $(PRODUCTS_WORK)
+	@# The kit ships an RVT model of its full adder only; the LVT copy is renamed
+	@sed -n '/^module FAx1_ASAP7_75t_R /,/^endmodule/p' $(PRODUCTS_KIT) | sed '/specify/,/endspecify/d' \
+	    | sed 's/_ASAP7_75t_R /_ASAP7_75t_L /' \
+	    > $(PRODUCTS_WORK)/FAx1_ASAP7_75t_L.v
+	@grep -q '^module FAx1_ASAP7_75t_L ' $(PRODUCTS_WORK)/FAx1_ASAP7_75t_L.v \
+	    || { echo "products: FAIL no full-adder model in $(PRODUCTS_KIT)"; exit 1; }
+	$(call product_bench,single,16,16,1)
+	$(call product_bench,pair,16,16,2)
+	$(call product_bench,wide,18,18,1)
+	@$(PRODUCTS_WORK)/single/bench +sweep +vectors=20000000 > $(PRODUCTS_WORK)/single.log 2>&1 & single=$$!; \
+	$(PRODUCTS_WORK)/pair/bench +vectors=10000000 > $(PRODUCTS_WORK)/pair.log 2>&1 & pair=$$!; \
+	$(PRODUCTS_WORK)/wide/bench +vectors=10000000 > $(PRODUCTS_WORK)/wide.log 2>&1 & wide=$$!; \
+	failed=0; \
+	for run in single:$$single pair:$$pair wide:$$wide; do \
+	    name=$${run%:*}; log=$(PRODUCTS_WORK)/$$name.log; \
+	    if wait $${run#*:}; then verdict=pass; else verdict=fail; fi; \
+	    grep -m3 '^MISMATCH' $$log || true; \
+	    line=$$(grep -m1 -o 'iqmc_product_sum_tb: .*' $$log || echo "iqmc_product_sum_tb: FAIL $$name without a verdict, see $$log"); \
+	    echo "$$line"; \
+	    case "$$verdict $$line" in "pass iqmc_product_sum_tb: PASS "*) ;; *) failed=1;; esac; \
+	done; \
+	if [ $$failed = 0 ]; then echo "products: PASS"; else echo "products: FAIL"; fi; \
 	exit $$failed
 
 # ------------------------------------------------------------------------------

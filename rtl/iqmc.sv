@@ -348,8 +348,18 @@ module iqmc #(
 
   // Live correlation SRAMs, one per carrier
 
+  logic corr_live_0_clk;
+
+  iqmc_sram_gate u_gate_corr_live_0 (
+    .clk         (clk_qtr_tree),
+    .rst         (rst_qtr),
+    .ce          (live_ce[0]),
+    .test_enable (scan_en),
+    .gated_clk   (corr_live_0_clk)
+  );
+
   iqmc_sram_64x256 u_corr_live_0 (
-    .clk   (clk_qtr_tree),
+    .clk   (corr_live_0_clk),
     .ce    (live_ce[0]),
     .we    (live_we),
     .addr  (live_addr),
@@ -357,8 +367,18 @@ module iqmc #(
     .rdata (live_rdata[255:0])
   );
 
+  logic corr_live_1_clk;
+
+  iqmc_sram_gate u_gate_corr_live_1 (
+    .clk         (clk_qtr_tree),
+    .rst         (rst_qtr),
+    .ce          (live_ce[1]),
+    .test_enable (scan_en),
+    .gated_clk   (corr_live_1_clk)
+  );
+
   iqmc_sram_64x256 u_corr_live_1 (
-    .clk   (clk_qtr_tree),
+    .clk   (corr_live_1_clk),
     .ce    (live_ce[1]),
     .we    (live_we),
     .addr  (live_addr),
@@ -366,8 +386,18 @@ module iqmc #(
     .rdata (live_rdata[511:256])
   );
 
+  logic corr_live_2_clk;
+
+  iqmc_sram_gate u_gate_corr_live_2 (
+    .clk         (clk_qtr_tree),
+    .rst         (rst_qtr),
+    .ce          (live_ce[2]),
+    .test_enable (scan_en),
+    .gated_clk   (corr_live_2_clk)
+  );
+
   iqmc_sram_64x256 u_corr_live_2 (
-    .clk   (clk_qtr_tree),
+    .clk   (corr_live_2_clk),
     .ce    (live_ce[2]),
     .we    (live_we),
     .addr  (live_addr),
@@ -375,8 +405,18 @@ module iqmc #(
     .rdata (live_rdata[767:512])
   );
 
+  logic corr_live_3_clk;
+
+  iqmc_sram_gate u_gate_corr_live_3 (
+    .clk         (clk_qtr_tree),
+    .rst         (rst_qtr),
+    .ce          (live_ce[3]),
+    .test_enable (scan_en),
+    .gated_clk   (corr_live_3_clk)
+  );
+
   iqmc_sram_64x256 u_corr_live_3 (
-    .clk   (clk_qtr_tree),
+    .clk   (corr_live_3_clk),
     .ce    (live_ce[3]),
     .we    (live_we),
     .addr  (live_addr),
@@ -428,6 +468,7 @@ module iqmc #(
   iqmc_merge #(.NUM_TAPS(NUM_TAPS)) u_merge (
     .clk                 (clk_qtr_tree),
     .rst                 (rst_qtr),
+    .scan_en             (scan_en),
     .merge_start         (merge_start),
     .merge_abort         (merge_abort),
     .merge_carriers      (merge_carriers),
@@ -475,8 +516,18 @@ module iqmc #(
 
   // Frozen correlation SRAMs, one per carrier
 
+  logic corr_frozen_0_clk;
+
+  iqmc_sram_gate u_gate_corr_frozen_0 (
+    .clk         (clk_qtr_tree),
+    .rst         (rst_qtr),
+    .ce          (frozen_sram_ce[0]),
+    .test_enable (scan_en),
+    .gated_clk   (corr_frozen_0_clk)
+  );
+
   iqmc_sram_64x256 u_corr_frozen_0 (
-    .clk   (clk_qtr_tree),
+    .clk   (corr_frozen_0_clk),
     .ce    (frozen_sram_ce[0]),
     .we    (frozen_sram_we[0]),
     .addr  (frozen_sram_addr),
@@ -484,8 +535,18 @@ module iqmc #(
     .rdata (frozen_sram_rdata[255:0])
   );
 
+  logic corr_frozen_1_clk;
+
+  iqmc_sram_gate u_gate_corr_frozen_1 (
+    .clk         (clk_qtr_tree),
+    .rst         (rst_qtr),
+    .ce          (frozen_sram_ce[1]),
+    .test_enable (scan_en),
+    .gated_clk   (corr_frozen_1_clk)
+  );
+
   iqmc_sram_64x256 u_corr_frozen_1 (
-    .clk   (clk_qtr_tree),
+    .clk   (corr_frozen_1_clk),
     .ce    (frozen_sram_ce[1]),
     .we    (frozen_sram_we[1]),
     .addr  (frozen_sram_addr),
@@ -493,8 +554,18 @@ module iqmc #(
     .rdata (frozen_sram_rdata[511:256])
   );
 
+  logic corr_frozen_2_clk;
+
+  iqmc_sram_gate u_gate_corr_frozen_2 (
+    .clk         (clk_qtr_tree),
+    .rst         (rst_qtr),
+    .ce          (frozen_sram_ce[2]),
+    .test_enable (scan_en),
+    .gated_clk   (corr_frozen_2_clk)
+  );
+
   iqmc_sram_64x256 u_corr_frozen_2 (
-    .clk   (clk_qtr_tree),
+    .clk   (corr_frozen_2_clk),
     .ce    (frozen_sram_ce[2]),
     .we    (frozen_sram_we[2]),
     .addr  (frozen_sram_addr),
@@ -502,8 +573,18 @@ module iqmc #(
     .rdata (frozen_sram_rdata[767:512])
   );
 
+  logic corr_frozen_3_clk;
+
+  iqmc_sram_gate u_gate_corr_frozen_3 (
+    .clk         (clk_qtr_tree),
+    .rst         (rst_qtr),
+    .ce          (frozen_sram_ce[3]),
+    .test_enable (scan_en),
+    .gated_clk   (corr_frozen_3_clk)
+  );
+
   iqmc_sram_64x256 u_corr_frozen_3 (
-    .clk   (clk_qtr_tree),
+    .clk   (corr_frozen_3_clk),
     .ce    (frozen_sram_ce[3]),
     .we    (frozen_sram_we[3]),
     .addr  (frozen_sram_addr),
@@ -511,8 +592,18 @@ module iqmc #(
     .rdata (frozen_sram_rdata[1023:768])
   );
 
+  logic resp_table_clk;
+
+  iqmc_sram_gate u_gate_resp_table (
+    .clk         (clk_qtr_tree),
+    .rst         (rst_qtr),
+    .ce          (response_sram_ce),
+    .test_enable (scan_en),
+    .gated_clk   (resp_table_clk)
+  );
+
   iqmc_sram_256x32 u_resp_table (
-    .clk   (clk_qtr_tree),
+    .clk   (resp_table_clk),
     .ce    (response_sram_ce),
     .we    (response_sram_we),
     .addr  (response_sram_addr),
@@ -520,8 +611,18 @@ module iqmc #(
     .rdata (response_sram_rdata)
   );
 
+  logic basis_table_clk;
+
+  iqmc_sram_gate u_gate_basis_table (
+    .clk         (clk_qtr_tree),
+    .rst         (rst_qtr),
+    .ce          (basis_sram_ce),
+    .test_enable (scan_en),
+    .gated_clk   (basis_table_clk)
+  );
+
   iqmc_sram_256x64 u_basis_table (
-    .clk   (clk_qtr_tree),
+    .clk   (basis_table_clk),
     .ce    (basis_sram_ce),
     .we    (basis_sram_we),
     .addr  (basis_sram_addr),

@@ -172,10 +172,8 @@ module iqmc_correlator (
   logic signed [15:0] obs_q;
   logic signed [15:0] ref_i;
   logic signed [15:0] ref_q;
-  logic signed [31:0] ii;
-  logic signed [31:0] qq;
-  logic signed [31:0] qi;
-  logic signed [31:0] iq;
+  logic [32:0]        total_i;
+  logic [32:0]        total_q;
   logic signed [31:0] product_i;
   logic signed [31:0] product_q;
 
@@ -186,14 +184,36 @@ module iqmc_correlator (
   assign obs_q       = obs_operand[15:0];
   assign ref_i       = ref_operand[31:16];
   assign ref_q       = ref_operand[15:0];
-  assign ii          = obs_i * ref_i;
-  assign qq          = obs_q * ref_q;
-  assign qi          = obs_q * ref_i;
-  assign iq          = obs_i * ref_q;
 
+  // I is ii + qq in a conjugate term and ii - qq otherwise
+  iqmc_product_sum #(
+    .A_WIDTH (16),
+    .B_WIDTH (16),
+    .TERMS   (2)
+  ) u_product_i (
+    .a      ({obs_q, obs_i}),
+    .b      ({ref_q, ref_i}),
+    .negate ({~conjugate, 1'b0}),
+    .total  (total_i)
+  );
+
+  // Q is qi - iq in a conjugate term and qi + iq otherwise
+  iqmc_product_sum #(
+    .A_WIDTH (16),
+    .B_WIDTH (16),
+    .TERMS   (2)
+  ) u_product_q (
+    .a      ({obs_i, obs_q}),
+    .b      ({ref_q, ref_i}),
+    .negate ({conjugate, 1'b0}),
+    .total  (total_q)
+  );
+
+  // The decimated samples stay within 23,170 in magnitude, so every sum
+  // fits in 32 bits and its top bit is dropped.
   always_ff @(posedge product_clk) begin
-    product_i <= conjugate ? ii + qq : ii - qq;
-    product_q <= conjugate ? qi - iq : qi + iq;
+    product_i <= total_i[31:0];
+    product_q <= total_q[31:0];
   end
 
   // ==========================================================================
@@ -374,6 +394,10 @@ module iqmc_correlator (
   pass_copy_overlap : assert property (@(posedge clk) disable iff (rst)
     !(copying && pass_state != IDLE))
     else $error("correlator freeze copy met a pass");
+
+  product_range : assert property (@(posedge clk) disable iff (rst || scan_en)
+    !multiplying || (total_i[32] == total_i[31] && total_q[32] == total_q[31]))
+    else $error("correlator product sum outside 32 bits");
 
   sample_spacing : assert property (@(posedge clk) disable iff (rst)
     !load_operands || !multiplying || term == 2'd3)

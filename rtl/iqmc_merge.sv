@@ -7,6 +7,7 @@ module iqmc_merge #(
 ) (
   input  logic                     clk,
   input  logic                     rst,
+  input  logic                     scan_en,
   input  logic                     merge_start,
   input  logic                     merge_abort,
   input  logic [3:0]               merge_carriers,
@@ -57,7 +58,6 @@ module iqmc_merge #(
   // --------------------------------------------------------------------------
 
   localparam int FIELD_WIDTH = (NUM_TAPS <= 4) ? 16 : ((NUM_TAPS == 5) ? 12 : 10);
-  localparam int TAP_BITS    = $clog2(NUM_TAPS);
 
   localparam logic [2:0] STATUS_OK   = 3'd0;
   localparam logic [2:0] STATUS_BUSY = 3'd2;
@@ -78,26 +78,28 @@ module iqmc_merge #(
 
   typedef enum logic [2:0] {
     MERGE_IDLE    = 3'd0,
-    MERGE_ENTRY   = 3'd1,
+    MERGE_LATCH   = 3'd1,
     MERGE_STEP    = 3'd2,
     MERGE_UPDATE  = 3'd3,
-    MERGE_COMMIT  = 3'd4
+    MERGE_COMMIT  = 3'd4,
+    MERGE_DRAIN   = 3'd5
   } merge_t;
 
-  // Steps of one {carrier, lag} entry
-  localparam logic [3:0] STEP_LATCH = 4'd0;
-  localparam logic [3:0] STEP_HIGH  = 4'd1;
-  localparam logic [3:0] STEP_LOW   = 4'd2;
-  localparam logic [3:0] STEP_ADD   = 4'd3;
-  localparam logic [3:0] STEP_ROUND = 4'd4;
-  localparam logic [3:0] STEP_TAP   = 4'd5;
-  localparam logic [3:0] STEP_LAST  = 4'(5 + NUM_TAPS);
+  // Product slots of one {carrier, lag} entry
+  localparam logic [3:0] STEP_I_HIGH  = 4'd0;
+  localparam logic [3:0] STEP_I_LOW   = 4'd1;
+  localparam logic [3:0] STEP_Q_HIGH  = 4'd2;
+  localparam logic [3:0] STEP_Q_LOW   = 4'd3;
+  localparam logic [3:0] STEP_PROJECT = 4'd4;
+  localparam logic [3:0] STEP_WRITE   = 4'd6;
+  localparam logic [3:0] STEP_READ    = 4'(2 + 2 * NUM_TAPS);
+  localparam logic [3:0] STEP_LAST    = 4'(3 + 2 * NUM_TAPS);
 
   merge_t      merge;
   logic [3:0]  step;
   logic [1:0]  carrier;
   logic [5:0]  lag;
-  logic [2:0]  tap;
+  logic        final_entry;
   logic        entry_last;
   logic        carrier_more;
   logic [1:0]  carrier_next;
@@ -127,81 +129,127 @@ module iqmc_merge #(
   assign carrier_more = carriers_after != 4'd0;
   assign entry_last   = (lag == merge_lag_last) & ~carrier_more;
 
+  // Slot of a projection product or a tap update, I taps first
+  logic [3:0]  slot;
+  logic        quadrature;
+  logic [3:0]  slot_tap;
+
+  assign slot       = step - STEP_PROJECT;
+  assign quadrature = slot >= 4'(NUM_TAPS);
+  assign slot_tap   = quadrature ? slot - 4'(NUM_TAPS) : slot;
+
+  // --------------------------------------------------------------------------
+  // Merge register gate
+  // --------------------------------------------------------------------------
+
+  // The ring reaches none of the gated registers, so the enable needs no
+  // ring request term.
+  logic arithmetic_enable;
+  logic arithmetic_clk;
+
+  assign arithmetic_enable = merge_start | (merge != MERGE_IDLE) | rst;
+
+  iqmc_clock_gate u_gate_arithmetic (
+    .clk         (clk),
+    .enable      (arithmetic_enable),
+    .test_enable (scan_en),
+    .gated_clk   (arithmetic_clk)
+  );
+
   // --------------------------------------------------------------------------
   // Operands
   // --------------------------------------------------------------------------
 
+  logic [1:0]  entry_carrier;
+  logic [5:0]  entry_lag;
   logic [1:0]  source;
   logic        partner;
   logic signed [31:0] h_i;
   logic signed [31:0] h_q;
   logic [63:0] basis_word;
   logic [16:0] recip;
+  logic        operand_load;
+  logic [1:0]  frozen_carrier;
+  logic [255:0] frozen_word;
+
+  // The first read goes out with merge_start, before carrier and lag are
+  // loaded.
+  assign entry_carrier = (merge == MERGE_IDLE) ? carrier_first : carrier;
+  assign entry_lag     = (merge == MERGE_IDLE) ? merge_lag_first : lag;
 
   assign partner     = merge_partners[carrier];
-  assign source      = partner ? merge_pass_of[2*carrier +: 2] : carrier;
+  assign source      = merge_partners[entry_carrier] ? merge_pass_of[2*entry_carrier +: 2] : entry_carrier;
   assign recip       = recip_table[lag];
 
+  // One word select serves the merge and the ring, since they never read
+  // the frozen macros in the same estimate phase.
+  assign frozen_word = frozen_sram_rdata[256*frozen_carrier +: 256];
+
   // S1 of a pass carrier, S2 of its pass carrier for a partner
-  always_ff @(posedge clk) begin
-    if (merge == MERGE_STEP && step == STEP_LATCH) begin
+  always_ff @(posedge arithmetic_clk) begin
+    if (operand_load) begin
       if (partner) begin
-        h_i <= frozen_sram_rdata[256*source + 160 +: 32];
-        h_q <= frozen_sram_rdata[256*source + 128 +: 32];
+        h_i <= frozen_word[160 +: 32];
+        h_q <= frozen_word[128 +: 32];
       end else begin
-        h_i <= frozen_sram_rdata[256*source + 96 +: 32];
-        h_q <= frozen_sram_rdata[256*source + 64 +: 32];
+        h_i <= frozen_word[96 +: 32];
+        h_q <= frozen_word[64 +: 32];
       end
       basis_word <= basis_sram_rdata;
     end
   end
 
   // --------------------------------------------------------------------------
-  // Shared multipliers
+  // Shared multiplier
   // --------------------------------------------------------------------------
 
-  // Two 18x18 products per cycle serve the response (h split into a signed
-  // high half and an unsigned low half) and every tap of the projection.
-  logic signed [17:0] multiplier_i;
-  logic signed [17:0] multiplier_q;
+  // One 18x18 product per cycle serves I and Q in turn: the response (h
+  // split into a signed high half and an unsigned low half), then every
+  // tap of the projection.
+  logic signed [17:0] multiplier;
   logic signed [17:0] multiplicand;
-  logic signed [35:0] product_i;
-  logic signed [35:0] product_q;
+  logic        [35:0] product_total;
+  logic signed [35:0] product;
   logic signed [15:0] r_i;
   logic signed [15:0] r_q;
   logic signed [FIELD_WIDTH-1:0] basis_field;
-  logic [3:0]  tap_step;
-
-  assign tap_step = step - STEP_TAP;
 
   always_comb begin
     basis_field = '0;
     for (int k = 0; k < NUM_TAPS; k++) begin
-      if (tap_step == 4'(k)) begin
+      if (slot_tap == 4'(k)) begin
         basis_field = basis_word[FIELD_WIDTH*k +: FIELD_WIDTH];
       end
     end
   end
 
   always_comb begin
-    if (step == STEP_HIGH) begin
-      multiplier_i = 18'(signed'(h_i[31:16]));
-      multiplier_q = 18'(signed'(h_q[31:16]));
-      multiplicand = 18'(recip);
-    end else if (step == STEP_LOW) begin
-      multiplier_i = {2'b00, h_i[15:0]};
-      multiplier_q = {2'b00, h_q[15:0]};
-      multiplicand = 18'(recip);
-    end else begin
-      multiplier_i = 18'(r_i);
-      multiplier_q = 18'(r_q);
-      multiplicand = 18'(basis_field);
-    end
+    case (step)
+      STEP_I_HIGH: multiplier = 18'(signed'(h_i[31:16]));
+      STEP_I_LOW:  multiplier = {2'b00, h_i[15:0]};
+      STEP_Q_HIGH: multiplier = 18'(signed'(h_q[31:16]));
+      STEP_Q_LOW:  multiplier = {2'b00, h_q[15:0]};
+      default:     multiplier = quadrature ? 18'(r_q) : 18'(r_i);
+    endcase
   end
 
-  always_ff @(posedge clk) begin
-    product_i <= multiplier_i * multiplicand;
-    product_q <= multiplier_q * multiplicand;
+  assign multiplicand = (step < STEP_PROJECT) ? 18'(recip) : 18'(basis_field);
+
+  iqmc_product_sum #(
+    .A_WIDTH (18),
+    .B_WIDTH (18),
+    .TERMS   (1)
+  ) u_product (
+    .a      (multiplier),
+    .b      (multiplicand),
+    .negate (1'b0),
+    .total  (product_total)
+  );
+
+  // Loaded on every open gate edge, and read only in the slot after its
+  // operands
+  always_ff @(posedge arithmetic_clk) begin
+    product <= product_total;
   end
 
   // --------------------------------------------------------------------------
@@ -212,11 +260,13 @@ module iqmc_merge #(
 
   logic signed [49:0] sum_i;
   logic signed [49:0] sum_q;
-  logic signed [49:0] rounded_i;
-  logic signed [49:0] rounded_q;
-
-  assign rounded_i = (sum_i + RESPONSE_HALF) >>> 23;
-  assign rounded_q = (sum_q + RESPONSE_HALF) >>> 23;
+  logic signed [49:0] sum_pick;
+  logic signed [49:0] sum_next;
+  logic signed [49:0] rounded;
+  logic        sum_i_load;
+  logic        sum_q_load;
+  logic        r_i_load;
+  logic        r_q_load;
 
   function automatic logic signed [15:0] saturate16(input logic signed [49:0] value);
     if (value > 50'sd32767) begin
@@ -228,20 +278,29 @@ module iqmc_merge #(
     end
   endfunction
 
-  always_ff @(posedge clk) begin
-    if (merge == MERGE_STEP) begin
-      if (step == STEP_LOW) begin
-        sum_i <= 50'(product_i) <<< 16;
-        sum_q <= 50'(product_q) <<< 16;
-      end
-      if (step == STEP_ADD) begin
-        sum_i <= sum_i + 50'(product_i);
-        sum_q <= sum_q + 50'(product_q);
-      end
-      if (step == STEP_ROUND) begin
-        r_i <= saturate16(rounded_i);
-        r_q <= saturate16(rounded_q);
-      end
+  // The product of a slot is in the register during the next slot
+  assign sum_i_load = (merge == MERGE_STEP) & ((step == STEP_I_HIGH + 4'd1) | (step == STEP_I_LOW + 4'd1));
+  assign sum_q_load = (merge == MERGE_STEP) & ((step == STEP_Q_HIGH + 4'd1) | (step == STEP_Q_LOW + 4'd1));
+  assign r_i_load   = (merge == MERGE_STEP) & (step == STEP_I_LOW + 4'd2);
+  assign r_q_load   = (merge == MERGE_STEP) & (step == STEP_Q_LOW + 4'd2);
+
+  // One adder and one rounding serve I in slots 2 and 3, Q in slots 4 and 5
+  assign sum_pick = step[2] ? sum_q : sum_i;
+  assign sum_next = step[0] ? (50'(product) <<< 16) : (sum_pick + 50'(product));
+  assign rounded  = (sum_pick + RESPONSE_HALF) >>> 23;
+
+  always_ff @(posedge arithmetic_clk) begin
+    if (sum_i_load) begin
+      sum_i <= sum_next;
+    end
+    if (sum_q_load) begin
+      sum_q <= sum_next;
+    end
+    if (r_i_load) begin
+      r_i <= saturate16(rounded);
+    end
+    if (r_q_load) begin
+      r_q <= saturate16(rounded);
     end
   end
 
@@ -249,74 +308,58 @@ module iqmc_merge #(
   // Step-size update
   // --------------------------------------------------------------------------
 
+  localparam int SCALED_WIDTH = 42 - FIELD_WIDTH;
+
   logic signed [39:0] g_i [NUM_TAPS];
   logic signed [39:0] g_q [NUM_TAPS];
-  logic [4:0]  shift;
-  logic signed [40:0] half_step;
-  logic signed [40:0] g_tap_i;
-  logic signed [40:0] g_tap_q;
-  logic signed [40:0] change_i;
-  logic signed [40:0] change_q;
-  logic signed [40:0] difference_i;
-  logic signed [40:0] difference_q;
-  logic signed [15:0] updated_i;
-  logic signed [15:0] updated_q;
-  logic signed [15:0] tap_now_i;
-  logic signed [15:0] tap_now_q;
+  logic signed [SCALED_WIDTH-1:0] scaled;
+  logic signed [SCALED_WIDTH-1:0] change_floor;
+  logic        change_round;
+  logic signed [SCALED_WIDTH-1:0] difference;
+  logic signed [15:0] updated;
+  logic signed [15:0] tap_now;
 
-  assign shift     = 5'(FIELD_WIDTH - 1) + {1'b0, merge_step};
-  assign half_step = 41'sd1 <<< (shift - 5'd1);
-  assign g_tap_i   = 41'(g_i[tap[TAP_BITS-1:0]]);
-  assign g_tap_q   = 41'(g_q[tap[TAP_BITS-1:0]]);
-  assign change_i  = (g_tap_i + half_step) >>> shift;
-  assign change_q  = (g_tap_q + half_step) >>> shift;
-  assign tap_now_i = shadow_taps[32*tap + 16 +: 16];
-  assign tap_now_q = shadow_taps[32*tap +: 16];
-  assign difference_i = 41'(tap_now_i) - change_i;
-  assign difference_q = 41'(tap_now_q) - change_q;
-  assign updated_i = saturate16(50'(difference_i));
-  assign updated_q = saturate16(50'(difference_q));
+  always_comb begin
+    tap_now = '0;
+    for (int k = 0; k < NUM_TAPS; k++) begin
+      if (slot_tap == 4'(k)) begin
+        tap_now = quadrature ? shadow_taps[32*k +: 16] : shadow_taps[32*k + 16 +: 16];
+      end
+    end
+  end
+
+  // (g + 2^(sh-1)) >>> sh equals (z >>> 1) + z[0] for z = g >>> (sh-1), so
+  // the update takes one shift and one adder.
+  assign scaled       = SCALED_WIDTH'(g_i[0] >>> (FIELD_WIDTH - 2)) >>> merge_step;
+  assign change_floor = scaled >>> 1;
+  assign change_round = ~scaled[0];
+  assign difference   = SCALED_WIDTH'(tap_now) + ~change_floor + SCALED_WIDTH'(change_round);
+  assign updated      = saturate16(50'(difference));
 
   // --------------------------------------------------------------------------
   // Projection sums
   // --------------------------------------------------------------------------
 
-  logic [3:0]  accumulate_step;
+  // The sums form one ring, g_i(0) first and g_q(NUM_TAPS-1) last, that
+  // turns once per entry and once in the update, so g_i(0) always holds the
+  // sum of the current slot and the adder needs no select.
+  logic        accumulate;
+  logic        rotate;
+  logic signed [39:0] g_sum;
+  logic signed [39:0] g_next;
 
-  // Product of tap k is ready one step after its operands
-  assign accumulate_step = step - STEP_TAP - 4'd1;
+  assign rotate = accumulate | (merge == MERGE_UPDATE);
+  assign g_sum  = g_i[0] + 40'(product);
+  assign g_next = (merge == MERGE_UPDATE) ? 40'(updated) : g_sum;
 
-  // One adder pair serves every tap, since one tap accumulates per cycle
-  logic signed [39:0] g_pick_i;
-  logic signed [39:0] g_pick_q;
-  logic signed [39:0] g_sum_i;
-  logic signed [39:0] g_sum_q;
-
-  always_comb begin
-    g_pick_i = g_i[0];
-    g_pick_q = g_q[0];
-    for (int k = 1; k < NUM_TAPS; k++) begin
-      if (accumulate_step == 4'(k)) begin
-        g_pick_i = g_i[k];
-        g_pick_q = g_q[k];
-      end
-    end
-  end
-
-  assign g_sum_i = g_pick_i + 40'(product_i);
-  assign g_sum_q = g_pick_q + 40'(product_q);
-
-  always_ff @(posedge clk) begin
+  always_ff @(posedge arithmetic_clk) begin
     for (int k = 0; k < NUM_TAPS; k++) begin
       if (merge_start) begin
         g_i[k] <= 40'sd0;
         g_q[k] <= 40'sd0;
-      end else if (merge == MERGE_STEP && step > STEP_TAP && accumulate_step == 4'(k)) begin
-        g_i[k] <= g_sum_i;
-        g_q[k] <= g_sum_q;
-      end else if (merge == MERGE_UPDATE && tap == 3'(k)) begin
-        g_i[k] <= 40'(updated_i);
-        g_q[k] <= 40'(updated_q);
+      end else if (rotate) begin
+        g_i[k] <= (k == NUM_TAPS - 1) ? g_q[0] : g_i[(k + 1) % NUM_TAPS];
+        g_q[k] <= (k == NUM_TAPS - 1) ? g_next : g_q[(k + 1) % NUM_TAPS];
       end
     end
   end
@@ -325,14 +368,31 @@ module iqmc_merge #(
   // Merge control
   // --------------------------------------------------------------------------
 
+  logic merge_read;
+  logic merge_write;
+
+  assign merge_read  = ~merge_abort & ((merge == MERGE_IDLE & merge_start & merge_carriers != 4'd0)
+                                     | (merge == MERGE_STEP & step == STEP_READ & ~final_entry));
+  assign merge_write = (merge == MERGE_STEP) & (step == STEP_WRITE) & ~merge_abort;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      merge      <= MERGE_IDLE;
-      step       <= STEP_LATCH;
-      carrier    <= 2'd0;
-      lag        <= 6'd0;
-      tap        <= 3'd0;
-      merge_done <= 1'b0;
+      operand_load <= 1'b0;
+      accumulate   <= 1'b0;
+    end else begin
+      operand_load <= merge_read;
+      accumulate   <= (merge == MERGE_STEP) & (step >= STEP_PROJECT) & ~merge_abort;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      merge       <= MERGE_IDLE;
+      step        <= STEP_I_HIGH;
+      carrier     <= 2'd0;
+      lag         <= 6'd0;
+      final_entry <= 1'b0;
+      merge_done  <= 1'b0;
     end else begin
       merge_done <= 1'b0;
       if (merge_abort) begin
@@ -341,38 +401,49 @@ module iqmc_merge #(
         case (merge)
           MERGE_IDLE: begin
             if (merge_start) begin
-              carrier <= carrier_first;
-              lag     <= merge_lag_first;
-              tap     <= 3'd0;
-              merge   <= merge_t'((merge_carriers == 4'd0) ? MERGE_UPDATE : MERGE_ENTRY);
+              carrier     <= carrier_first;
+              lag         <= merge_lag_first;
+              final_entry <= 1'b0;
+              step        <= STEP_PROJECT;
+              merge       <= merge_t'((merge_carriers == 4'd0) ? MERGE_UPDATE : MERGE_LATCH);
             end
           end
 
-          MERGE_ENTRY: begin
-            step  <= STEP_LATCH;
+          MERGE_LATCH: begin
+            step  <= STEP_I_HIGH;
             merge <= MERGE_STEP;
           end
 
+          // The next entry is read during the last two slots of this one
           MERGE_STEP: begin
             step <= step + 4'd1;
-            if (step == STEP_LAST) begin
+            if (step == STEP_WRITE) begin
               if (entry_last) begin
-                merge <= MERGE_UPDATE;
+                final_entry <= 1'b1;
+              end else if (lag == merge_lag_last) begin
+                carrier <= carrier_next;
+                lag     <= merge_lag_first;
               end else begin
-                if (lag == merge_lag_last) begin
-                  carrier <= carrier_next;
-                  lag     <= merge_lag_first;
-                end else begin
-                  lag <= lag + 6'd1;
-                end
-                merge <= MERGE_ENTRY;
+                lag <= lag + 6'd1;
+              end
+            end
+            if (step == STEP_LAST) begin
+              if (final_entry) begin
+                merge <= MERGE_DRAIN;
+              end else begin
+                step <= STEP_I_HIGH;
               end
             end
           end
 
+          MERGE_DRAIN: begin
+            step  <= STEP_PROJECT;
+            merge <= MERGE_UPDATE;
+          end
+
           MERGE_UPDATE: begin
-            tap <= tap + 3'd1;
-            if (tap == 3'(NUM_TAPS - 1)) begin
+            step <= step + 4'd1;
+            if (step == STEP_LAST) begin
               merge <= MERGE_COMMIT;
             end
           end
@@ -463,14 +534,17 @@ module iqmc_merge #(
     end
   end
 
-  logic [1:0]  read_carrier;
-  logic [255:0] read_word;
-
-  assign read_word = frozen_sram_rdata[256*read_carrier +: 256];
+  // Word select follows the frozen read of the previous cycle
+  always_ff @(posedge clk) begin
+    if (merge_read) begin
+      frozen_carrier <= source;
+    end else if (ring_frozen_read) begin
+      frozen_carrier <= access_addr[10:9];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (access_valid) begin
-      read_carrier   <= access_addr[10:9];
       read_select    <= access_addr[2:0];
       refused        <= refuse;
       if (is_frozen) begin
@@ -485,7 +559,7 @@ module iqmc_merge #(
       access_rdata <= register_rdata;
     end else if (read_pending) begin
       case (read_kind)
-        KIND_FROZEN:   access_rdata <= read_word[32*read_select +: 32];
+        KIND_FROZEN:   access_rdata <= frozen_word[32*read_select +: 32];
         KIND_RESPONSE: access_rdata <= response_sram_rdata;
         KIND_BASIS:    access_rdata <= read_select[0] ? basis_sram_rdata[63:32] : basis_sram_rdata[31:0];
         default:       ;
@@ -532,12 +606,6 @@ module iqmc_merge #(
   // SRAM ports
   // --------------------------------------------------------------------------
 
-  logic merge_read;
-  logic merge_write;
-
-  assign merge_read  = (merge == MERGE_ENTRY) & ~merge_abort;
-  assign merge_write = (merge == MERGE_STEP) & (step == STEP_TAP) & ~merge_abort;
-
   // Freeze writes land only in the freeze phase, and never once an abort
   // is seen.
   logic [3:0] copy_we;
@@ -551,7 +619,7 @@ module iqmc_merge #(
     frozen_sram_wdata = frozen_wdata;
     if (merge_read) begin
       frozen_sram_ce[source] = 1'b1;
-      frozen_sram_addr       = lag;
+      frozen_sram_addr       = entry_lag;
     end else if (ring_frozen_read) begin
       frozen_sram_ce[access_addr[10:9]] = 1'b1;
       frozen_sram_addr                  = access_addr[8:3];
@@ -568,7 +636,7 @@ module iqmc_merge #(
   always_comb begin
     basis_sram_ce    = merge_read | ring_basis_read | ring_basis_write;
     basis_sram_we    = ring_basis_write & ~merge_read;
-    basis_sram_addr  = merge_read ? {carrier, lag} : access_addr[8:1];
+    basis_sram_addr  = merge_read ? {entry_carrier, entry_lag} : access_addr[8:1];
     basis_sram_wdata = access_wdata;
   end
 
@@ -640,5 +708,10 @@ module iqmc_merge #(
   assert property (@(posedge clk) disable iff (rst)
                    !(access_valid && (is_frozen || is_response || is_basis) && !refuse) || !(merge_read || merge_write))
     else $error("ring access met a merge SRAM cycle");
+
+  gated_write_enable : assert property (@(posedge clk) disable iff (rst)
+                   !(operand_load || sum_i_load || sum_q_load || r_i_load || r_q_load || rotate || merge_start)
+                   || arithmetic_enable)
+    else $error("merge register written behind a closed gate");
 
 endmodule

@@ -4,15 +4,21 @@
 #
 # tclsh scripts/fourstate.tcl
 # CHECK_PATCH="a.patch b.patch" applies patches (-p1) to a copy of the RTL first.
+# CHECK_BENCH=tb/NAME.sv runs another bench, whose top module is NAME.
+# CHECK_WORK=DIR puts the work folder under DIR instead of build/checks/fourstate.
 
 package require json
 
 set kit_models $::env(FLOW_HOME)/platforms/asap7/verilog/stdcell
-set bench      tb/fourstate/iqmc_fourstate_tb.sv
+set bench      [expr {[info exists ::env(CHECK_BENCH)] ? $::env(CHECK_BENCH) : "tb/fourstate/iqmc_fourstate_tb.sv"}]
+set top        [file rootname [file tail $bench]]
 set time_limit 1800
 set patches    [expr {[info exists ::env(CHECK_PATCH)] ? $::env(CHECK_PATCH) : ""}]
 set run        [expr {[llength $patches] ? [file rootname [file tail [lindex $patches end]]] : "rtl"}]
-set work       build/checks/fourstate/$run
+if {$top ne "iqmc_fourstate_tb"} {
+    set run ${top}_$run
+}
+set work       [expr {[info exists ::env(CHECK_WORK)] ? $::env(CHECK_WORK) : "build/checks/fourstate"}]/$run
 
 proc read_text {path} {
     set file [open $path]
@@ -71,7 +77,7 @@ if {[catch {
     # Icarus has no concurrent assertions, which the sign-off bench checks anyway
     set compile_log $work/compile.log
     set sim_log     $work/sim.log
-    if {[catch {exec iverilog -g2012 -gsupported-assertions -s iqmc_fourstate_tb -o $work/bench.vvp \
+    if {[catch {exec iverilog -g2012 -gsupported-assertions -s $top -o $work/bench.vvp \
                  {*}[lmap source $sources { string cat $work/source/$source }] \
                  $bench {*}$cell_files > $compile_log 2>@1} message]} {
         set first [lsearch -inline -regexp [split [read_text $compile_log] "\n"] {error|syntax|give up}]

@@ -122,3 +122,12 @@ built     = "build/views/iqmc_func.sdc"
 committed = "views/iqmc_shift.sdc"
 built     = "build/views/iqmc_shift.sdc"
 
+# ------------------------------------------------------------------------------
+# Second bench
+# ------------------------------------------------------------------------------
+
+# Ring accesses and core resets placed in each cycle of the passes and the merge
+[[extra_bench]]
+top      = "iqmc_gating_tb"
+files    = ["tb/iqmc_gating_tb.sv"]
+plusargs = ["+test=ring_pass", "+test=ring_merge", "+test=reset_pass"]
