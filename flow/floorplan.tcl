@@ -13,10 +13,11 @@ read_constraints
 # Outline
 # ------------------------------------------------------------------------------
 
-# Sized at RTL freeze for 53% utilization over the L after routing. The notch
+# Sized at the release 2.0 freeze for 52.5% utilization over the L when placed
+# and about 53.6% when routed (design specification, section 4.1). The notch
 # is the northeast 40% of the width by 50% of the height.
-set die_width   208.0
-set die_height  291.2
+set die_width   199.2
+set die_height  278.88
 set core_margin 0.54
 set notch       [list [expr {0.6 * $die_width}] [expr {0.5 * $die_height}] $die_width $die_height]
 
@@ -117,20 +118,26 @@ set core_y2     [$core yMax]
 # ------------------------------------------------------------------------------
 
 # Each live macro is mirrored so that its pins face its frozen twin across the
-# channel, which holds that carrier's read-modify-write logic
+# channel. The channels are left open, so that the correlator's one
+# read-modify-write datapath is placed in them, where its buses to the four
+# live macros are shortest.
 lassign [macro_size fakeram7_64x256] corr_width corr_height
 set corr_channel [to_dbu 18.0]
 set corr_gap     [to_dbu 6.0]
 set live_x       $core_x1
 set frozen_x     [snap [expr {$live_x + $corr_width + $corr_channel}] $site_width]
 
+# The four pairs, the tables beside them and the capture group below the notch
+# must fit the outline; a smaller outline fails here rather than in placement.
+set column_bottom [expr {$core_y2 - 4 * $corr_height - 3 * $corr_gap}]
+if {$frozen_x + $corr_width + $halo > $notch_x1 - [lindex [macro_size fakeram_256x64] 0]} {
+    error "the correlation pairs and the basis table do not fit the west column"
+}
+
 for {set carrier 0} {$carrier < 4} {incr carrier} {
     set y [snap [expr {$core_y2 - $corr_height - $carrier * ($corr_height + $corr_gap)}] $row_height]
     put_macro [find_macro fakeram7_64x256 "u_corr_live_${carrier}*"]   $live_x   $y MY
     put_macro [find_macro fakeram7_64x256 "u_corr_frozen_${carrier}*"] $frozen_x $y R0
-    create_blockage -soft -region [list \
-        [expr {double($live_x + $corr_width + $halo) / $dbu}] [expr {double($y) / $dbu}] \
-        [expr {double($frozen_x - $halo) / $dbu}] [expr {double($y + $corr_height) / $dbu}]]
 }
 
 # ------------------------------------------------------------------------------
@@ -156,7 +163,12 @@ put_macro [find_macro fakeram_256x64 "u_basis_table*"] $basis_x $basis_y R0
 # the east column, observation stream in the west column nearer the gearbox
 set capture_channel [to_dbu 10.0]
 set capture_gap     [to_dbu 2.0]
-set capture_y       [list [to_dbu 46.0] [to_dbu 94.0]]
+set capture_pitch   [expr {$table_height + [to_dbu 6.0]}]
+set capture_top     [expr {$notch_y1 - $halo - $table_height}]
+set capture_y       [list [expr {$capture_top - $capture_pitch}] $capture_top]
+if {[lindex $capture_y 0] < [to_dbu 44.0] || $column_bottom < [to_dbu 44.0]} {
+    error "the capture group or the correlation column reaches into the south band"
+}
 
 set east_pins_west   [snap [expr {$core_x2 - $table_width}] $site_width]
 set east_pins_east   [snap [expr {$east_pins_west - $capture_channel - $table_width}] $site_width]
@@ -190,13 +202,14 @@ cut_rows -halo_width_x 2.0 -halo_width_y 2.0 -row_min_width 10.0
 # Pins
 # ------------------------------------------------------------------------------
 
+# layer, fixed axis, its value, and where the edge starts along the other axis
 set pin_length 0.4
 set edges [dict create \
-    west        [list M4 x [expr {$pin_length / 2}]] \
-    east        [list M4 x [expr {$die_width - $pin_length / 2}]] \
-    south       [list M5 y [expr {$pin_length / 2}]] \
-    notch_south [list M5 y [expr {[lindex $notch 1] - $pin_length / 2}]] \
-    notch_west  [list M4 x [expr {[lindex $notch 0] - $pin_length / 2}]]]
+    west        [list M4 x [expr {$pin_length / 2}] 0.0] \
+    east        [list M4 x [expr {$die_width - $pin_length / 2}] 0.0] \
+    south       [list M5 y [expr {$pin_length / 2}] 0.0] \
+    notch_south [list M5 y [expr {[lindex $notch 1] - $pin_length / 2}] [lindex $notch 0]] \
+    notch_west  [list M4 x [expr {[lindex $notch 0] - $pin_length / 2}] [lindex $notch 1]]]
 
 # Each pin is centred on a track of its layer. Off the grid, the router reached
 # the east edge's pins through a jog that its own connectivity check rejected.
@@ -218,7 +231,7 @@ set pin_file [open flow/iqmc.pins]
 foreach line [split [read $pin_file] "\n"] {
     if {[regexp {^\s*(#|$)} $line]} continue
     lassign $line name edge from to
-    lassign [dict get $edges $edge] layer fixed_axis fixed_value
+    lassign [dict get $edges $edge] layer fixed_axis fixed_value start
 
     set pins {}
     if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $name -> bus first last]} {
@@ -233,7 +246,7 @@ foreach line [split [read $pin_file] "\n"] {
     set count [llength $pins]
     set pitch [expr {$count > 1 ? ($to - $from) / ($count - 1) : 0.0}]
     foreach pin $pins {
-        set along [on_track $layer $fixed_axis [expr {$from + [lsearch -exact $pins $pin] * $pitch}]]
+        set along [on_track $layer $fixed_axis [expr {$start + $from + [lsearch -exact $pins $pin] * $pitch}]]
         if {$fixed_axis eq "x"} {
             set location [list $fixed_value $along]
             set size     [list $pin_length 0.024]

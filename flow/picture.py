@@ -1,5 +1,5 @@
 # ==============================================================================
-# picture.py    Final layout picture of iqmc by unit and macro
+# picture.py    Layout picture of iqmc by unit and macro
 # ==============================================================================
 
 import argparse
@@ -10,9 +10,6 @@ import re
 import klayout.db as db
 import klayout.lay as lay
 
-DIE_WIDTH = 208.0
-DIE_HEIGHT = 291.2
-NOTCH = (124.8, 145.6, 208.0, 291.2)
 IMAGE_HEIGHT = 900
 
 # ------------------------------------------------------------------------------
@@ -90,6 +87,7 @@ def parse_arguments():
     parser.add_argument("--def", dest="def_file", default="build/iqmc/6_final.def")
     parser.add_argument("--lef", action="append", default=None)
     parser.add_argument("--run", default="", help="run or commit for the caption")
+    parser.add_argument("--stage", default="final", help="stage named in the caption")
     parser.add_argument("--out", default="build/iqmc/final.png")
     arguments = parser.parse_args()
     arguments.lef = arguments.lef or default_lefs
@@ -133,6 +131,7 @@ def read_def(path):
     scale = 1000.0
     pin_name = pin_layer = None
     net = None
+    die = None
     with open(path) as def_file:
         for line in def_file:
             words = line.split()
@@ -140,6 +139,8 @@ def read_def(path):
                 continue
             if words[0] == "UNITS":
                 scale = float(words[3])
+            elif words[0] == "DIEAREA":
+                die = (int(words[6]) / scale, int(words[7]) / scale)
             elif words[0] in ("COMPONENTS", "PINS", "NETS") and section is None:
                 section = words[0]
             elif words[0] == "END" and len(words) > 1 and words[1] == section:
@@ -174,7 +175,9 @@ def read_def(path):
                         break
                     if word == "(" and words[index + 1] != "PIN":
                         net.append((words[index + 1], words[index + 2]))
-    return components, pins, connections
+    if die is None:
+        raise SystemExit(f"no DIEAREA in {path}")
+    return components, pins, connections, die
 
 
 # ------------------------------------------------------------------------------
@@ -300,7 +303,8 @@ class Picture:
 def main():
     arguments = parse_arguments()
     sizes, outputs = read_lef(arguments.lef)
-    components, pins, connections = read_def(arguments.def_file)
+    components, pins, connections, (die_width, die_height) = read_def(arguments.def_file)
+    notch = (0.6 * die_width, 0.5 * die_height, die_width, die_height)
     unit = assign_units(components, connections, outputs)
     picture = Picture()
 
@@ -329,14 +333,14 @@ def main():
 
     # Outline and notch
     notch_layer = picture.layer(0x8040a0, frame=0x8040a0, pattern=5, width=2)
-    picture.add(notch_layer, box(*NOTCH))
-    middle = (NOTCH[0] + NOTCH[2]) / 2
-    picture.text("Notch", middle, 228.0, 6.0, centred=True)
-    picture.text("feedback receiver", middle, 219.0, 4.5, centred=True)
-    picture.text("decimator", middle, 213.0, 4.5, centred=True)
+    picture.add(notch_layer, box(*notch))
+    middle = (notch[0] + notch[2]) / 2
+    picture.text("Notch", middle, 0.78 * die_height, 6.0, centred=True)
+    picture.text("feedback receiver", middle, 0.78 * die_height - 9.0, 4.5, centred=True)
+    picture.text("decimator", middle, 0.78 * die_height - 15.0, 4.5, centred=True)
     outline_layer = picture.layer(0x202020)
-    corners = [(0, 0), (DIE_WIDTH, 0), (DIE_WIDTH, NOTCH[1]), (NOTCH[0], NOTCH[1]), (NOTCH[0], DIE_HEIGHT),
-               (0, DIE_HEIGHT), (0, 0)]
+    corners = [(0, 0), (die_width, 0), (die_width, notch[1]), (notch[0], notch[1]), (notch[0], die_height),
+               (0, die_height), (0, 0)]
     picture.add(outline_layer, db.DPath([db.DPoint(x, y) for x, y in corners], 0.6))
 
     # Pins, drawn as marks outside their edge
@@ -348,20 +352,20 @@ def main():
                 continue
             if x < 1.0:
                 shape = box(-mark, y - 0.35, 0, y + 0.35)
-            elif x > DIE_WIDTH - 1.0:
-                shape = box(DIE_WIDTH, y - 0.35, DIE_WIDTH + mark, y + 0.35)
+            elif x > die_width - 1.0:
+                shape = box(die_width, y - 0.35, die_width + mark, y + 0.35)
             elif y < 1.0:
                 shape = box(x - 0.35, -mark, x + 0.35, 0)
-            elif abs(x - NOTCH[0]) < 1.0:
-                shape = box(NOTCH[0], y - 0.35, NOTCH[0] + mark, y + 0.35)
+            elif abs(x - notch[0]) < 1.0:
+                shape = box(notch[0], y - 0.35, notch[0] + mark, y + 0.35)
             else:
-                shape = box(x - 0.35, NOTCH[1], x + 0.35, NOTCH[1] + mark)
+                shape = box(x - 0.35, notch[1], x + 0.35, notch[1] + mark)
             picture.add(layer, shape)
             break
 
     # Legend
-    left = DIE_WIDTH + 14.0
-    row = DIE_HEIGHT - 6.0
+    left = die_width + 14.0
+    row = die_height - 6.0
     picture.text("Standard cells by unit", left, row, 4.5)
     for key, label, _ in UNITS:
         if not counts[key]:
@@ -394,11 +398,11 @@ def main():
                  "Fill and tap cells are not drawn."):
         picture.text(line, left, row, 3.2)
         row -= 5.0
-    title = f"iqmc final layout{', ' + arguments.run if arguments.run else ''}"
+    title = f"iqmc {arguments.stage} layout{', ' + arguments.run if arguments.run else ''}"
     picture.text(title, 0.0, -14.0, 5.0)
 
     os.makedirs(os.path.dirname(os.path.abspath(arguments.out)), exist_ok=True)
-    picture.save(arguments.out, box(-8.0, -20.0, DIE_WIDTH + 142.0, DIE_HEIGHT + 6.0))
+    picture.save(arguments.out, box(-8.0, -20.0, die_width + 142.0, die_height + 6.0))
     print(f"picture: {arguments.out}, {sum(counts.values())} cells, "
           + ", ".join(f"{key} {counts[key]}" for key, _, _ in UNITS))
 

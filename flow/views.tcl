@@ -238,6 +238,8 @@ write_with_header $views/iqmc.pins "# Written by flow/views.tcl from the final l
 
 # Each signal pin of the written LEF must stand on the edge that flow/iqmc.pins
 # gives it, within two tracks of its planned place, and no pin may be extra.
+# The file gives places along each edge from its start, the notch edges from
+# the inside corner.
 # Most pins sit on the track nearest their plan, some one track from it
 # (obs_in_data[15] in r12).
 set planned {}
@@ -254,8 +256,10 @@ foreach line [split [read_text flow/iqmc.pins] "\n"] {
         lappend names $name
     }
     set pitch [expr {[llength $names] > 1 ? ($to - $from) / ([llength $names] - 1) : 0.0}]
+    set start [dict get [dict create west 0 east 0 south 0 notch_south $notch_x1 notch_west $notch_y1] $edge]
+    set start [ord::dbu_to_microns $start]
     foreach pin $names {
-        dict set planned $pin [list $edge [expr {$from + [lsearch -exact $names $pin] * $pitch}]]
+        dict set planned $pin [list $edge [expr {$start + $from + [lsearch -exact $names $pin] * $pitch}]]
     }
 }
 

@@ -42,7 +42,7 @@ def read_directions(folder):
                     cell = match.group(1)
                     directions.setdefault(cell, {})
                     continue
-                match = re.match(r"\s*pin\s*\(\s*\"?([\w]+)\"?\s*\)", line)
+                match = re.match(r"\s*(?:pin|bus)\s*\(\s*\"?([\w]+)\"?\s*\)", line)
                 if match and cell:
                     pin = match.group(1)
                     continue

@@ -122,19 +122,20 @@ foreach net [$block getNets] {
 # Pin sides
 # ------------------------------------------------------------------------------
 
+# fixed axis, its value, and where the edge starts along the other axis (um)
 set edges [dict create \
-    west        [list x [$die xMin]] \
-    east        [list x [$die xMax]] \
-    south       [list y [$die yMin]] \
-    notch_south [list y $notch_y1] \
-    notch_west  [list x $notch_x1]]
+    west        [list x [$die xMin] 0.0] \
+    east        [list x [$die xMax] 0.0] \
+    south       [list y [$die yMin] 0.0] \
+    notch_south [list y $notch_y1 [microns $notch_x1]] \
+    notch_west  [list x $notch_x1 [microns $notch_y1]]]
 
 set pin_file [open flow/iqmc.pins]
 set listed {}
 foreach line [split [read $pin_file] "\n"] {
     if {[regexp {^\s*(#|$)} $line]} continue
     lassign $line name edge from to
-    lassign [dict get $edges $edge] axis edge_value
+    lassign [dict get $edges $edge] axis edge_value start
     set pins {}
     if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $name -> bus first last]} {
         set step [expr {$first <= $last ? 1 : -1}]
@@ -142,8 +143,8 @@ foreach line [split [read $pin_file] "\n"] {
     } else {
         lappend pins $name
     }
-    set low  [expr {min($from, $to) - $pin_tolerance}]
-    set high [expr {max($from, $to) + $pin_tolerance}]
+    set low  [expr {$start + min($from, $to) - $pin_tolerance}]
+    set high [expr {$start + max($from, $to) + $pin_tolerance}]
     foreach pin $pins {
         lappend listed $pin
         set bterm [$block findBTerm $pin]
@@ -161,7 +162,7 @@ foreach line [split [read $pin_file] "\n"] {
         }
         if {!$touches || $along < $low || $along > $high} {
             fail [format "pin %s is at (%.2f, %.2f), not on the %s edge from %.1f to %.1f" $pin \
-                [microns [$box xCenter]] [microns [$box yCenter]] $edge $from $to]
+                [microns [$box xCenter]] [microns [$box yCenter]] $edge [expr {$start + $from}] [expr {$start + $to}]]
         }
     }
 }
