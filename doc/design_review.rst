@@ -105,3 +105,124 @@ S4  Regular gaps restarted every capture    A capture needs a gap-free run of be
                                             CAPTURE_FAIL; restarts are        start is accepted
                                             counted in COUNTS.
 === ======================================= ================================= =====================================
+
+5 Review of the release 2.0 plan
+================================
+
+The plan of release 2.0 (estimator area and power, the outline derived
+again) was reviewed before design work on it by a reviewer who had only the
+requirements and the plan. The following table lists its findings, numbered
+as that review numbered them, and what became of each. The runs
+``test=ring_pass``, ``test=ring_merge`` and ``test=reset_pass`` belong to
+the second bench, ``tb/iqmc_gating_tb.sv``.
+
+=== ======================================= ================================= =====================================
+No. Failing case                            Fix                               Covered by
+=== ======================================= ================================= =====================================
+S1  A clock gate closed on pass state also  The ring handshake's qtr end and  ``test=ring_pass``: ring writes and
+    closed the register map or the qtr end  the register map stay on ungated  frozen-copy reads swept over every
+    of the ring handshake, so a ring write  clocks. A gated group that the    clk_qtr cycle of a pass
+    in mid-pass hung or was lost. Serious.  ring reaches also opens on the
+                                            synchronized ring request.
+S2  The merge took the fields of a frozen   A word read for the merge is      ``test=ring_merge``: ring reads
+    word from the macro's held output over  registered, or its macro is not   landing in every cycle of a merge
+    several cycles, and a ring read of the  read again until every field is   entry, taps against the model
+    same macro replaced it. Serious.        used. The merge keeps h_i, h_q
+                                            and the basis word registered.
+S3  A gate opened only by pass state stayed Every new gate's functional       ``test=reset_pass``: core resets at
+    closed through a core reset in mid-pass enable includes its domain's      the minimum length inside passes and
+    or after scan shift, and the next merge synchronized reset.               the merge, then a full estimate
+    loaded stale taps. Serious.                                               against the model; the four-state run
+                                                                              after shift (``make
+                                                                              check-fourstate-shift``)
+S4  The decimated strobe was given as every The strobe is a toggle on the     locked bench estimates against the
+    4 clk_half cycles, not 8, and a         same clk_half edge as the data,   model
+    one-cycle strobe would miss data moved  timed single-cycle, as before.
+    by an added product stage. Minor.
+S5  Each added pass cycle lengthens every   The interface specification gives locked bench, unchanged
+    estimate by thousands of cycles, so     the estimate's length as a bound
+    'every port unchanged' held only for    (section 4.1). No pass grows: the
+    the taps. Minor.                        products stay in their stages.
+S6  Taking a 64-bit field before the        The narrower read select was      run r23 (count per sub-block); the
+    carrier select costs the same 960       dropped. The correlator's one     placement record's bus wire length
+    multiplexers, and the read-modify-write datapath is placed where its      and switching power before and after
+    must present all 256 bits. Minor.       buses to the four live macros are
+                                            shortest.
+S7  The block figure did not follow from    Figures corrected, with an L of   count per unit of the freeze's
+    the aims, which give about 51,000 cells about 43,300 um2.                 synthesis
+    hierarchical and 49,000 flat. Minor.
+S8  18 macros at 2.5 mW give 45.0 mW, while The power of release 1.2 is split run r24
+    release 1.2 booked 67.0 mW to the       by group and the SRAM figure
+    SRAMs. Minor.                           explained.
+=== ======================================= ================================= =====================================
+
+6 Review of the release 2.0 specification change
+================================================
+
+The specification change of release 2.0 was reviewed before its RTL by a
+reviewer who had only the requirements and the change. The following table
+lists its findings and what became of each.
+
+=== ======================================= ================================= =====================================
+No. Failing case                            Fix or reason for none            Covered by
+=== ======================================= ================================= =====================================
+T1  ABC maps a hand-written tree again, so  Accepted in part. A trial showed  unit counts of the three product
+    the saving is not shown, and a negated  that ABC's delay target changes   shapes; count per unit of the
+    17-bit operand lengthens the            nothing and that its speed script freeze's synthesis
+    correlator's tree. Serious.             takes a 16 x 16 Booth tree from
+                                            889 to 1,587 cells. The negation
+                                            flips the Booth digits instead,
+                                            and the aims are judged on the
+                                            measured count.
+T2  A flattened netlist keeps no internal   Risk accepted. The RTL and the    sign-off ``equiv`` and ``rtl`` on the
+    net of the tree, so an equivalence      netlist hold the same tree, and   routed design (second part); ``make
+    check may stall on a product. Minor.    each product shape is checked on  check-products``
+                                            its own.
+T3  A two-term sum of 16-bit products can   The module's result is exact at   ``make check-products``; the
+    reach 2^31, which 32 bits wrap. Minor.  33 bits. The correlator keeps 32  correlator's range assertion in every
+                                            bits because the decimated        bench run
+                                            samples stay within 23,170, so
+                                            each sum stays below 2^31. An
+                                            assertion checks the range.
+T4  A ring read granted in the last pass    No fault in this design. The      ``test=ring_pass``: frozen-copy reads
+    cycle reaches the frozen macro after    grant and the macro access fall   swept over the last cycles of the
+    the freeze has started. Serious.        in the same cycle, on one phase   passes
+                                            register, and the freeze writes
+                                            only in its own phase.
+T5  A gate on a macro clock adds its delay  The SRAM gates stand at the root  clock-tree script and sign-off hold
+    to the macro's insertion delay and      beside the other gates, and the   on the routed design (second part)
+    moves hold at the macro inputs.         tree builder balances each gated
+    Serious.                                macro tree with the register tree
+                                            of its domain.
+T6  The listed tests cannot fail when a     No gated merge register is        the second bench's runs and their
+    gate loses its ring term, a sweep       reachable by the ring, so no gate mutants
+    cannot land a read in every cycle, and  takes a ring term. The sweeps
+    no test resets in mid-merge. Minor.     move the request one clk_qtr
+                                            cycle at a time, and a reset also
+                                            falls in the merge. One core
+                                            reset serves the core, half and
+                                            qtr domains.
+T7  An I/Q shared update writes the two     No fault. The update writes g(k), ``test=ring_merge``; locked bench
+    halves of a tap on alternate cycles, so and the shadow taps change only   estimates
+    a ring read sees a torn pair. Minor.    at the commit, all at once.
+T8  The merge grows by up to 1,536 clk_qtr  The bound in the interface        ``test=ring_merge``, which measures
+    cycles with no margin against its       specification, section 4.1, gives the merge phase
+    bound. Minor.                           the new entry length.
+T9  The aims give 51,313 cells              Counted by module, before and     count per unit of the freeze's
+    hierarchical, not 49,000 flat, and a    after, with the flat count from a synthesis
+    shared cell is counted twice. Minor.    flat synthesis. The flat count is
+                                            95% of the hierarchical one (r22
+                                            and r23).
+T10 Sign-off sees only part of the saving,  The live and frozen macros are    sign-off power on the routed design
+    and a gated clock without activity      enabled in under 0.1% of their    (second part)
+    shows none. Minor.                      cycles (r24), so nearly all their
+                                            clock-pin power goes. Sign-off's
+                                            activity comes from a simulation
+                                            of the final netlist, gated
+                                            clocks included.
+T11 A clear of a gated register outside the The merge's gate enable includes  the merge's assertion, in every bench
+    merge would be lost behind the closed   merge_start, and an assertion     run
+    gate. Minor.                            checks that every write of a
+                                            gated register falls in a cycle
+                                            with the enable high.
+=== ======================================= ================================= =====================================

@@ -138,6 +138,19 @@ cycle in which an estimate starts belongs wholly to that estimate or wholly to
 the next one. Clearing CTRL.RUN
 never cuts an estimate short.
 
+The length of the estimator's phases is given as a bound, in clk_qtr cycles,
+in the following table. L is the lag of a pass, W the number of words copied
+in the freeze, and E the number of {carrier, lag} entries of the merge
+(enabled carriers times lags). Load and settle follow sections 4.7 and 3.2.
+
+======= ==============================================
+Phase   At most
+======= ==============================================
+passes  (1,024 - 8L)/2 + 40 for each pass
+freeze  2W + 8
+merge   16E + 2 x NUM_TAPS + 24
+======= ==============================================
+
 4.2 Capture
 -----------
 

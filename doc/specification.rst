@@ -144,14 +144,42 @@ every clock gate is open through its test enable.
 4.1 Outline
 -----------
 
-The outline is an L in a 1.4:1 bounding box of 208 um by 291.2 um. The
-feedback receiver's decimator takes the northeast notch, x 124.8 to 208 and
-y 145.6 to 291.2 (40% of the width by 50% of the height), which carries no
-cell, wire or strap of this block. The L's area is 48,456 um^2. The plan's
-box of 200 um by 280 um was resized at RTL freeze from the measured cell area
-after the clock trees and global route (9,130 um^2 with the tree and repair
-buffers), keeping the ratios, so that cells and macros (16,311 um^2) fill 53%
-of the L's core area.
+The outline is an L in a 1.4:1 bounding box of 199.2 um by 278.88 um
+(55,553 um^2). The feedback receiver's decimator takes the northeast notch,
+x 119.52 to 199.2 and y 139.44 to 278.88 (40% of the width by 50% of the
+height), which carries no cell, wire or strap of this block. The L's area is
+44,442 um^2.
+
+The outline was derived at the release 2.0 RTL freeze from the placed cell
+area. The trial placement of the freeze RTL on a provisional outline gave
+1.14 times the synthesized cell area (5,979 um^2 synthesized, run r25), so
+about 6,820 um^2 placed. With the macros' 16,311 um^2 this fills 52.5% of an
+L whose core is 44,050 um^2, which leaves room for the growth of release 1.2
+from placement to the routed layout (7.4% of the cell area, r22) within the
+utilization check's 52% to 54%. The L's die is 1.0096 times its core, and a
+1.4:1 box of 0.8 times that area is 199.3 um by 279.0 um, rounded down to
+199.2 um wide.
+
+The outline was checked against the macro sizes before the floorplan was
+drawn, and the floorplan script fails if one of these does not hold.
+
+================================ ======================= ================
+Check                            Need (um)               Outline (um)
+================================ ======================= ================
+West column width, at the notch  live, channel, frozen,  119.52
+                                 halo, basis table:
+                                 33.25 + 18 + 33.25 + 2
+                                 + 16.72 = 103.2
+Column height for 4 pairs        4 x 46.8 + 3 x 6 =      278.3 - 44 =
+above the south band             205.2                   234.3
+Foot height for the capture      2 x 42 + 6 + 2 = 92     139.4 - 44 =
+group                                                    95.4
+Foot width for the capture group 4 x 8.36 + 2 x 10 + 2   79.7
+                                 = 55.4
+================================ ======================= ================
+
+Release 1.2 had a box of 208 um by 291.2 um (60,570 um^2), sized from its
+cell area after the clock trees and global route.
 
 4.2 Regions
 -----------
@@ -161,28 +189,31 @@ The regions follow the data flow, as the following table shows.
 =========== =================== ===========================================
 Region      Place (um)          Holds
 =========== =================== ===========================================
-South band  x 0-208, y 0-42     filter from the TX in pins (west) to the TX
+South band  x 0-199, y 0-44     filter from the TX in pins (west) to the TX
                                 out pins (east), tap control, clk_core root
                                 and dividers at x 104, ring node
-Foot        x 125-208, y 42-146 gearbox at the inside corner beside the
+Foot        x 120-199, y 44-139 gearbox at the inside corner beside the
                                 observation pins, 8 capture SRAMs as two
                                 columns of two facing pairs flush with the
-                                east edge, channelizer mixers
-West column x 0-125, y 42-291   decimators at its foot, 4 correlation pairs
-                                flush with the west edge, live macro
-                                mirrored facing its frozen twin across an
-                                18 um channel, response and basis tables,
-                                correlator, merge, sequencer, registers
+                                east edge and under the notch, channelizer
+                                mixers
+West column x 0-120, y 44-279   decimators at its foot, 4 correlation pairs
+                                flush with the west edge and the top, each
+                                live macro mirrored facing its frozen twin
+                                across an 18 um channel, the correlator's
+                                datapath in the channels, response and basis
+                                tables against the notch, merge, sequencer,
+                                registers
 =========== =================== ===========================================
 
 The gearbox (core to half) and the tap load (qtr to core) both cross the
 inside corner of the L.
 
-The table gives the plan. The placer is not fenced, and in the final layout
-of run r15 the filter's registers lie within x 68 to 133 um and y 2 to 87 um,
-around the middle of the south edge, with the channelizer's between them and
-the foot (x 59 to 171 um, y 2 to 127 um) and the correlator's west of them.
-The final layout picture in the README shows every unit's place.
+The table gives the plan. The placer is not fenced. The channels between the
+correlation pairs carry no placement blockage, so that the correlator's one
+read-modify-write datapath is placed in them, beside its live macros. The
+placement record of the release (run r26) gives where each unit lies and
+the length of the live macros' buses.
 
 4.3 Pins
 --------

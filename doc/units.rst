@@ -55,16 +55,18 @@ is a level of a handshake that tolerates one cycle more or less.
 Kit cells and macros are reached only through these wrappers in ``rtl/mem``
 and ``rtl/cells``.
 
-================ ==================================================
-Wrapper          Ports
-================ ==================================================
-iqmc_sram_256x32 clk, ce, we, addr[7:0], wdata[31:0], rdata[31:0]
-iqmc_sram_64x256 clk, ce, we, addr[5:0], wdata[255:0], rdata[255:0]
-iqmc_sram_256x64 clk, ce, we, addr[7:0], wdata[63:0], rdata[63:0]
-iqmc_clock_gate  clk, enable, test_enable, gated_clk
-iqmc_clock_mux   clk_func, clk_test, select_test, clk_out
-iqmc_sync_bit    clk, rst_n (asynchronous, clears the chain), d, q
-================ ==================================================
+==================== ==================================================
+Wrapper              Ports
+==================== ==================================================
+iqmc_sram_256x32     clk, ce, we, addr[7:0], wdata[31:0], rdata[31:0]
+iqmc_sram_64x256     clk, ce, we, addr[5:0], wdata[255:0], rdata[255:0]
+iqmc_sram_256x64     clk, ce, we, addr[7:0], wdata[63:0], rdata[63:0]
+iqmc_clock_gate      clk, enable, test_enable, gated_clk
+iqmc_sram_gate       clk, rst, ce, test_enable, gated_clk
+iqmc_clock_mux       clk_func, clk_test, select_test, clk_out
+iqmc_sync_bit        clk, rst_n (asynchronous, clears the chain), d, q
+iqmc_full_adder_cell a, b, c, sum_n, carry_n (inverted sum and carry)
+==================== ==================================================
 
 An SRAM reads on the rising edge with ``ce`` at 1 and ``we`` at 0, and
 ``rdata`` holds that word until the next read. A write with ``ce`` and ``we``
@@ -74,6 +76,9 @@ simulation model of each macro type, used in simulation only.
 
 The clock gate's enable is latched while ``clk`` is low. ``test_enable`` is
 ``scan_en``. Every functional enable of a gate includes its domain's reset.
+The SRAM gate opens on its macro's ``ce`` or the reset, so the macro sees a
+clock edge only in a cycle that reads or writes it. The full-adder cell holds
+the kit's full adder, whose outputs are inverted.
 
 4 Top-level SRAM instances
 ==========================
@@ -90,6 +95,10 @@ u_corr_frozen_0 to _3      iqmc_sram_64x256 qtr   iqmc_merge
 u_resp_table               iqmc_sram_256x32 qtr   iqmc_merge
 u_basis_table              iqmc_sram_256x64 qtr   iqmc_merge
 ========================== ================ ===== ===============
+
+Each clk_qtr SRAM takes its clock through an ``iqmc_sram_gate``,
+``u_gate_`` followed by the SRAM's name without ``u_``. The capture SRAMs
+take clk_half ungated.
 
 Capture SRAM index i of a stream holds the samples s with {s[9], s[0]} = i.
 
@@ -188,3 +197,82 @@ The ring node and iqmc_regs exchange a request toggle (clk_ring), with the
 write bit, the address and the data held until the acknowledge, and an
 acknowledge toggle (clk_qtr) with the status and the read data held. Each
 toggle crosses through an ``iqmc_sync_bit``.
+
+6 Estimator arithmetic and clock gates
+======================================
+
+6.1 Products
+------------
+
+Every product of the channelizer, the correlator and the merge is built by
+``iqmc_product_sum``. It sums one or two signed products, each negated on
+request, exactly: the second operand is recoded in radix-4 Booth digits (a
+negated term flips every digit), all partial products of all terms enter one
+Dadda tree of the kit's full adders, and one carry-propagate adder closes it.
+The full adders are reached through ``iqmc_full_adder_cell``. Its outputs are
+inverted, and the tree takes each stage's inputs in the polarity that its
+cells give, so an inverter stands only where a bit passes a stage unchanged.
+Synthesis maps the tree cell for cell, where it would otherwise rebuild each
+product for speed at about one and a half times the size.
+
+The following table lists the instances.
+
+=========== ============================= ====== ===== ==================
+Unit        Instance                      Shape  Clock Result
+=========== ============================= ====== ===== ==================
+channelizer u_i_cos, u_q_sin, u_q_cos,    16x16  half  low 31 of 32 bits
+            u_i_sin in each stream
+correlator  u_product_i, u_product_q      2 x    qtr   low 32 of 33 bits
+                                          16x16
+merge       u_product                     18x18  qtr   36 bits
+=========== ============================= ====== ===== ==================
+
+The correlator's sums stay within 32 bits because the decimated samples stay
+within 23,170 in magnitude, and an assertion checks the top bit. The
+channelizer's four boxcar sums fold the two products and the boxcar into one
+row of full adders and one 20-bit adder. The carry from the low 15 bits and
+the rounding bit enter as the row's carry and the adder's carry in.
+
+6.2 Merge
+---------
+
+One product, one response adder and one projection and update path serve I
+and Q in turn. An entry of the merge takes 10 clk_qtr cycles, as in release
+1.2, and the update 2 x NUM_TAPS + 2. The g(k) registers turn as a ring once
+per entry, so the adder always works on g(0). The update's rounding shift is
+taken as ``(z >>> 1) + z[0]`` with ``z = g >>> (sh - 1)``, which needs one
+shifter. The shadow taps change only at the commit, all taps at once.
+
+One 4 to 1 select of the frozen macros' 256-bit read word serves both the
+merge and the ring, by the carrier of the last frozen read. The ring's
+frozen-copy reads are refused in the freeze and merge phases, so the two
+never read in the same phase. The merge keeps its operand words (h_i, h_q
+and the basis word) registered.
+
+6.3 Clock gates
+---------------
+
+The following table lists the estimator's clock gates.
+
+====================== ===== =========================================== ============================
+Gate                   Clock Enable (or the domain's reset)              Clocks
+====================== ===== =========================================== ============================
+u_channelizer          half  pass running or starting; decimated output  mixer, output registers
+(u_gate_mix, _output)
+u_correlator           qtr   operand load, product cycles, accumulation  operands, products, sums
+(3 gates)
+u_merge                qtr   merge_start or merge state not idle         operand words, product,
+u_gate_arithmetic                                                        response sums, r, g(k)
+u_gate_corr_live_0-3   qtr   the macro's ce                              live correlation SRAM
+u_gate_corr_frozen_0-3 qtr   the macro's ce                              frozen correlation SRAM
+u_gate_resp_table,     qtr   the macro's ce                              response and basis tables
+u_gate_basis_table
+====================== ===== =========================================== ============================
+
+Every gate's functional enable includes its domain's synchronized reset, and
+its test enable is ``scan_en``. The merge's state, the shadow taps and DC
+term, the tap-load handshake, its whole ring access path, iqmc_regs and the
+qtr end of the ring handshake stay on the ungated clk_qtr. No gated register
+can be read or written by the ring, so no gate needs the ring request. An
+SRAM's ``ce`` is high only in a cycle that reads or writes it, and a ring
+access drives ``ce`` itself. The capture SRAMs stay on the ungated clk_half.

@@ -1,0 +1,117 @@
+.. ============================================================================
+.. r25_estimator_freeze.rst    Release 2.0 RTL freeze: cells per unit
+.. ============================================================================
+
+==========================================
+R25 Release 2.0 RTL freeze, cells per unit
+==========================================
+
+The estimator of release 2.0 was synthesized at the release's settings
+(``flow/config.mk``, slow corner, ``-noabc -nofsm -nordff``, ``NUM_TAPS`` =
+3), flat by ``make synth`` (2 min 49 s) and hierarchically by ``make
+synth-units``, the method of run r23. The RTL is that of the freeze commit
+named in the README. The products of the channelizer, the correlator and the
+merge are written out on the kit's full adders, the boxcar sums fold into
+one row of them, and the merge shares one product and one update path
+between I and Q (unit partition, section 6). The change was reviewed before
+its RTL, and its findings and their coverage are in the review table,
+section 6.
+
+Count per unit
+==============
+
+The following table gives the hierarchical count per unit against release
+1.2 (r23) and the aims, with a flat count beside it. The flat count gives
+each cell of the flat netlist to the unit whose registers its input cone
+feeds (``scripts/cell_groups.py`` on ``1_synth.v`` of each release). Cells
+that feed several units are listed as shared.
+
+=================== ====== ====== ====== ====== =====================
+Unit                Hier.  Hier.  Aim    Flat   Flat
+                    r23    r25           r22    r25
+=================== ====== ====== ====== ====== =====================
+iqmc_channelizer    21,257 16,649 13,500 19,636 15,424
+iqmc_correlator     12,658 10,132 9,000  10,797 5,762
+iqmc_merge          15,016 9,461  9,000  14,286 8,524
+iqmc_filter         12,401 12,401 none   11,801 11,829
+other units         7,407  7,357  none   7,032  6,988
+shared              n/a    n/a    n/a    3,024  2,871
+SRAM gates          n/a    n/a    n/a    n/a    123
+Total               68,739 56,000 51,000 65,546 50,546
+=================== ====== ====== ====== ====== =====================
+
+The flat netlist holds 50,546 cells and 18 SRAMs, against 65,528 in release
+1.2, with 4,595 flops and 1,312 kit full adders. Its cell area is 5,979 um2
+(22,290 um2 with the SRAMs).
+
+The hierarchical count keeps every full-adder cell and half adder as a
+module of its own (1,952 of them in the three units), and synthesis cannot
+merge an inverter or a half adder with its neighbour across a module edge.
+That costs the products about a third: a 16 x 16 product takes about 1,400
+cells in the hierarchical count and about 1,050 flat. The three units
+therefore stay above their aims in the hierarchical count, by 3,149, 1,132
+and 461 cells, and the block comes to 56,000 against about 51,000. Flat,
+the correlator and the merge lie below their aims, and the block 3% above
+the 49,000 that the aims give.
+
+Count per sub-block
+===================
+
+The following table gives the main groups of the three units in the
+hierarchical count, against r23.
+
+=========================== ======== ====== ====== ===============================
+Sub-block                   Unit     r23    r25    Change
+=========================== ======== ====== ====== ===============================
+16 x 16 products, 8         chan     13,840 11,608 Booth tree of kit full adders
+boxcar sums with mix, 8     chan     4,586  2,190  one adder row per boxcar
+sine tables, 2              chan     1,354  1,368  none
+sine, cosine and quadrant   chan     442    446    none
+oscillator phases           chan     638    638    none
+complex products, 2 x 2     corr     8,036  5,119  two-term trees, Booth negation
+live word select            corr     2,364  2,389  none (full word needed)
+accumulators, 8 x 40 bits   corr     1,763  2,124  none
+18 x 18 products            merge    5,036  2,213  one product for I and Q
+step sums and update        merge    3,391  1,469  one update path, g ring
+ring read data and operands merge    3,679  2,992  one frozen word select
+response sums and r         merge    1,140  1,118  one adder for I and Q
+shadow taps and DC          merge    832    819    none
+=========================== ======== ====== ====== ===============================
+
+The groups are those of ``build/iqmc/reports/synth_groups.txt``, matched as
+in r23, with each product's tree, full-adder cells and half adders added to
+its registers.
+
+Where the units stay above their aims
+=====================================
+
+The channelizer must form eight 16 x 16 products in every clk_half cycle,
+four per stream, since a sample of each stream arrives in each cycle and
+both its down and up mixes need all four real products. Together with the
+two octant sine tables (129 entries of 30 bits each, one per stream, since
+the two streams run at different phases) they hold about 13,000 of its 16,649
+cells. The correlator's read-modify-write must present all 256 bits of a
+live word, and its eight 40-bit sums are the accumulators that the interface
+specification fixes. The merge's ring read path selects a 32-bit word of
+1,024 frozen bits and the register map's words.
+
+Checks
+======
+
+- Locked bench, coverage and mutants on the freeze RTL, ``signoff run
+  signoff/iqmc.toml --only lock,design,bench,coverage,mutants``: PASS (lock
+  3 of 3, design 14 of 14, bench 16 of 16, coverage 99.2% of lines and
+  98.5% of branches by the locked bench alone, mutants 27 of 30 and 18 of
+  20 in control logic by the locked bench alone).
+- ``make check-products``: PASS, the three product shapes against exact
+  arithmetic (44 million pairs for 16 x 16, 10 million for each other
+  shape, every corner). A copy with one constant bit dropped failed on the
+  first vector.
+- ``make check-fourstate``: PASS on the freeze RTL.
+
+Survivors of the new RTL: mutant 26 inverts the reset term of a live SRAM's
+gate (``ce | ~rst``), which only clocks the macro in more cycles, and mutant
+20 inverts the test enable of the merge's gate, which only opens it in
+functional mode. Neither changes a port in a zero-delay simulation, so no
+bench can see them. Mutant 23 clocks a capture SRAM on the inverted clock
+and survives in the same way.

@@ -18,9 +18,17 @@ The picture is the final layout of run r22, release 1.2 (built at commit
 hatched, pins by interface along the edges. The routed wire picture of the
 same layout is `runs/routed.png`.
 
+Release 1.2 is the signed-off release, built from commit 71333e4. The main
+branch now holds the first part of release 2.0, which recovers area and
+power in the estimator with the function at every port unchanged: a new RTL
+freeze, the outline derived again and the placed design (section "Release
+2.0" below). Release 1.2 is rebuilt by `make signoff` in a checkout of
+71333e4.
+
 ## Targets and results
 
-The RTL is frozen at commit 50ed830. The figures below come from run r22
+The figures below are those of release 1.2, whose RTL was frozen at commit
+50ed830. They come from run r22
 (record `runs/r22_clean_signoff.rst`, release notes `doc/release.rst`): one
 uninterrupted `make signoff RECORD=1` at commit 71333e4 in a new clone with
 no `build/` built every stage and the views, ran `signoff run
@@ -69,6 +77,51 @@ check on the final layout passes, every bad input of the own checks but one
 fails on its own finding (see Open), and `signoff/pending` holds no row.
 The commits after 71333e4 change only documents and `runs/`.
 
+## Release 2.0, first part
+
+The RTL of release 2.0 is frozen at commit efbfb12. Its estimator builds
+every product on a Booth tree of the kit's full adders, shares one product
+and one update path between I and Q in the merge, serves the merge and the
+ring from one frozen word select, and gates the clocks of the ten clk_qtr
+SRAMs and of the merge's arithmetic registers (unit partition, section 6).
+The change and its review are in `doc/design_review.rst`, sections 5 and 6.
+The outline is 199.2 um by 278.88 um, an L of 44,442 um2, derived from the
+freeze's placed cell area (design specification, section 4.1).
+
+| Figure | Release 1.2 | Release 2.0 | Run, commit |
+|---|---|---|---|
+| Cells after flat synthesis | 65,528 | 50,546 | r25, efbfb12 |
+| Channelizer, correlator, merge (hierarchical count; aims 13,500, 9,000, 9,000) | 21,257, 12,658, 15,016 | 16,649, 10,132, 9,461 | r23, r25, efbfb12 |
+| The same, flat, by the registers each cell feeds | 19,636, 10,797, 14,286 | 15,424, 5,762, 8,524 | r25, efbfb12 |
+| Outline | 208 x 291.2 um, 60,570 um2 | 199.2 x 278.88 um, 55,553 um2 | r26 |
+| Utilization over the L, placed | 51.9% | 52.5% | r26 |
+| Placed setup at SS, worst of clk_core, clk_half, clk_qtr | +37.3, +258.2, +422.4 ps | +102.5, +190.4, +466.0 ps | r26 |
+| Live SRAM buses at global placement | 95,069 um, 377 uW | 60,502 um, 331 uW | r26 (estimate) |
+| Locked bench, coverage, mutants on the RTL | pass | pass: 99.2% lines, 98.5% branches, 27 of 30 and 18 of 20 mutants | r25, efbfb12 |
+| Workload power at TT | 84.8 mW (r24 splits it) | not yet measured | r24 |
+
+Closed in this part: the cell count per register group of release 1.2 (r23),
+its power split (r24), the specification change and its review, the RTL and
+its second bench (`tb/iqmc_gating_tb.sv`, in CI through sign-off's coverage
+and mutants), the four-state run after shift (`make check-fourstate-shift`,
+in CI), the product unit test (`make check-products`), the freeze (r25), the
+outline, the floorplan and the placement (r26).
+
+Open in this part:
+
+- The three units stay above their aims in the hierarchical count (by
+  3,149, 1,132 and 461 cells), which keeps each kit full adder and half
+  adder as a module of its own; flat, the correlator and the merge are below
+  their aims and the block 3% above 49,000 (r25).
+- The correlator's accumulators are placed at the foot of the west column,
+  not beside its middle; only its live word select moved into the channels
+  (r26).
+- Mutant survivors of the new RTL change only when an SRAM or the merge's
+  registers are clocked (r25), so no port shows them.
+- Clock trees, routing, sign-off and the release of 2.0 are the second part;
+  the clock-tree stage still expects every SRAM clock pin on a domain's root
+  net, and the SRAM gates now stand between them.
+
 ## Release 1.2
 
 Release 1.2 is the r22 build of commit 71333e4, made and signed off there
@@ -82,7 +135,7 @@ respin of the flow on the RTL, outline and floorplan of release 1.1, which
 it replaces. What it contains, its figures against every target and what
 was not run or checked are in `doc/release.rst`.
 
-## Status
+## Status of release 1.2
 
 Closed:
 
@@ -92,9 +145,10 @@ Closed:
   table.
 - Bit-exact reference model (`model/`) with its self-tests, and the bench
   cases it generates (`tests/cases/`).
-- RTL of every unit and all 18 SRAM wrappers and models, frozen at commit
-  50ed830. From then on, a change to `rtl/` needs a reason from a report, a
-  review or a failing test; none was made.
+- RTL of every unit and all 18 SRAM wrappers and models, frozen for release
+  1.2 at commit 50ed830. A later change to `rtl/` needs a reason from a
+  report, a review or a failing test; the release 2.0 freeze (efbfb12)
+  changes the estimator with such reasons (r25).
 - Self-checking testbench (`tb/`), eleven runs, all passing on the RTL and on
   the synthesized and final netlists; mutants and coverage run in CI.
 - Outline of 208 um by 291.2 um, 53.2% over the L on the final layout,
@@ -198,7 +252,7 @@ the design off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff run signoff/iqmc.toml --only lock,design,bench,coverage,mutants`, the four-state run, the flow through global placement with its checks, `signoff run --early` on the placed database, `scripts/check_placed.tcl`, and the placed-design check's bad inputs |
+| `make ci` | the test command: `signoff run signoff/iqmc.toml --only lock,design,bench,coverage,mutants`, the four-state runs from reset and after shift, the flow through global placement with its checks, `signoff run --early` on the placed database, `scripts/check_placed.tcl`, and the placed-design check's bad inputs |
 | `make model` | reference model self-tests and regeneration of `tests/cases/` |
 | `make bench`, `make function` | sign-off of the bench on the RTL; with coverage and mutants as CI runs them |
 | `make place` | synthesis and the project's stages through detailed placement into `build/iqmc/` |
@@ -207,6 +261,8 @@ the design off.
 | `make views-commit` | copies the built LEF, pin order, Liberty models (max and min) and SDC into `views/` |
 | `make signoff` | rebuilds what is missing through GDS and the views, then runs `signoff run signoff/iqmc.toml`, the own checks on the final layout (`make final-checks`) and the worst-path report (`make worst-paths`); `RECORD=1` renews `runs/signoff.csv` |
 | `make checks`, `make check-cases`, `make check-placed-cases` | the own checks alone, and their bad inputs, each of which must fail |
+| `make check-products` | the product module against exact arithmetic in its three shapes (about 7 minutes) |
+| `make synth-units` | the hierarchical synthesis, its count per unit and the estimator's count per register group |
 
 `build/` holds every result and is rebuilt from the committed files.
 
@@ -216,7 +272,7 @@ the design off.
 |---|---|
 | `doc/` | specification, interface, units, integration notes, review table |
 | `rtl/` | RTL; `rtl/cells/` kit-cell wrappers, `rtl/mem/` SRAM wrappers, `rtl/models/` SRAM simulation models |
-| `tb/` | top-level testbench |
+| `tb/` | top-level testbench, the second bench of the estimator change, the four-state benches and the product unit test |
 | `model/` | bit-exact reference model and case generator |
 | `constraints/` | SDC per mode |
 | `flow/` | ORFS synthesis settings, the project's Tcl stages, pin order |
