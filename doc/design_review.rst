@@ -132,8 +132,9 @@ S2  The merge took the fields of a frozen   A word read for the merge is      ``
 S3  A gate opened only by pass state stayed Every new gate's functional       ``test=reset_pass``: core resets at
     closed through a core reset in mid-pass enable includes its domain's      the minimum length inside passes and
     or after scan shift, and the next merge synchronized reset.               the merge, then a full estimate
-    loaded stale taps. Serious.                                               against the model; the four-state run
-                                                                              after shift (``make
+    loaded stale taps. Serious.                                               against the model, seen to fail when
+                                                                              the merge gate loses merge_start; the
+                                                                              four-state run after shift (``make
                                                                               check-fourstate-shift``)
 S4  The decimated strobe was given as every The strobe is a toggle on the     locked bench estimates against the
     4 clk_half cycles, not 8, and a         same clk_half edge as the data,   model
@@ -194,9 +195,9 @@ T5  A gate on a macro clock adds its delay  The SRAM gates stand at the root  cl
     moves hold at the macro inputs.         tree builder balances each gated
     Serious.                                macro tree with the register tree
                                             of its domain.
-T6  The listed tests cannot fail when a     No gated merge register is        the second bench's runs and their
-    gate loses its ring term, a sweep       reachable by the ring, so no gate mutants
-    cannot land a read in every cycle, and  takes a ring term. The sweeps
+T6  The listed tests cannot fail when a     No gated merge register is        the second bench's mutants (r25); the
+    gate loses its ring term, a sweep       reachable by the ring, so no gate gate without its reset term survives,
+    cannot land a read in every cycle, and  takes a ring term. The sweeps     as it changes no port
     no test resets in mid-merge. Minor.     move the request one clk_qtr
                                             cycle at a time, and a reset also
                                             falls in the merge. One core
@@ -205,9 +206,10 @@ T6  The listed tests cannot fail when a     No gated merge register is        th
 T7  An I/Q shared update writes the two     No fault. The update writes g(k), ``test=ring_merge``; locked bench
     halves of a tap on alternate cycles, so and the shadow taps change only   estimates
     a ring read sees a torn pair. Minor.    at the commit, all at once.
-T8  The merge grows by up to 1,536 clk_qtr  The bound in the interface        ``test=ring_merge``, which measures
-    cycles with no margin against its       specification, section 4.1, gives the merge phase
-    bound. Minor.                           the new entry length.
+T8  The merge grows by up to 1,536 clk_qtr  The bound in the interface        phase lengths of the bench cases
+    cycles with no margin against its       specification, section 4.1, gives against the bound (r25)
+    bound. Minor.                           the new entry length, with margin
+                                            for the update.
 T9  The aims give 51,313 cells              Counted by module, before and     count per unit of the freeze's
     hierarchical, not 49,000 flat, and a    after, with the flat count from a synthesis
     shared cell is counted twice. Minor.    flat synthesis. The flat count is

@@ -109,6 +109,57 @@ Checks
   first vector.
 - ``make check-fourstate``: PASS on the freeze RTL.
 
+Second bench
+============
+
+The second bench (``tb/iqmc_gating_tb.sv``) and the four-state run after
+shift pass on the freeze RTL. Each run was then seen to fail on a mutant of
+the rule it covers, made as a patch on a copy of this RTL. The following
+table gives the mutants and the runs that failed (F) or passed (.) on them.
+Runs of the locked bench are counted together.
+
+========================================== ========= ========== ========== ====== ==========
+Mutant                                     ring_pass ring_merge reset_pass locked four-state
+========================================== ========= ========== ========== ====== ==========
+frozen SRAM gate opened on writes only     F         F          F          F      F
+response and basis gates on writes only    F         F          F          F      F
+live SRAM gate opened on writes only       F         F          F          F      F
+merge gate without merge_start, assertion  F         .          F          .      F
+removed
+merge gate without the reset term          .         .          .          .      .
+merge fields from the shared word and a    .         F          .          .      .
+refused ring read reaching the macro
+frozen word select set by the merge only   F         F          .          F      .
+========================================== ========= ========== ========== ====== ==========
+
+So ``test=ring_pass`` fails on a ring read of the wrong frozen word in a pass
+(rule S1), ``test=ring_merge`` alone fails when a ring read replaces the
+merge's word (rule S2), and ``test=reset_pass`` fails when a core reset in
+the merge leaves the projection sums uncleared behind the closed gate (rule
+S3). The locked bench misses the last two. With the RTL's assertion on gated
+writes left in, the mutant without merge_start fails every run.
+
+The merge gate without its reset term survives every run: its registers
+hold no reset value and are cleared at merge_start, so no port shows the
+difference. A refused ring read that still reaches the macro, or unregistered
+merge fields, each alone, also survive, since nothing else reads the macro
+in between. These are listed as weaknesses.
+
+The lengths of the passes, freeze and merge phases of the bench cases,
+counted on the internal phase register by a probe outside the repository,
+lie within the bounds of the interface specification, section 4.1. The
+closest is a one-word freeze of 9 cycles against 10. The following table
+gives them in clk_qtr cycles.
+
+================== ==================== ============= =============
+Case               Pass, measured/bound Freeze        Merge
+================== ==================== ============= =============
+estimate_start_t3  277 / 300 (L 63)     9 / 10        32 / 62
+closed_loop        528 / 552 (L 0)      9 / 10        22 / 46
+estimate_full_t3   529 / 552 (L 0)      12 / 20       92 / 158
+estimate_short_t3  289 / 312 (L 60)     15 / 24       132 / 222
+================== ==================== ============= =============
+
 Survivors of the new RTL: mutant 26 inverts the reset term of a live SRAM's
 gate (``ce | ~rst``), which only clocks the macro in more cycles, and mutant
 20 inverts the test enable of the merge's gate, which only opens it in

@@ -117,7 +117,11 @@ Open in this part:
   not beside its middle; only its live word select moved into the channels
   (r26).
 - Mutant survivors of the new RTL change only when an SRAM or the merge's
-  registers are clocked (r25), so no port shows them.
+  registers are clocked (r25), so no port shows them. Of the second bench's
+  own mutants, the merge gate without its reset term survives every run,
+  and a refused ring read reaching the frozen macro, or unregistered merge
+  fields, each alone, survive too; the locked bench alone misses the merge
+  gate's merge_start term once the RTL's assertion is taken out (r25).
 - Clock trees, routing, sign-off and the release of 2.0 are the second part;
   the clock-tree stage still expects every SRAM clock pin on a domain's root
   net, and the SRAM gates now stand between them.
