@@ -56,17 +56,34 @@ set sram_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 set pin_master  [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
 set sram_roots  {}
 set index       0
-foreach root_name [dict keys $sram_groups] {
-    if {![regexp {^clk_(\w+)_tree$} $root_name -> domain]} {
-        error "SRAM clock pins hang on $root_name, not on a domain's root net"
-    }
+foreach root_name [lsort [dict keys $sram_groups]] {
     set root_net [$block findNet $root_name]
-    lassign [[[$root_net getFirstOutput] getInst] getLocation] x y
-    set buffer [odb::dbInst_create $block $sram_master sram_${domain}_root_buffer]
-    set net    [odb::dbNet_create $block sram_${domain}_clock]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $root_net
-    [$buffer findITerm Y] connect $net
+    set driver   [[$root_net getFirstOutput] getInst]
+
+    # A gated SRAM clock already has its root, the gate beside the domain's
+    # root, so its pins get their buffers and the gate takes the delay
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+        set source [[[$driver findITerm CLK] getNet] getName]
+        if {![regexp {^clk_(\w+)_tree$} $source -> domain]} {
+            error "SRAM gate [$driver getName] is clocked by $source, not by a domain's root net"
+        }
+        set buffer $driver
+        set input  CLK
+        set net    $root_net
+    } else {
+        if {![regexp {^clk_(\w+)_tree$} $root_name -> domain]} {
+            error "SRAM clock pins hang on $root_name, not on a domain's root net or a gate"
+        }
+        lassign [[[$root_net getFirstOutput] getInst] getLocation] x y
+        set buffer [odb::dbInst_create $block $sram_master sram_${domain}_root_buffer]
+        set input  A
+        set net    [odb::dbNet_create $block sram_${domain}_clock]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $root_net
+        [$buffer findITerm Y] connect $net
+        $buffer setLocation $x [expr {$y + [ord::microns_to_dbu 2.7]}]
+        $buffer setPlacementStatus PLACED
+    }
     foreach iterm [dict get $sram_groups $root_name] {
         set macro [[$iterm getInst] getBBox]
         lassign [$iterm getAvgXY] -> pin_x pin_y
@@ -83,10 +100,8 @@ foreach root_name [dict keys $sram_groups] {
         $pin_buffer setPlacementStatus PLACED
         incr index
     }
-    $buffer setLocation $x [expr {$y + [ord::microns_to_dbu 2.7]}]
-    $buffer setPlacementStatus PLACED
     set pins [lmap iterm [dict get $sram_groups $root_name] {expr {"[[$iterm getInst] getName]/clk"}}]
-    lappend sram_roots [list $domain $buffer $pins]
+    lappend sram_roots [list $domain $buffer $input $pins]
 }
 global_connect
 detailed_placement
@@ -262,21 +277,23 @@ proc mean_arrival {pins} {
 
 # Each SRAM tree is delayed at its root, one buffer at a time, until its mean
 # arrival is within 15 ps of its domain's registers
+set delay_count 0
 foreach root $sram_roots {
-    lassign $root domain buffer pins
+    lassign $root domain buffer input_pin pins
     set sram_pins [get_pins $pins]
     set register_pins [lmap pin [all_registers -clock_pins -clock [get_clocks clk_$domain]] {
         expr {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]] ? [continue] : $pin}}]
     for {set added 0} {$added < 12} {incr added} {
         set register_mean [mean_arrival $register_pins]
         set sram_mean     [mean_arrival $sram_pins]
-        puts [format "sram tree %s: mean arrival %.1f ps against %.1f ps at the registers" \
-            $domain $sram_mean $register_mean]
+        puts [format "sram tree %s %s: mean arrival %.1f ps against %.1f ps at the registers" \
+            $domain [$buffer getName] $sram_mean $register_mean]
         if {$sram_mean >= $register_mean - 15.0} break
-        set delay [odb::dbInst_create $block $sram_master sram_${domain}_delay_$added]
-        set net   [odb::dbNet_create $block sram_${domain}_delay_net_$added]
+        set delay [odb::dbInst_create $block $sram_master sram_${domain}_delay_$delay_count]
+        set net   [odb::dbNet_create $block sram_${domain}_delay_net_$delay_count]
+        incr delay_count
         $net setSigType CLOCK
-        set input [$buffer findITerm A]
+        set input [$buffer findITerm $input_pin]
         set source [$input getNet]
         $input disconnect
         [$delay findITerm A] connect $source

@@ -119,6 +119,33 @@ A trial global route of the placed database (``scripts/place_congestion.tcl``,
 the flow's layers and adjustment, no clock tree) gives the congestion
 figures below.
 
+Clock trees, a first look
+=========================
+
+The clock-tree stage grouped the SRAM clock pins by their net and required
+that net to be a domain's root, so it stopped on the gated SRAM clocks. It
+now takes each SRAM gate, which stands at the clock root with the other
+gates, as the root of its macro's tree, gives the macro's clock pin its
+buffer, and delays the gate's clock input, one buffer at a time, until the
+macro's arrival is within 15 ps of its domain's registers. ``9_cts`` then
+ran on this placement (172 s). Its estimates, with placement parasitics,
+against release 1.2's at the same stage:
+
+.. code-block:: text
+
+   clock   sinks  min_ps  max_ps  skew_ps    r22: min_ps  max_ps  skew_ps
+   clk_core 1809  271.1   305.0   33.8            277.8   323.8   45.9
+   clk_half  948  357.7   418.5   60.8            363.0   404.4   41.5
+   clk_qtr  1719  462.0   495.9   33.9            395.8   435.8   40.0
+
+   sram tree qtr u_gate_corr_live_2.u_gate.u_icg: mean arrival 492.1 ps against 481.0 ps at the registers
+
+The clk_qtr tree now reaches its sinks about 60 ps later than release 1.2's
+did at this stage. Release 1.2's routed layout read 338 ps at clk_qtr sinks
+(limit 420 ps), 100 ps under its estimate here, so the margin is smaller but
+not gone. This is a risk for the second part; the rest of the flow was not
+run.
+
 Checks
 ======
 

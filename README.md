@@ -122,9 +122,11 @@ Open in this part:
   and a refused ring read reaching the frozen macro, or unregistered merge
   fields, each alone, survive too; the locked bench alone misses the merge
   gate's merge_start term once the RTL's assertion is taken out (r25).
-- Clock trees, routing, sign-off and the release of 2.0 are the second part;
-  the clock-tree stage still expects every SRAM clock pin on a domain's root
-  net, and the SRAM gates now stand between them.
+- Clock trees, routing, sign-off and the release of 2.0 are the second part.
+  The clock-tree stage now takes each SRAM gate as its macro's tree root and
+  ran once on the r26 placement: its estimate puts clk_qtr sinks at 462 to
+  496 ps, about 60 ps later than release 1.2 at the same stage, against the
+  420 ps limit on the routed layout (release 1.2 routed read 338 ps).
 
 ## Release 1.2
 
