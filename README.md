@@ -59,10 +59,10 @@ checks ran on the same layout (`make final-checks`).
 | DRC, routing, LVS | clean | DRC clean (stock-block classes only), 0 router markers, no short | r22 sign-off |
 | Final netlist against the RTL | proved | every register, output and macro input proved equal, none left to random cycles | r22 sign-off |
 | SLVT share | at most 28% of cells | 12.4% | r22, `scripts/slvt_share.tcl` |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | r22 sign-off, CI |
-| Line and branch coverage | 90% | 99.8%, 99.2% | r22 sign-off, CI |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | r22 sign-off |
+| Line and branch coverage | 90% | 99.8%, 99.2% | r22 sign-off |
 | Scan | 16 chains, no domain mixed | 16 chains of 4,604 flops flush on the final netlist | r22, `scripts/scan_shift_sim.tcl` |
-| Four-state run | no unknown control output after reset | none unknown | r22, `make check-fourstate`, CI |
+| Four-state run | no unknown control output after reset | none unknown | r22, `make check-fourstate` |
 | Notch | no cell, wire or strap of the block | none | r22, `scripts/notch.tcl` |
 | Register clock pins on a branch net | none (clock-tree stage) | none of 159 branch nets | r22, `scripts/clock_branches.tcl` |
 | Liberty models against the block | within 3 ps | 1.77 ps (clock to output of `ring_out_valid` at SS, in both the max and the min model, at the SDC's 5 fF); every input arc within 0.01 ps | r22, `scripts/liberty_check.tcl` |
@@ -75,7 +75,8 @@ figures of `runs/signoff.csv`. The release run on the same build,
 checks passed, with the 16 recorded figures compared within 2%). Every own
 check on the final layout passes, every bad input of the own checks but one
 fails on its own finding (see Open), and `signoff/pending` holds no row.
-The commits after 71333e4 change only documents and `runs/`.
+The commits from 71333e4 to d177982 change only documents and `runs/`; the
+later ones hold release 2.0.
 
 ## Release 2.0, first part
 
@@ -93,11 +94,11 @@ freeze's placed cell area (design specification, section 4.1).
 | Cells after flat synthesis | 65,528 | 50,546 | r25, efbfb12 |
 | Channelizer, correlator, merge (hierarchical count; aims 13,500, 9,000, 9,000) | 21,257, 12,658, 15,016 | 16,649, 10,132, 9,461 | r23, r25, efbfb12 |
 | The same, flat, by the registers each cell feeds | 19,636, 10,797, 14,286 | 15,424, 5,762, 8,524 | r25, efbfb12 |
-| Outline | 208 x 291.2 um, 60,570 um2 | 199.2 x 278.88 um, 55,553 um2 | r26 |
-| Utilization over the L, placed | 51.9% | 52.5% | r26 |
-| Placed setup at SS, worst of clk_core, clk_half, clk_qtr | +37.3, +258.2, +422.4 ps | +102.5, +190.4, +466.0 ps | r26 |
-| Live SRAM buses at global placement | 95,069 um, 377 uW | 60,502 um, 331 uW | r26 (estimate) |
-| Locked bench, coverage, mutants on the RTL | pass | pass: 99.2% lines, 98.5% branches, 27 of 30 and 18 of 20 mutants | r25, efbfb12 |
+| Outline | 208 x 291.2 um, 60,570 um2 | 199.2 x 278.88 um, 55,553 um2 | r26, 9a8fc98 |
+| Utilization over the L, placed | 51.9% | 52.5% | r26, 9a8fc98 |
+| Placed setup at SS, worst of clk_core, clk_half, clk_qtr | +37.3, +258.2, +422.4 ps | +102.5, +190.4, +466.0 ps | r26, 9a8fc98 |
+| Live SRAM buses at global placement | 95,069 um, 377 uW | 60,502 um, 331 uW | r26, 9a8fc98 (estimate) |
+| Locked bench, coverage, mutants on the RTL | pass | pass: 99.2% lines, 98.5% branches, 27 of 30 and 18 of 20 mutants | r25, efbfb12; CI |
 | Workload power at TT | 84.8 mW (r24 splits it) | not yet measured | r24 |
 
 Closed in this part: the cell count per register group of release 1.2 (r23),
