@@ -116,8 +116,26 @@ Congestion
 ==========
 
 A trial global route of the placed database (``scripts/place_congestion.tcl``,
-the flow's layers and adjustment, no clock tree) gives the congestion
-figures below.
+the flow's layers and adjustment, no clock tree, 4 threads, 8 min 52 s of
+routing) ended with no overflow on any layer, after 18 of its 50 extra
+iterations. The open channels therefore leave the routing room that the
+live and frozen macros' pins need at this stage:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              754823        192982           25.57%             0 /  0 /  0
+   M3              968890        354020           36.54%             0 /  0 /  0
+   M4              742011         84425           11.38%             0 /  0 /  0
+   M5              888098        218844           24.64%             0 /  0 /  0
+   M6              721395         71931            9.97%             0 /  0 /  0
+   M7              771144         86644           11.24%             0 /  0 /  0
+   Total          4846361       1008846           20.82%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 690310 um
+
+Release 1.2's flow route, with its clock trees, needed nine extra
+iterations. The clock trees, hold buffers and the repair after the route
+still add to this demand in the second part.
 
 Clock trees, a first look
 =========================

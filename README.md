@@ -98,6 +98,7 @@ freeze's placed cell area (design specification, section 4.1).
 | Utilization over the L, placed | 51.9% | 52.5% | r26, 9a8fc98 |
 | Placed setup at SS, worst of clk_core, clk_half, clk_qtr | +37.3, +258.2, +422.4 ps | +102.5, +190.4, +466.0 ps | r26, 9a8fc98 |
 | Live SRAM buses at global placement | 95,069 um, 377 uW | 60,502 um, 331 uW | r26, 9a8fc98 (estimate) |
+| Trial global route of the placement, no clock tree | not run | no overflow, 690,310 um | r26, 9a8fc98 |
 | Locked bench, coverage, mutants on the RTL | pass | pass: 99.2% lines, 98.5% branches, 27 of 30 and 18 of 20 mutants | r25, efbfb12; CI |
 | Workload power at TT | 84.8 mW (r24 splits it) | not yet measured | r24 |
 
