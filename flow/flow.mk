@@ -21,12 +21,13 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        NUM_CORES=$(IQMC_THREADS) IQMC_RTL="$(abspath $(IQMC_RTL))" \
        DONT_USE_CELLS="$(IQMC_DONT_USE)"
 
-.PHONY: synth synth-units floorplan place ci-flow flow-reports check-placed-cases FORCE
+.PHONY: synth synth-units synth-units-keep floorplan place ci-flow flow-reports check-placed-cases FORCE
 
 synth:       $(IQMC_BUILD)/1_synth.v
 floorplan:   $(IQMC_BUILD)/4_scan.odb
 place:       $(IQMC_BUILD)/8_detail_place.odb $(IQMC_BUILD)/8_detail_place.png
 synth-units: $(IQMC_BUILD)/reports/synth_units.txt
+synth-units-keep: $(IQMC_BUILD)/reports/synth_units_keep.txt
 
 # ------------------------------------------------------------------------------
 # Content stamps
@@ -81,6 +82,17 @@ $(IQMC_BUILD)/reports/synth_units.txt: $(IQMC_BUILD)/1_synth.hash
 	$(PYTHON) scripts/cell_groups.py $(IQMC_ORFS)/units/1_2_yosys.v $(FLOW_HOME)/platforms/asap7/lib/NLDM \
 	    $$(awk '/^iqmc_(channelizer|correlator|merge)/{print $$1}' $@) \
 	    > $(IQMC_BUILD)/reports/synth_groups.txt
+
+# The same with modules under 100 gate equivalents flattened into their parents,
+# so that the kit full adders and half adders count inside their products
+$(IQMC_BUILD)/reports/synth_units_keep.txt: $(IQMC_BUILD)/1_synth.hash
+	@rm -rf $(IQMC_BUILD)/orfs/*/asap7/iqmc/units_keep
+	@mkdir -p $(IQMC_BUILD)/logs $(IQMC_BUILD)/reports
+	$(ORFS) FLOW_VARIANT=units_keep SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=100 \
+	    $(abspath $(IQMC_ORFS))/units_keep/1_2_yosys.v > $(IQMC_BUILD)/logs/1_synth_units_keep.log 2>&1
+	awk '/^=== /{module=$$2} /^ +[0-9]+ +[0-9.E+]+ +cells$$/{print module, $$1}' \
+	    $(IQMC_BUILD)/orfs/reports/asap7/iqmc/units_keep/synth_stat.txt > $@
+	@cat $@
 
 # ------------------------------------------------------------------------------
 # Floorplan, grid and scan swap

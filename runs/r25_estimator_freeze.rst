@@ -54,6 +54,24 @@ and 461 cells, and the block comes to 56,000 against about 51,000. Flat,
 the correlator and the merge lie below their aims, and the block 3% above
 the 49,000 that the aims give.
 
+A second hierarchical synthesis of both releases (``make synth-units-keep``,
+and the same settings on commit 71333e4 for release 1.2) kept only modules
+above 100 gate equivalents (``SYNTH_MINIMUM_KEEP_SIZE`` =
+100, the rest flattened into their parents), which leaves every unit, product and sine table a
+module of its own. The following table gives it.
+
+=================== ============ ============ ======
+Unit                Release 1.2  Release 2.0  Aim
+=================== ============ ============ ======
+iqmc_channelizer    21,281       15,133       13,500
+iqmc_correlator     12,658       9,640        9,000
+iqmc_merge          15,023       9,331        9,000
+Total               68,228       53,401       51,000
+=================== ============ ============ ======
+
+In this count the three units stay above their aims by 1,633, 640 and 331
+cells.
+
 Count per sub-block
 ===================
 

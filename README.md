@@ -113,8 +113,11 @@ Open in this part:
 
 - The three units stay above their aims in the hierarchical count (by
   3,149, 1,132 and 461 cells), which keeps each kit full adder and half
-  adder as a module of its own; flat, the correlator and the merge are below
-  their aims and the block 3% above 49,000 (r25).
+  adder as a module of its own, and by 1,633, 640 and 331 cells when only
+  modules above 100 gate equivalents are kept (`make synth-units-keep`);
+  flat, the correlator and the merge are below their aims and the block 3%
+  above 49,000 (r25). The channelizer's eight products and two sine tables
+  alone hold about 13,000 cells.
 - The correlator's accumulators are placed at the foot of the west column,
   not beside its middle; only its live word select moved into the channels
   (r26).
