@@ -265,10 +265,12 @@ muxes, a strong buffer after each mux, the scan clock's port buffer and every
 clock gate are fixed beside the clk_core pin, so every tree starts at the
 root. The core tree covers the south band, the core side of the gearbox and
 tap control, and the divided trees cover the foot and the west column. The
-SRAMs of each domain hang on a buffer of their own at the domain's root, with
-a buffer beside each clock pin, and the tree builder balances that tree
-against the register and gated trees of the domain. The tree buffers are
-SLVT. The divider flops are left out of the clk_core skew figure.
+capture SRAMs hang on a buffer of their own at the clk_half root, and each
+clk_qtr SRAM on its own clock gate, which stands at the root with the other
+gates. Each SRAM clock pin has a buffer beside it, and the tree builder
+balances these trees against the register and gated trees of the domain.
+The tree buffers are SLVT. The divider flops are left out of the clk_core
+skew figure.
 
 6 Test
 ======
