@@ -109,8 +109,21 @@ buses shorten by two thirds. The write bus (256 bits, each to all four
 macros) cannot be shorter than the column's span of about 200 um per bit.
 The correlator's accumulators stay at the foot of the column, next to the
 channelizer that feeds them (named registers' centre at x 46.7, y 80.8 um,
-against y 66 in r22), since the placer is not fenced. Fences are not used,
-since a placement region is not dependable in this global placer.
+against y 66 in r22), since the placer is not fenced. A trial held the correlator's 1,030 named
+cells to a region in the channel beside live macros 1 and 2 (a database
+region and group, 14 um by 100 um, set before global placement). The
+global placer took the region, and then stopped on divergence twice, with
+its default phi coefficient and with ``-max_phi_coef 1.03``:
+
+.. code-block:: text
+
+   [INFO GPL-0032] ---- Initialize Region: correlator
+   [INFO GPL-0015] Region area:                  1396.017 um^2
+   [ERROR GPL-0307] RePlAce divergence detected: Current overflow is low and
+   increasing relative to minimum,and the HPWL has significantly worsened.
+
+The flow therefore keeps no region, and the accumulators' place is listed as
+open. A region set without a group was ignored by both placers.
 
 Congestion
 ==========

@@ -119,8 +119,9 @@ Open in this part:
   above 49,000 (r25). The channelizer's eight products and two sine tables
   alone hold about 13,000 cells.
 - The correlator's accumulators are placed at the foot of the west column,
-  not beside its middle; only its live word select moved into the channels
-  (r26).
+  not beside its middle; only its live word select moved into the channels.
+  A placement region for them made the global placer diverge (GPL-0307)
+  twice (r26).
 - Mutant survivors of the new RTL change only when an SRAM or the merge's
   registers are clocked (r25), so no port shows them. Of the second bench's
   own mutants, the merge gate without its reset term survives every run,
