@@ -41,5 +41,5 @@ r22 make signoff, release 1.2   sign-off       +24.4    0        +6.2 0        0
 r23 cells per register group    synthesis      n/a      n/a      n/a  n/a      n/a 68,739 hierarchical
 r24 power split, release 1.2    r22 sign-off   n/a      n/a      n/a  n/a      n/a 71,324 + 18 SRAM
 r25 release 2.0 RTL freeze      synthesis      n/a      n/a      n/a  n/a      n/a 50,546 + 18 SRAM
-r26 release 2.0 placement       detailed place +102.5   0        n/a  see r26  n/a 53,315 + 18 SRAM
+r26 release 2.0 placement       detailed place +102.5   0        n/a  0        n/a 53,315 + 18 SRAM
 === =========================== ============== ======== ======== ==== ======== === ======================
