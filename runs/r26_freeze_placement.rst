@@ -27,7 +27,7 @@ A trial placement of an earlier state of the RTL on a provisional outline of
 198 um by 277.2 um gave 1.14 times the synthesized cell area when placed and
 fixed the outline's derivation (design specification, section 4.1). The
 same trial with the channels blocked and with the two middle channels open
-gave the bus lengths in the last section.
+gave the bus lengths of the section on the live SRAM buses.
 
 Results
 =======
@@ -52,8 +52,7 @@ Failing endpoints               0                 0
 
 Setup is taken with ideal clocks and placement parasitics, with the flow's
 constraints (5% OCV and the uncertainty of each clock). Every clock has a
-slack above zero, so the step's bar (within 5% of each period) is met with
-margin. The worst paths are these (``build/iqmc/reports/8_detail_place.*``):
+slack above zero, so placed setup lies well within 5% of each period. The worst paths are these (``build/iqmc/reports/8_detail_place.*``):
 
 .. code-block:: text
 
