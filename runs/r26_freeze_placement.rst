@@ -149,8 +149,8 @@ Release 1.2's flow route, with its clock trees, needed nine extra
 iterations. The clock trees, hold buffers and the repair after the route
 still add to this demand in the second part.
 
-Clock trees, a first look
-=========================
+Clock trees and global route, a first look
+==========================================
 
 The clock-tree stage grouped the SRAM clock pins by their net and required
 that net to be a domain's root, so it stopped on the gated SRAM clocks. It
@@ -173,8 +173,30 @@ against release 1.2's at the same stage:
 The clk_qtr tree now reaches its sinks about 60 ps later than release 1.2's
 did at this stage. Release 1.2's routed layout read 338 ps at clk_qtr sinks
 (limit 420 ps), 100 ps under its estimate here, so the margin is smaller but
-not gone. This is a risk for the second part; the rest of the flow was not
-run.
+not gone.
+
+The hold stages and the flow's global route then ran on the same build. The
+hold repair at FF inserted 2,922 buffers in func and 869 in shift (release
+1.2: 2,325 and 470). The global route, with the clock trees and those
+buffers, stopped after its 50 extra iterations with 59 overflows left
+(GRT-0116), 22.9% usage and 756,685 um of wire:
+
+.. code-block:: text
+
+   M3              968890        370857           38.28%             0 /  1 /  3
+   M4              742011        112141           15.11%             1 /  0 / 22
+   M5              888098        252902           28.48%             1 /  1 /  7
+   M6              721395         80738           11.19%             2 /  0 / 24
+   Total          4846076       1109454           22.89%             4 /  3 / 59
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+All 38 congested cells of the report lie in the channel between the middle
+live and frozen macros (x 31.9 to 51.9 um, y 125 to 165 um), most of them
+at the two macros' pin edges (x 33 and x 51 um), where the logic now placed
+in the open channel meets the macros' 512 pins a side. The trial route at
+placement, without trees and hold buffers, had none. The channels need a
+keep-out along the pin edges, or more width, before the second part routes;
+nothing after the global route was run.
 
 Checks
 ======

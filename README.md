@@ -132,7 +132,11 @@ Open in this part:
   The clock-tree stage now takes each SRAM gate as its macro's tree root and
   ran once on the r26 placement: its estimate puts clk_qtr sinks at 462 to
   496 ps, about 60 ps later than release 1.2 at the same stage, against the
-  420 ps limit on the routed layout (release 1.2 routed read 338 ps).
+  420 ps limit on the routed layout (release 1.2 routed read 338 ps). The
+  flow's global route on the same build, with trees and hold buffers,
+  stopped with 59 overflows (GRT-0116), all in the channel between the
+  middle live and frozen macros at their pin edges: the open channels need
+  a keep-out along the pin edges or more width before routing (r26).
 
 ## Release 1.2
 
