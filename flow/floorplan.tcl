@@ -118,12 +118,15 @@ set core_y2     [$core yMax]
 # ------------------------------------------------------------------------------
 
 # Each live macro is mirrored so that its pins face its frozen twin across the
-# channel. The channels are left open, so that the correlator's one
-# read-modify-write datapath is placed in them, where its buses to the four
-# live macros are shortest.
+# channel. The middle of each channel is left open, so that the correlator's
+# one read-modify-write datapath is placed there, where its buses to the four
+# live macros are shortest. A strip beside each pin edge keeps cells away from
+# the macros' 512 pins a side: with the whole channel open, the route with
+# clock trees and hold buffers left 59 overflows at those edges (r26).
 lassign [macro_size fakeram7_64x256] corr_width corr_height
 set corr_channel [to_dbu 18.0]
 set corr_gap     [to_dbu 6.0]
+set pin_keepout  [to_dbu 3.0]
 set live_x       $core_x1
 set frozen_x     [snap [expr {$live_x + $corr_width + $corr_channel}] $site_width]
 
@@ -138,6 +141,11 @@ for {set carrier 0} {$carrier < 4} {incr carrier} {
     set y [snap [expr {$core_y2 - $corr_height - $carrier * ($corr_height + $corr_gap)}] $row_height]
     put_macro [find_macro fakeram7_64x256 "u_corr_live_${carrier}*"]   $live_x   $y MY
     put_macro [find_macro fakeram7_64x256 "u_corr_frozen_${carrier}*"] $frozen_x $y R0
+    foreach {x1 x2} [list [expr {$live_x + $corr_width + $halo}] [expr {$live_x + $corr_width + $halo + $pin_keepout}] \
+                         [expr {$frozen_x - $halo - $pin_keepout}] [expr {$frozen_x - $halo}]] {
+        create_blockage -soft -region [list [expr {double($x1) / $dbu}] [expr {double($y) / $dbu}] \
+            [expr {double($x2) / $dbu}] [expr {double($y + $corr_height) / $dbu}]]
+    }
 }
 
 # ------------------------------------------------------------------------------
