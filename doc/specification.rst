@@ -209,11 +209,13 @@ West column x 0-120, y 44-279   decimators at its foot, 4 correlation pairs
 The gearbox (core to half) and the tap load (qtr to core) both cross the
 inside corner of the L.
 
-The table gives the plan. The placer is not fenced. The channels between the
-correlation pairs carry no placement blockage, so that the correlator's one
-read-modify-write datapath is placed in them, beside its live macros. The
-placement record of the release (run r26) gives where each unit lies and
-the length of the live macros' buses.
+The table gives the plan. The placer is not fenced. The middle 8 um of each
+channel between a live and a frozen macro carries no placement blockage, so
+that the correlator's one read-modify-write datapath is placed there, beside
+its live macros. A soft blockage 3 um wide beside each pin edge, outside the
+2 um halo, keeps cells from the macros' pins, where the route otherwise
+overflows (r26). The placement records (runs r26 and r27) give where each
+unit lies and the length of the live macros' buses.
 
 4.3 Pins
 --------

@@ -196,7 +196,8 @@ at the two macros' pin edges (x 33 and x 51 um), where the logic now placed
 in the open channel meets the macros' 512 pins a side. The trial route at
 placement, without trees and hold buffers, had none. The channels need a
 keep-out along the pin edges, or more width, before the second part routes;
-nothing after the global route was run.
+nothing after the global route was run. Run r27 adds such keep-outs, and its
+route converges.
 
 Checks
 ======

@@ -87,18 +87,19 @@ ring from one frozen word select, and gates the clocks of the ten clk_qtr
 SRAMs and of the merge's arithmetic registers (unit partition, section 6).
 The change and its review are in `doc/design_review.rst`, sections 5 and 6.
 The outline is 199.2 um by 278.88 um, an L of 44,442 um2, derived from the
-freeze's placed cell area (design specification, section 4.1).
+freeze's placed cell area (design specification, section 4.1). The floorplan
+of record is commit 73f30cf (run r27).
 
 | Figure | Release 1.2 | Release 2.0 | Run, commit |
 |---|---|---|---|
 | Cells after flat synthesis | 65,528 | 50,546 | r25, efbfb12 |
 | Channelizer, correlator, merge (hierarchical count; aims 13,500, 9,000, 9,000) | 21,257, 12,658, 15,016 | 16,649, 10,132, 9,461 | r23, r25, efbfb12 |
 | The same, flat, by the registers each cell feeds | 19,636, 10,797, 14,286 | 15,424, 5,762, 8,524 | r25, efbfb12 |
-| Outline | 208 x 291.2 um, 60,570 um2 | 199.2 x 278.88 um, 55,553 um2 | r26, 9a8fc98 |
-| Utilization over the L, placed | 51.9% | 52.5% | r26, 9a8fc98 |
-| Placed setup at SS, worst of clk_core, clk_half, clk_qtr | +37.3, +258.2, +422.4 ps | +102.5, +190.4, +466.0 ps | r26, 9a8fc98 |
-| Live SRAM buses at global placement | 95,069 um, 377 uW | 60,502 um, 331 uW | r26, 9a8fc98 (estimate) |
-| Trial global route of the placement, no clock tree | not run | no overflow, 690,310 um | r26, 9a8fc98 |
+| Outline | 208 x 291.2 um, 60,570 um2 | 199.2 x 278.88 um, 55,553 um2 | r26, r27 |
+| Utilization over the L, placed | 51.9% | 52.5% | r27, 73f30cf |
+| Placed setup at SS, worst of clk_core, clk_half, clk_qtr | +37.3, +258.2, +422.4 ps | +119.1, +190.1, +518.2 ps | r27, 73f30cf |
+| Live SRAM buses at global placement | 95,069 um, 377 uW | 67,739 um, 347 uW | r27, 73f30cf (estimate) |
+| Flow's global route with clock trees and hold buffers | no overflow after 9 extra iterations | no overflow after 16, 744,254 um | r22; r27, 73f30cf |
 | Locked bench, coverage, mutants on the RTL | pass | pass: 99.2% lines, 98.5% branches, 27 of 30 and 18 of 20 mutants | r25, efbfb12; CI |
 | Workload power at TT | 84.8 mW (r24 splits it) | not yet measured | r24 |
 
@@ -107,7 +108,8 @@ its power split (r24), the specification change and its review, the RTL and
 its second bench (`tb/iqmc_gating_tb.sv`, in CI through sign-off's coverage
 and mutants), the four-state run after shift (`make check-fourstate-shift`,
 in CI), the product unit test (`make check-products`), the freeze (r25), the
-outline, the floorplan and the placement (r26).
+outline, the floorplan and the placement (r26, with the channels' pin-edge
+keep-outs in r27).
 
 Open in this part:
 
@@ -132,11 +134,11 @@ Open in this part:
   The clock-tree stage now takes each SRAM gate as its macro's tree root and
   ran once on the r26 placement: its estimate puts clk_qtr sinks at 462 to
   496 ps, about 60 ps later than release 1.2 at the same stage, against the
-  420 ps limit on the routed layout (release 1.2 routed read 338 ps). The
-  flow's global route on the same build, with trees and hold buffers,
-  stopped with 59 overflows (GRT-0116), all in the channel between the
-  middle live and frozen macros at their pin edges: the open channels need
-  a keep-out along the pin edges or more width before routing (r26).
+  420 ps limit on the routed layout (release 1.2 routed read 338 ps). With
+  the channels wholly open, the flow's global route stopped with 59
+  overflows at the macros' pin edges (r26); with a 3 um keep-out along each
+  pin edge it converges (r27). The hold repair at FF inserts 3,193 buffers
+  in func and 885 in shift, against 2,325 and 470 in release 1.2 (r27).
 
 ## Release 1.2
 
