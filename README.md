@@ -130,6 +130,10 @@ Open in this part:
   and a refused ring read reaching the frozen macro, or unregistered merge
   fields, each alone, survive too; the locked bench alone misses the merge
   gate's merge_start term once the RTL's assertion is taken out (r25).
+- The capture SRAMs keep their ungated clk_half, since the capture unit is
+  outside this change; their clock pins drew 12.1 mW of release 1.2's
+  power, of which gating to their enabled cycles would leave about 2.3 mW
+  (r24, estimate).
 - Clock trees, routing, sign-off and the release of 2.0 are the second part.
   The clock-tree stage now takes each SRAM gate as its macro's tree root and
   ran once on the r26 placement: its estimate puts clk_qtr sinks at 462 to
