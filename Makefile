@@ -8,6 +8,12 @@ PYTHON     ?= python3
 THREADS    ?= 8
 SIGNOFF    := signoff run signoff/iqmc.toml -j $(THREADS)
 
+# Yosys 0.69 runs opt_clean on a pool of threads, and that pass crashed or gave
+# another netlist in some runs of this design's synthesis (run r28). With one
+# thread every run gave the same netlist. The setting reaches every Yosys run
+# of the build, the flow's and sign-off's.
+export YOSYS_MAX_THREADS := 1
+
 .PHONY: all help model bench mutants function early signoff ci clean
 
 all: place

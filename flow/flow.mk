@@ -21,7 +21,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        NUM_CORES=$(IQMC_THREADS) IQMC_RTL="$(abspath $(IQMC_RTL))" \
        DONT_USE_CELLS="$(IQMC_DONT_USE)"
 
-.PHONY: synth synth-units synth-units-keep floorplan place ci-flow flow-reports check-placed-cases FORCE
+.PHONY: synth synth-step synth-units synth-units-keep floorplan place ci-flow flow-reports check-placed-cases FORCE
 
 synth:       $(IQMC_BUILD)/1_synth.v
 floorplan:   $(IQMC_BUILD)/4_scan.odb
@@ -69,6 +69,13 @@ $(IQMC_BUILD)/1_synth.v: $(IQMC_BUILD)/1_synth.hash
 	echo "[flow] 1_synth done in $$(( $$(date +%s) - start )) s"
 	cp $(IQMC_ORFS)/base/1_2_yosys.v $@
 	cp $(IQMC_BUILD)/orfs/reports/asap7/iqmc/base/synth_stat.txt $(IQMC_BUILD)/reports/synth_stat.txt
+
+# One more run of the flow's Yosys step on the built synthesis, for
+# scripts/synth_repeat.sh, at SYNTH_STEP_THREADS threads or, left empty, at
+# Yosys's own default; it leaves 1_synth.v alone
+synth-step:
+	env $(if $(SYNTH_STEP_THREADS),YOSYS_MAX_THREADS=$(SYNTH_STEP_THREADS),-u YOSYS_MAX_THREADS) \
+	    $(ORFS) do-yosys
 
 # Per-unit count from a hierarchical run, and the estimator's register groups
 $(IQMC_BUILD)/reports/synth_units.txt: $(IQMC_BUILD)/1_synth.hash

@@ -109,7 +109,8 @@ its second bench (`tb/iqmc_gating_tb.sv`, in CI through sign-off's coverage
 and mutants), the four-state run after shift (`make check-fourstate-shift`,
 in CI), the product unit test (`make check-products`), the freeze (r25), the
 outline, the floorplan and the placement (r26, with the channels' pin-edge
-keep-outs in r27).
+keep-outs in r27), and synthesis on one Yosys thread, which gives the
+freeze's netlist every time where the default thread count did not (r28).
 
 Open in this part:
 
@@ -267,6 +268,9 @@ The environment's `FLOW_HOME` names the flow's folder
 (`/opt/orfs/flow` on the build machine); the own checks read it. The
 environment's `PYTHON_EXE` names a Python with the `klayout` module, which
 draws the layout picture in `make route`.
+The Makefile runs every Yosys of the build on one thread
+(`YOSYS_MAX_THREADS=1`): with Yosys 0.69's threaded opt_clean, some runs of
+this design's synthesis crashed and some ended with another netlist (r28).
 Only a run of `signoff run signoff/iqmc.toml` that ends in SIGNOFF PASS signs
 the design off.
 
@@ -285,6 +289,7 @@ the design off.
 | `make checks`, `make check-cases`, `make check-placed-cases` | the own checks alone, and their bad inputs, each of which must fail |
 | `make check-products` | the product module against exact arithmetic in its three shapes (about 7 minutes) |
 | `make synth-units` | the hierarchical synthesis, its count per unit and the estimator's count per register group |
+| `scripts/synth_repeat.sh coarse\|whole RUNS [THREADS]` | repeats a part of synthesis on the built one and reports each run's exit and netlist |
 
 `build/` holds every result and is rebuilt from the committed files.
 
