@@ -135,7 +135,9 @@ S3  A gate opened only by pass state stayed Every new gate's functional       ``
     loaded stale taps. Serious.                                               against the model, seen to fail when
                                                                               the merge gate loses merge_start; the
                                                                               four-state run after shift (``make
-                                                                              check-fourstate-shift``)
+                                                                              check-fourstate-shift``); the gate
+                                                                              monitors of every second-bench run,
+                                                                              each gate clocked after each reset
 S4  The decimated strobe was given as every The strobe is a toggle on the     locked bench estimates against the
     4 clk_half cycles, not 8, and a         same clk_half edge as the data,   model
     one-cycle strobe would miss data moved  timed single-cycle, as before.

@@ -44,4 +44,5 @@ r25 release 2.0 RTL freeze      synthesis      n/a      n/a      n/a  n/a      n
 r26 release 2.0 placement       detailed place +102.5   0        n/a  0        n/a 53,315 + 18 SRAM
 r27 channel pin-edge keep-outs  global route   +119.1   0        n/a  0        n/a 53,463 + 18 SRAM
 r28 synthesis on one thread     synthesis      n/a      n/a      n/a  n/a      n/a 50,546 + 18 SRAM
+r29 clock gate monitors         RTL simulation n/a      n/a      n/a  n/a      n/a n/a
 === =========================== ============== ======== ======== ==== ======== === ======================

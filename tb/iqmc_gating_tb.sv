@@ -1488,6 +1488,123 @@ module iqmc_gating_tb;
   endtask
 
   // ==========================================================================
+  // Clock gates and SRAM clocks
+  // ==========================================================================
+
+  // rst_qtr falls last, at the 8th clk_core edge after release, so 16 leaves two clk_qtr cycles spare
+  localparam int RESET_TAIL      = 16;
+  localparam int ESTIMATOR_GATES = 16;
+
+  bit       reset_window = 1;
+  int       release_edges = 0;
+  bit       access_awaited = 1;
+  int       first_accesses = 0;
+  event     first_access;
+  int       gates_bound = 0;
+  int       gated_srams_bound = 0;
+  bit [7:0] capture_bound = '0;
+  longint   capture_rises [8];
+  string    idle_gate_paths [$];
+  int       idle_windows = 0;
+  longint   idle_edges = 0;
+
+  // Reset window
+  always @(negedge rst_core_n) begin
+    reset_window = 1;
+    release_edges = 0;
+    access_awaited = 1;
+  end
+
+  always @(posedge clk_core) begin
+    if (rst_core_n && reset_window) begin
+      release_edges++;
+      if (release_edges > RESET_TAIL) reset_window = 0;
+    end
+  end
+
+  // First ring access after each core reset
+  always @(ring_issued) begin
+    if (access_awaited && rst_core_n) begin
+      access_awaited = 0;
+      first_accesses++;
+      -> first_access;
+    end
+  end
+
+  // Idle estimator
+  always @(negedge reset_window)
+    if (access_awaited) idle_windows++;
+
+  always @(posedge clk_core)
+    if (!reset_window && access_awaited) idle_edges++;
+
+  // Instance names
+  function automatic string parent_of(input string path);
+    for (int i = path.len() - 1; i > 0; i--)
+      if (path[i] == ".") return path.substr(0, i - 1);
+    return path;
+  endfunction
+
+  function automatic bit has_part(input string path, input string part);
+    for (int i = 0; i + part.len() <= path.len(); i++)
+      if (path.substr(i, i + part.len() - 1) == part) return 1;
+    return 0;
+  endfunction
+
+  // Estimator gates by path
+  function automatic bit estimator_gate(input string path);
+    return has_part(path, ".u_channelizer.") || has_part(path, ".u_correlator.") ||
+           has_part(path, ".u_merge.u_gate_arithmetic.") || has_part(path, ".u_gate_corr_") ||
+           has_part(path, ".u_gate_resp_table.") || has_part(path, ".u_gate_basis_table.");
+  endfunction
+
+  // Print the list after 1 ns, once every bound monitor has added its path
+  initial begin
+    #1.0;
+    idle_gate_paths.sort();
+    foreach (idle_gate_paths[i]) $display("idle gate check: %s", idle_gate_paths[i]);
+    if (idle_gate_paths.size() != ESTIMATOR_GATES)
+      fail($sformatf("%0d estimator clock gates found for the idle check, %0d expected", idle_gate_paths.size(),
+                     ESTIMATOR_GATES));
+  end
+
+  // Capture SRAM index, 0 to 3 for the reference and 4 to 7 for the observation, or -1 for another macro
+  function automatic int capture_slot(input string path);
+    for (int i = 0; i + 11 <= path.len(); i++) begin
+      if (path.substr(i, i + 9) == "u_cap_ref_") return path.substr(i + 10, i + 10).atoi();
+      if (path.substr(i, i + 9) == "u_cap_obs_") return 4 + path.substr(i + 10, i + 10).atoi();
+    end
+    return -1;
+  endfunction
+
+  function automatic string capture_name(input int slot);
+    return slot < 4 ? $sformatf("u_cap_ref_%0d", slot) : $sformatf("u_cap_obs_%0d", slot - 4);
+  endfunction
+
+  // Capture SRAM edges
+  always @(negedge clk_core) begin
+    for (int i = 1; i < 8; i++)
+      if (capture_rises[i] != capture_rises[0])
+        fail($sformatf("%s has taken %0d rising clk edges and u_cap_ref_0 %0d", capture_name(i), capture_rises[i],
+                       capture_rises[0]));
+  end
+
+  // Every monitor bound
+  task automatic check_monitors();
+    if (gates_bound < ESTIMATOR_GATES)
+      fail($sformatf("%0d clock gates monitored, the estimator alone has %0d", gates_bound, ESTIMATOR_GATES));
+    if (gated_srams_bound != 10) fail($sformatf("%0d gated SRAMs monitored, 10 expected", gated_srams_bound));
+    if (capture_bound != 8'hFF) fail($sformatf("capture SRAMs monitored %08b, all eight expected", capture_bound));
+    if (capture_rises[0] == 0) fail("the capture SRAMs took no clock edge");
+    if (idle_windows != first_accesses)
+      fail($sformatf("%0d idle windows checked after %0d core resets", idle_windows, first_accesses));
+    $display("%s: edges through all %0d clock gates and at all %0d gated SRAMs after every core reset (%0d in the run), %0d at each capture SRAM",
+             test_name, gates_bound, gated_srams_bound, first_accesses, capture_rises[0]);
+    $display("%s: no edge through the %0d estimator gates in %0d idle windows, %0d clk_core cycles in all",
+             test_name, idle_gate_paths.size(), idle_windows, idle_edges);
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
 
@@ -1503,7 +1620,7 @@ module iqmc_gating_tb;
     // Power-up: both resets for longer than their minimum, core released on an aligned edge
     #100.0;
     rst_ring_n = 1'b1;
-    wait_core_edge(80);
+    wait_core_edge(aligned_after($realtime));
     #0.05;
     rst_core_n = 1'b1;
     core_release_time = $realtime;
@@ -1524,6 +1641,7 @@ module iqmc_gating_tb;
     endcase
 
     if (frame_lengths.size() != 0) fail("unexpected frame left on ring_out");
+    check_monitors();
     $display("%s: %0d ring accesses (longest read %0.0f ns, write %0.0f ns), %0.1f us", test_name, ring_accesses,
              longest_read, longest_write, $realtime / 1000.0);
     if (!failed) $display("BENCH PASS");
@@ -1531,3 +1649,112 @@ module iqmc_gating_tb;
   end
 
 endmodule
+
+// ============================================================================
+// Clock gate monitor
+// ============================================================================
+
+module iqmc_gating_gate_monitor (
+  input wire clk,
+  input wire test_enable,
+  input wire gated_clk
+);
+
+  string path;
+  bit    opened = 0;
+  bit    idle_checked = 0;
+
+  initial begin
+    path = iqmc_gating_tb.parent_of($sformatf("%m"));
+    iqmc_gating_tb.gates_bound++;
+    idle_checked = iqmc_gating_tb.estimator_gate(path);
+    if (idle_checked) iqmc_gating_tb.idle_gate_paths.push_back(path);
+  end
+
+  // Test enable
+  always @(posedge clk or negedge clk or posedge test_enable)
+    if (test_enable && !iqmc_gating_tb.scan_en)
+      iqmc_gating_tb.fail($sformatf("%s has SE at 1 with scan_en at 0", path));
+
+  // Open through each core reset
+  always @(negedge iqmc_gating_tb.rst_core_n) opened = 0;
+
+  always @(posedge gated_clk) opened = 1;
+
+  // Shut while the estimator is idle
+  always @(posedge gated_clk)
+    if (idle_checked && !iqmc_gating_tb.reset_window && iqmc_gating_tb.access_awaited)
+      iqmc_gating_tb.fail($sformatf("%s passed a clock edge with the estimator idle, over %0d clk_core cycles after a core reset and before the first ring access after it",
+                                    path, iqmc_gating_tb.RESET_TAIL));
+
+  always @(iqmc_gating_tb.first_access)
+    if (!opened)
+      iqmc_gating_tb.fail($sformatf("%s passed no clock edge between a core reset and the first ring access after it",
+                                    path));
+
+endmodule
+
+// ============================================================================
+// SRAM clock monitor
+// ============================================================================
+
+module iqmc_gating_sram_monitor (
+  input wire clk,
+  input wire ce_in
+);
+
+  string path;
+  int    slot = -1;
+  bit    opened = 0;
+
+  initial begin
+    path = iqmc_gating_tb.parent_of($sformatf("%m"));
+    slot = iqmc_gating_tb.capture_slot(path);
+    if (slot >= 0) iqmc_gating_tb.capture_bound[slot] = 1'b1;
+    else iqmc_gating_tb.gated_srams_bound++;
+  end
+
+  // Edges and chip enable
+  always @(posedge clk) begin
+    opened = 1;
+    if (slot >= 0) iqmc_gating_tb.capture_rises[slot]++;
+    else if (!ce_in && !iqmc_gating_tb.reset_window)
+      iqmc_gating_tb.fail($sformatf("%s took a rising clk edge with ce_in at 0, over %0d clk_core cycles after a core reset",
+                                    path, iqmc_gating_tb.RESET_TAIL));
+  end
+
+  // Clocked through each core reset
+  always @(negedge iqmc_gating_tb.rst_core_n) opened = 0;
+
+  always @(iqmc_gating_tb.first_access)
+    if (slot < 0 && !opened)
+      iqmc_gating_tb.fail($sformatf("%s took no clock edge between a core reset and the first ring access after it",
+                                    path));
+
+endmodule
+
+// ============================================================================
+// Binds
+// ============================================================================
+
+// Bound by cell and macro type, not by RTL scope, because the flat netlist keeps only the types
+bind ICGx1_ASAP7_75t_L iqmc_gating_gate_monitor u_gating_monitor (
+  .clk         (CLK),
+  .test_enable (SE),
+  .gated_clk   (GCLK)
+);
+
+bind fakeram7_256x32 iqmc_gating_sram_monitor u_gating_monitor (
+  .clk   (clk),
+  .ce_in (ce_in)
+);
+
+bind fakeram7_64x256 iqmc_gating_sram_monitor u_gating_monitor (
+  .clk   (clk),
+  .ce_in (ce_in)
+);
+
+bind fakeram_256x64 iqmc_gating_sram_monitor u_gating_monitor (
+  .clk   (clk),
+  .ce_in (ce_in)
+);

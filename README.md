@@ -100,7 +100,7 @@ of record is commit 73f30cf (run r27).
 | Placed setup at SS, worst of clk_core, clk_half, clk_qtr | +37.3, +258.2, +422.4 ps | +119.1, +190.1, +518.2 ps | r27, 73f30cf |
 | Live SRAM buses at global placement | 95,069 um, 377 uW | 67,739 um, 347 uW | r27, 73f30cf (estimate) |
 | Flow's global route with clock trees and hold buffers | no overflow after 9 extra iterations | no overflow after 16, 744,254 um | r22; r27, 73f30cf |
-| Locked bench, coverage, mutants on the RTL | pass | pass: 99.2% lines, 98.5% branches, 27 of 30 and 18 of 20 mutants | r25, efbfb12; CI |
+| Locked bench, coverage, mutants on the RTL | pass | pass: 99.2% lines, 98.5% branches, 27 of 30 and 18 of 20 mutants by the locked bench, 30 of 30 and 19 of 20 with the second bench | r25, efbfb12; r29; CI |
 | Workload power at TT | 84.8 mW (r24 splits it) | not yet measured | r24 |
 
 Closed in this part: the cell count per register group of release 1.2 (r23),
@@ -109,8 +109,10 @@ its second bench (`tb/iqmc_gating_tb.sv`, in CI through sign-off's coverage
 and mutants), the four-state run after shift (`make check-fourstate-shift`,
 in CI), the product unit test (`make check-products`), the freeze (r25), the
 outline, the floorplan and the placement (r26, with the channels' pin-edge
-keep-outs in r27), and synthesis on one Yosys thread, which gives the
-freeze's netlist every time where the default thread count did not (r28).
+keep-outs in r27), synthesis on one Yosys thread, which gives the
+freeze's netlist every time where the default thread count did not (r28),
+and the second bench's monitors of every clock gate and SRAM clock, which
+catch the freeze's three surviving mutants (r29).
 
 Open in this part:
 
@@ -125,12 +127,18 @@ Open in this part:
   not beside its middle; only its live word select moved into the channels.
   A placement region for them made the global placer diverge (GPL-0307)
   twice (r26).
-- Mutant survivors of the new RTL change only when an SRAM or the merge's
-  registers are clocked (r25), so no port shows them. Of the second bench's
-  own mutants, the merge gate without its reset term survives every run,
-  and a refused ring read reaching the frozen macro, or unregistered merge
-  fields, each alone, survive too; the locked bench alone misses the merge
-  gate's merge_start term once the RTL's assertion is taken out (r25).
+- Mutant 97 of the control draw (the gearbox's `arm_q` reset to 1)
+  survives both benches, since `arm_q` is read only with `armed`, which is
+  still 0 then (r29). The locked bench alone leaves mutants 20, 23 and 26
+  of the draw `all` and 97 and 108 of the draw `control`; the second
+  bench's clock monitors catch all but 97. Of the second bench's own
+  mutants, a refused ring read reaching the frozen macro, or unregistered
+  merge fields, each alone, survive every run; the locked bench alone
+  misses the merge gate's merge_start term once the RTL's assertion is taken
+  out (r25).
+- The second bench's reset check ends its window at the bench's call of a
+  ring access; a run that accessed the ring in the first cycles after a
+  release would fail it wrongly (r29).
 - The capture SRAMs keep their ungated clk_half, since the capture unit is
   outside this change; their clock pins drew 12.1 mW of release 1.2's
   power, of which gating to their enabled cycles would leave about 2.3 mW
