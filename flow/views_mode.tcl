@@ -14,8 +14,12 @@ file mkdir $views
 
 read_db $build/6_final.odb
 
+# The extraction reaches timing only through a SPEF
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $views/iqmc_$mode.mode.spef
+read_spef $views/iqmc_$mode.mode.spef
+file delete $views/iqmc_$mode.mode.spef
 
 # The port budgets resolve to the register nearest the mean clock arrival, so
 # the written constraints name that register's clock pin

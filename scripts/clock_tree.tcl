@@ -126,7 +126,13 @@ if {[catch {
         read_spef $::env(CHECK_SPEF)
         set parasitics "SPEF"
     } elseif {$routed} {
+        # The extraction reaches timing only through a SPEF; read without one,
+        # the wires had no load and clk_qtr read 85 ps early (r30)
+        set spef [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] clock_tree_[pid].spef]
         extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+        write_spef $spef
+        read_spef $spef
+        file delete $spef
         set parasitics "extracted"
     } else {
         # Unrouted clock wires are estimated on M5, where the trees are routed
