@@ -120,20 +120,21 @@ is fixed beside its pin at x 66.
 
 The parent must allow for the block's insertion delay when it balances its
 own tree at these pins. The following table gives the delay from each clock
-port to the register clock pins of each domain, measured on the r20 final
-layout at SS without derates, with extracted parasitics (clock-tree check).
+port to the register and SRAM clock pins of each domain, measured on release
+1.2's final layout (r22) at SS without derates, with extracted parasitics
+read through a SPEF (clock-tree check as corrected in r30).
 
 ======== ====== ============ =============== ===========
 Port     Mode   Domain       Insertion (ps)  Limit (ps)
 ======== ====== ============ =============== ===========
-clk_core func   core         186 to 218      350
-clk_core func   half         273 to 302      420
-clk_core func   qtr          288 to 338      420
-clk_ring func   ring         79 to 80        none
-scan_clk shift  core         179 to 211      none
-scan_clk shift  half         190 to 219      none
-scan_clk shift  qtr          207 to 257      none
-scan_clk shift  ring         94 to 95        none
+clk_core func   core         249 to 271      350
+clk_core func   half         331 to 364      420
+clk_core func   qtr          367 to 407      420
+clk_ring func   ring         137 to 142      none
+scan_clk shift  core         251 to 273      none
+scan_clk shift  half         255 to 288      none
+scan_clk shift  qtr          293 to 334      none
+scan_clk shift  ring         167 to 171      none
 ======== ====== ============ =============== ===========
 
 The divider flops are left out of the core figure. The Liberty models carry

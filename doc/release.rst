@@ -76,9 +76,10 @@ corner                                                     filter's tap sum)
 Hold, every mode and corner     slack of at least 0        +6.2 ps (shift, FF); +9.4 ps in func    yes
                                                            (FF); no endpoint under 6 ps
 Utilization over the L          53% at RTL freeze          53.2%                                   yes
-Insertion delay, clk_core       at most 350 ps             218 ps (func), 211 ps (shift)           yes
-Insertion delay, divided clocks at most 420 ps             338 ps (qtr, func)                      yes
-Skew within each domain         at most 80 ps              50 ps (qtr)                             yes
+Insertion delay, clk_core       at most 350 ps             271 ps (func), 273 ps (shift), see      yes
+                                                           the note below the table
+Insertion delay, divided clocks at most 420 ps             407 ps (qtr, func)                      yes
+Skew within each domain         at most 80 ps              40 ps (qtr)                             yes
 Clock slew at TT                at most 60 ps              41.0 ps                                 yes
 Signal slew at SS               at most 0.32 ns            no pin over                             yes
 Static IR drop                  at most 3% per rail        1.81% VDD, 1.79% VSS                    yes
@@ -95,6 +96,11 @@ Notch                           no cell, wire or strap     none                 
 Liberty models against block    within 3 ps                1.77 ps (``ring_out_valid``, SS, max    yes
                                                            and min models)
 =============================== ========================== ======================================= ==========
+
+The clock-tree figures above were measured again on the same final layout
+after run r30 corrected the clock-tree check, which had read the extraction
+without wire loads and had given 218, 302 and 338 ps of insertion and 50 ps
+of qtr skew. Every figure stays within its limit.
 
 The block is about 30% over its planned size of about 50,000 cells at the
 smallest allowed NUM_TAPS (r01); the requirement gives the size as an
@@ -251,6 +257,10 @@ Four-state run                  no unknown control output  none unknown         
 Notch                           no cell, wire or strap     none                                    yes
 Liberty models against block    within 3 ps                1.09 ps (``ring_out_data[0]``, SS)      yes
 =============================== ========================== ======================================= ==========
+
+The clock-tree figures of this table came from the clock-tree check before
+run r30 corrected it, so they lack the wire loads, and release 1.1's layout
+was not measured again.
 
 The block is about 30% over its planned size of about 50,000 cells at the
 smallest allowed NUM_TAPS (r01); the requirement gives the size as an

@@ -22,7 +22,8 @@ Release 1.2 is the signed-off release, built from commit 71333e4. The main
 branch now holds the first part of release 2.0, which recovers area and
 power in the estimator with the function at every port unchanged: a new RTL
 freeze, the outline derived again and the placed design (section "Release
-2.0" below). Release 1.2 is rebuilt by `make signoff` in a checkout of
+2.0, first part" below), and a first route of it, not signed off (section
+"Release 2.0, second part, started"). Release 1.2 is rebuilt by `make signoff` in a checkout of
 71333e4.
 
 ## Targets and results
@@ -49,9 +50,9 @@ checks ran on the same layout (`make final-checks`).
 | Setup, every clock, mode and corner | slack of at least 0 | +24.4 ps (clk_core, func, SS, the filter's tap sum) | r22 sign-off |
 | Hold, every mode and corner | slack of at least 0 | +6.2 ps (shift, FF); +9.4 ps in func (FF); no endpoint under 6 ps in either mode at SS, TT or FF | r22 sign-off |
 | Utilization over the L | 53% at RTL freeze | 53.2% on the final layout | r22, `scripts/utilization.tcl` |
-| Insertion delay at clk_core sinks, slow corner | at most 350 ps | 218 ps (func), 211 ps (shift) | r22, `scripts/clock_tree.tcl` |
-| Insertion delay at divided-clock sinks | at most 420 ps | 302 ps (half), 338 ps (qtr) in func; 219 and 257 ps in shift | r22, `scripts/clock_tree.tcl` |
-| Skew within each domain | at most 80 ps | 32 (core), 29 (half), 50 (qtr), 0 ps (ring) | r22, `scripts/clock_tree.tcl` |
+| Insertion delay at clk_core sinks, slow corner | at most 350 ps | 271 ps (func), 273 ps (shift) | r22 layout, `scripts/clock_tree.tcl` as corrected in r30 |
+| Insertion delay at divided-clock sinks | at most 420 ps | 364 ps (half), 407 ps (qtr) in func; 288 and 334 ps in shift | r22 layout, `scripts/clock_tree.tcl` as corrected in r30 |
+| Skew within each domain | at most 80 ps | 22 (core), 33 (half), 40 (qtr), 5 ps (ring) | r22 layout, `scripts/clock_tree.tcl` as corrected in r30 |
 | Clock slew at TT | at most 60 ps | 41.0 ps | r22 sign-off |
 | Signal slew at SS | at most 0.32 ns | no pin over (worst 0.256 ns) | r22 sign-off |
 | Static IR drop | at most 3% per rail | 1.81% (VDD), 1.79% (VSS), both at a capture SRAM's supply pins | r22 sign-off |
@@ -144,14 +145,45 @@ Open in this part:
   power, of which gating to their enabled cycles would leave about 2.3 mW
   (r24, estimate).
 - Clock trees, routing, sign-off and the release of 2.0 are the second part.
-  The clock-tree stage now takes each SRAM gate as its macro's tree root and
-  ran once on the r26 placement: its estimate puts clk_qtr sinks at 462 to
-  496 ps, about 60 ps later than release 1.2 at the same stage, against the
-  420 ps limit on the routed layout (release 1.2 routed read 338 ps). With
-  the channels wholly open, the flow's global route stopped with 59
-  overflows at the macros' pin edges (r26); with a 3 um keep-out along each
-  pin edge it converges (r27). The hold repair at FF inserts 3,193 buffers
-  in func and 885 in shift, against 2,325 and 470 in release 1.2 (r27).
+  The section below gives its first route.
+
+## Release 2.0, second part, started
+
+Run r30 took the r27 placement through the project's route stages and
+`make signoff`, with the flow of commit 217b114. The final layout has no
+router marker, and sign-off passed every check but three (SIGNOFF FAIL:
+electrical, rebuilt, record). The design is not signed off.
+
+| Figure | Release 1.2 (r22) | Release 2.0 (r30) |
+|---|---|---|
+| Setup, worst over modes and corners | +24.4 ps | +79.3 ps |
+| Hold, worst over modes and corners | +6.2 ps | +4.6 ps |
+| Workload power at TT (estimate) | 84.8 mW | 75.8 mW |
+| Cells placed, cell area | 71,324, 9,106.5 um2 | 57,170, 7,531.1 um2 |
+| Utilization over the L, final | 53.2% | 54.5% |
+| clk_qtr insertion and skew at SS | 407 ps, 40 ps (measured again in r30) | 466 ps, 88 ps |
+| Routed wire | 718,031 um | 631,650 um |
+
+Open, each listed in `signoff/pending`:
+
+- clk_qtr misses its 420 ps insertion and 80 ps skew limits. The clk_qtr
+  SRAMs' gates stand at the root and drive long nets that the tree builder
+  leaves unbuilt; the builder delayed the register trees to meet their
+  estimate, and on the routed layout the SRAMs come up to 88 ps before the
+  latest registers (r30).
+- 196 pins are over the 0.32 ns slew limit, on the two tie nets that feed
+  the Booth trees' constant inputs and the reset synchronizers from one tie
+  cell each (r30).
+- Utilization is 54.5%, above the 52% to 54% band (r30).
+- `views/` and `runs/signoff.csv` still hold release 1.2's views and
+  figures, so sign-off's `rebuilt` and `record` checks fail on 2.0.
+- The power split of 2.0 was not made (`scripts/power_split.py` knows only
+  1.2's groups).
+
+The project's clock-tree check had read a routed database's extraction
+without wire loads. Corrected (commit 217b114), it reads release 1.2's final
+layout within every limit, with the figures given in the release 1.2 table
+below, which replace those first published (r30).
 
 ## Release 1.2
 
