@@ -102,7 +102,7 @@ of record is commit 73f30cf (run r27).
 | Live SRAM buses at global placement | 95,069 um, 377 uW | 67,739 um, 347 uW | r27, 73f30cf (estimate) |
 | Flow's global route with clock trees and hold buffers | no overflow after 9 extra iterations | no overflow after 16, 744,254 um | r22; r27, 73f30cf |
 | Locked bench, coverage, mutants on the RTL | pass | pass: 99.2% lines, 98.5% branches, 27 of 30 and 18 of 20 mutants by the locked bench, 30 of 30 and 19 of 20 with the second bench | r25, efbfb12; r29; CI |
-| Workload power at TT | 84.8 mW (r24 splits it) | not yet measured | r24 |
+| Workload power at TT (estimate) | 84.8 mW (r24 splits it) | 75.8 mW on the first route, not signed off | r24; r30, 217b114 |
 
 Closed in this part: the cell count per register group of release 1.2 (r23),
 its power split (r24), the specification change and its review, the RTL and
@@ -164,7 +164,7 @@ electrical, rebuilt, record). The design is not signed off.
 | clk_qtr insertion and skew at SS | 407 ps, 40 ps (measured again in r30) | 466 ps, 88 ps |
 | Routed wire | 718,031 um | 631,650 um |
 
-Open, each listed in `signoff/pending`:
+Open; the first four are listed in `signoff/pending`:
 
 - clk_qtr misses its 420 ps insertion and 80 ps skew limits. The clk_qtr
   SRAMs' gates stand at the root and drive long nets that the tree builder
@@ -182,8 +182,9 @@ Open, each listed in `signoff/pending`:
 
 The project's clock-tree check had read a routed database's extraction
 without wire loads. Corrected (commit 217b114), it reads release 1.2's final
-layout within every limit, with the figures given in the release 1.2 table
-below, which replace those first published (r30).
+layout within every limit, with the figures given in the table under
+"Targets and results", which replace those first published (r30). The final
+layout of r30 is pictured in `runs/r30_final.png`.
 
 ## Release 1.2
 
