@@ -105,15 +105,22 @@ worst-paths:
 # Gearbox reset proof
 # ------------------------------------------------------------------------------
 
-# Control mutant 97 (arm_q reset to 1) against the RTL, then the bad inputs,
-# each of which must be refuted. About a minute each, on one thread.
+# Control mutant 97 (arm_q reset to 1) must be proved equal to the RTL in
+# both modes. Each bad input must be refuted; the scan-mode ones are in scan/,
+# since half_first stays low in scan mode and the held word never reaches the
+# outputs. The func proof takes about a minute on one thread, the scan proof
+# and a refuted run under half a minute.
 check-gearbox-proof:
 	@mkdir -p $(CHECK_LOGS)
 	@$(expect_failure); \
 	failed=0; \
-	$(GEARBOX_PROOF_RUN) || failed=1; \
+	CHECK_MODE=func $(GEARBOX_PROOF_RUN) || failed=1; \
+	CHECK_MODE=scan $(GEARBOX_PROOF_RUN) || failed=1; \
 	for input in tests/cases/gearbox_reset_proof/*.patch; do \
-	    expect gearbox_reset_proof $$input CHECK_PATCH=$$input $(GEARBOX_PROOF_RUN) || failed=1; \
+	    expect gearbox_reset_proof $$input CHECK_MODE=func CHECK_PATCH=$$input $(GEARBOX_PROOF_RUN) || failed=1; \
+	done; \
+	for input in tests/cases/gearbox_reset_proof/scan/*.patch; do \
+	    expect gearbox_reset_proof $$input CHECK_MODE=scan CHECK_PATCH=$$input $(GEARBOX_PROOF_RUN) || failed=1; \
 	done; \
 	exit $$failed
 
@@ -233,7 +240,10 @@ check-cases: check-power-cases
 	    expect fourstate $$input CHECK_PATCH=$$input $(FOURSTATE_RUN) || missed=1; \
 	done; \
 	for input in tests/cases/gearbox_reset_proof/*.patch; do \
-	    expect gearbox_reset_proof $$input CHECK_PATCH=$$input $(GEARBOX_PROOF_RUN) || missed=1; \
+	    expect gearbox_reset_proof $$input CHECK_MODE=func CHECK_PATCH=$$input $(GEARBOX_PROOF_RUN) || missed=1; \
+	done; \
+	for input in tests/cases/gearbox_reset_proof/scan/*.patch; do \
+	    expect gearbox_reset_proof $$input CHECK_MODE=scan CHECK_PATCH=$$input $(GEARBOX_PROOF_RUN) || missed=1; \
 	done; \
 	for input in tests/cases/scan_shift_sim/*.tcl; do \
 	    expect scan_shift_sim $$input CHECK_EDIT=$$input $(SCAN_RUN) || missed=1; \

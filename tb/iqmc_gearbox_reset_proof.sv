@@ -2,7 +2,9 @@
 // iqmc_gearbox_reset_proof.sv    Gearbox against a changed copy from reset
 // ============================================================================
 
-module iqmc_gearbox_reset_proof (
+module iqmc_gearbox_reset_proof #(
+  parameter bit TEST_MODE = 1'b0
+) (
   input  logic        clk_core,
   input  logic        clk_ring,
   input  logic        scan_clk,
@@ -13,29 +15,25 @@ module iqmc_gearbox_reset_proof (
   input  logic        ref_valid,
   input  logic [31:0] obs_in_data,
   input  logic        obs_in_valid,
-  input  logic        config_run,
-  input  logic [3:0]  config_carrier_en,
-  input  logic [5:0]  config_lag_first,
-  input  logic [5:0]  config_lag_last,
-  input  logic [3:0]  config_captures,
-  input  logic [3:0]  config_step,
-  input  logic [15:0] config_settle,
-  input  logic [7:0]  config_restart_limit,
-  input  logic [63:0] config_freq,
-  input  logic        config_abort_write,
+  input  logic [7:0]  ring_in_data,
+  input  logic        ring_in_valid,
   input  logic        capture_done,
-  input  logic [15:0] capture_restarts_seen,
   input  logic        pass_done,
   input  logic        copy_done,
   input  logic        merge_done,
-  input  logic        load_done
+  input  logic        load_done,
+  input  logic        load_pending,
+  input  logic        access_done,
+  input  logic [2:0]  access_status,
+  input  logic [31:0] access_rdata
 );
 
   // ==========================================================================
   // Clocks and resets
   // ==========================================================================
 
-  // Functional mode only. The scan clock trees are not modelled.
+  // The mode holds for the whole run. In scan mode every tree runs on
+  // scan_clk and half_first stays low, so only capture_restarts can move.
   logic test_mode;
   logic div_rst;
   logic clk_core_tree;
@@ -51,7 +49,7 @@ module iqmc_gearbox_reset_proof (
   logic rst_handshake_qtr;
   logic core_reset_ring;
 
-  assign test_mode = 1'b0;
+  assign test_mode = TEST_MODE;
 
   iqmc_clkgen u_clkgen (
     .clk_core      (clk_core),
@@ -85,12 +83,109 @@ module iqmc_gearbox_reset_proof (
   );
 
   // ==========================================================================
+  // Registers and ring node
+  // ==========================================================================
+
+  // The configuration comes from the register file and the ring node, since
+  // a free RUN can rise between the qtr and core reset releases, which the
+  // block cannot do. RUN is cleared by the qtr reset, and a ring write reaches
+  // it only after core_reset_ring falls. The ring and the merge's access and
+  // load status stay free.
+  logic        config_run;
+  logic [3:0]  config_carrier_en;
+  logic [5:0]  config_lag_first;
+  logic [5:0]  config_lag_last;
+  logic [3:0]  config_captures;
+  logic [3:0]  config_step;
+  logic [15:0] config_settle;
+  logic [7:0]  config_restart_limit;
+  logic [63:0] config_freq;
+  logic        config_abort_write;
+  logic        status_busy;
+  logic [2:0]  status_phase;
+  logic        event_done;
+  logic        event_loaded;
+  logic        event_aborted;
+  logic        event_capture_fail;
+  logic [15:0] restarts;
+  logic        req_toggle;
+  logic        req_write;
+  logic [15:0] req_addr;
+  logic [31:0] req_wdata;
+  logic        ack_toggle;
+  logic [2:0]  ack_status;
+  logic [31:0] ack_rdata;
+
+  // The script reads iqmc_regs with NUM_TAPS at 3, as the block has it.
+  iqmc_regs u_regs (
+    .clk                  (clk_qtr_tree),
+    .rst                  (rst_qtr),
+    .rst_handshake        (rst_handshake_qtr),
+    .req_toggle           (req_toggle),
+    .req_write            (req_write),
+    .req_addr             (req_addr),
+    .req_wdata            (req_wdata),
+    .ack_toggle           (ack_toggle),
+    .ack_status           (ack_status),
+    .ack_rdata            (ack_rdata),
+    .config_run           (config_run),
+    .config_carrier_en    (config_carrier_en),
+    .config_lag_first     (config_lag_first),
+    .config_lag_last      (config_lag_last),
+    .config_captures      (config_captures),
+    .config_step          (config_step),
+    .config_settle        (config_settle),
+    .config_restart_limit (config_restart_limit),
+    .config_freq          (config_freq),
+    .config_abort_write   (config_abort_write),
+    .status_busy          (status_busy),
+    .status_phase         (status_phase),
+    .load_pending         (load_pending),
+    .capture_restarts     (restarts),
+    .event_done           (event_done),
+    .event_loaded         (event_loaded),
+    .event_aborted        (event_aborted),
+    .event_capture_fail   (event_capture_fail),
+    .access_valid         (),
+    .access_write         (),
+    .access_addr          (),
+    .access_wdata         (),
+    .access_done          (access_done),
+    .access_status        (access_status),
+    .access_rdata         (access_rdata)
+  );
+
+  iqmc_ring_node u_ring_node (
+    .clk            (clk_ring_tree),
+    .rst            (rst_ring),
+    .rst_handshake  (rst_handshake_ring),
+    .core_reset     (core_reset_ring),
+    .ring_in_data   (ring_in_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_out_data  (),
+    .ring_out_valid (),
+    .req_toggle     (req_toggle),
+    .req_write      (req_write),
+    .req_addr       (req_addr),
+    .req_wdata      (req_wdata),
+    .ack_toggle     (ack_toggle),
+    .ack_status     (ack_status),
+    .ack_rdata      (ack_rdata)
+  );
+
+  // ==========================================================================
   // Sequencer
   // ==========================================================================
 
-  // Every input of the sequencer is free, so capture_arm covers whatever the
-  // rest of the estimator can make it do.
-  logic capture_arm;
+  // One sequencer and register file serve both gearboxes, fed back from the
+  // design's capture_restarts. capture_arm is a flop, so until the first
+  // cycle in which the two gearboxes' outputs differ, a second sequencer and
+  // register file fed from the changed copy would be in the same state as
+  // these. Sharing them neither hides a difference nor makes one up. The
+  // done inputs stay free, so capture_arm covers whatever the capture,
+  // correlator and merge can make the sequencer do.
+  logic        capture_arm;
+  logic [15:0] capture_restarts [2];
 
   iqmc_sequencer u_sequencer (
     .clk                  (clk_qtr_tree),
@@ -105,16 +200,16 @@ module iqmc_gearbox_reset_proof (
     .config_restart_limit (config_restart_limit),
     .config_freq          (config_freq),
     .config_abort_write   (config_abort_write),
-    .status_busy          (),
-    .status_phase         (),
-    .event_done           (),
-    .event_loaded         (),
-    .event_aborted        (),
-    .event_capture_fail   (),
-    .restarts             (),
+    .status_busy          (status_busy),
+    .status_phase         (status_phase),
+    .event_done           (event_done),
+    .event_loaded         (event_loaded),
+    .event_aborted        (event_aborted),
+    .event_capture_fail   (event_capture_fail),
+    .restarts             (restarts),
     .capture_arm          (capture_arm),
     .capture_done         (capture_done),
-    .capture_restarts     (capture_restarts_seen),
+    .capture_restarts     (capture_restarts[0]),
     .pass_start           (),
     .pass_carrier         (),
     .pass_lag             (),
@@ -147,7 +242,6 @@ module iqmc_gearbox_reset_proof (
   logic [8:0]   pack_addr [2];
   logic         pack_last [2];
   logic         pack_valid [2];
-  logic [15:0]  capture_restarts [2];
 
   iqmc_gearbox u_design (
     .clk              (clk_core_tree),
