@@ -18,9 +18,20 @@ foreach name {IQMC_BUILD CHECK_OUTPUT} {
     }
 }
 
-# The repair's margins, as in flow/global_route.tcl and flow/repair.tcl
-set route_margin 30
-set place_margin 10
+# The repair's margins, read from flow/global_route.tcl (its first
+# repair_design) and flow/repair.tcl, so that the table follows the flow
+proc flow_margin {file} {
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    if {![regexp -line {^repair_design -slew_margin ([0-9]+) } $text -> margin]} {
+        finish FAIL "cannot run: no repair_design -slew_margin in $file"
+    }
+    return $margin
+}
+set route_margin [flow_margin flow/global_route.tcl]
+set place_margin [flow_margin flow/repair.tcl]
+puts "slew_misses: margins $route_margin% (global route), $place_margin% (placement)"
 
 # ------------------------------------------------------------------------------
 # Net figures
