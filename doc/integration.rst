@@ -17,15 +17,15 @@ share one register ring, daisy-chained through ``ring_in`` and ``ring_out``,
 and each is addressed by its HOP count from the ring master.
 
 These notes describe release 2.0, and every figure in them names the run
-that produced it. Run r36 built release 2.0 at commit 1cf2428 from an empty
-build folder in one ``make signoff RECORD=1``. The views committed in
-``views/`` are that build's, with the max models' ``scan_out`` tables written
-again by the views stage as corrected in r38. Sign-off of r36 failed only
-because the project's list of open items still named checks that the layout
-passes and ``views/`` still held release 1.2's views. Release 2.0 is
-therefore signed off only once a build of the commit that holds these views
-gives SIGNOFF PASS. The SRAM power split is that of run
-r30, the first route of release 2.0, as run r31 gives it.
+that produced it. Release 2.0 was built and signed off at commit b7947b1 by
+run r39, one ``make signoff RECORD=1`` from an empty build folder followed
+by ``signoff run --release``, both SIGNOFF PASS. Run r36 had built the same
+flow at commit 1cf2428, and r39's final DEF equals r36's byte for byte, so
+the figures that name r36 hold for the release. The views committed in
+``views/`` are that layout's, with the max models' ``scan_out`` tables
+written again by the views stage as corrected in r38, and r39 proved them
+equal to the ones it built. The SRAM power split is that of run r30, the
+first route of release 2.0, as run r31 gives it.
 
 2 Outline and placement
 =======================

@@ -6,36 +6,47 @@
 Releases
 ========
 
-Release 1.2 is the current release. Release 2.0 has been built and has
-passed every check but the project's own list of open items (section 1),
-and it replaces release 1.2 once a build from an empty folder at the commit
-that holds its views gives SIGNOFF PASS. Release 1.1 is described in section
-7, and release 1.0 in section 8.
+Release 2.0 is the current release, built and signed off at commit b7947b1
+(section 1). Release 1.2 (sections 2 to 6) stays buildable from commit
+71333e4. Release 1.1 is described in section 7, and release 1.0 in section
+8.
 
-1 Release 2.0, built
-====================
+1 Release 2.0
+=============
 
 Release 2.0 recovers area and power in the estimator with the function at
 every port unchanged. Its RTL was frozen at commit efbfb12 (run r25), its
 outline is the 199.2 um by 278.88 um box of the second freeze, and its flow
 closes the clock trees, tie nets, hold buffers and ECO route that its first
-route (r30) missed. Run r36 built it from an empty folder at commit 1cf2428
-in one ``make signoff RECORD=1`` (record ``runs/r36_release_build.rst``).
-Its views, with the max models' scan_out tables written again by the views
-stage of commit 376e700, and its ``runs/signoff.csv`` were committed at
-f0bcb63.
+route (r30) missed. It is the block ``iqmc`` as built and signed off at
+commit b7947b1 by one uninterrupted ``make signoff RECORD=1`` from an empty
+build folder (run r39, record ``runs/r39_release_run.rst``), followed by
+``signoff run signoff/iqmc.toml --release`` on the same build. Like release
+1.2, it contains the RTL, the testbenches, the reference model and the bench
+cases, the constraints of modes ``func`` and ``shift``, the flow, the
+sign-off configuration and the specification's limits, the committed views
+in ``views/`` (LEF, pin order, a max and a min Liberty model at SS, TT and
+FF, SDC per mode) and the documents in ``doc/``. GDS, final netlist and SPEF
+are built by ``make views``.
+
+The flow is that of commit 1cf2428, which run r36 first built from an empty
+folder (record ``runs/r36_release_build.rst``). r36's views, with the max
+models' scan_out tables written again by the views stage of commit 376e700,
+and its ``runs/signoff.csv`` were committed at f0bcb63, and b7947b1 adds
+only documents to that. r39's final DEF equals r36's byte for byte, so its
+views equal the committed ones and every figure below holds for both runs.
 
 1.1 Figures against release 1.2
 -------------------------------
 
-The following table gives run r36's figures against release 1.2's (r22).
+The following table gives run r39's figures against release 1.2's (r22).
 Sign-off figures are worst over both modes and the SS, TT and FF corners,
 and the others come from the own checks on the same layout.
 
 =============================== ============================= =============================
-Figure                          Release 1.2 (r22)             Release 2.0 (r36)
+Figure                          Release 1.2 (r22)             Release 2.0 (r39)
 =============================== ============================= =============================
-Cells after synthesis           65,528                        50,528
+Cells after synthesis           65,528                        50,528 (sign-off's count)
 Cells placed, cell area         71,324, 9,106.5 um^2          53,102, 7,225.5 um^2
 Outline                         208 x 291.2 um, 60,570 um^2   199.2 x 278.88 um, 55,553 um^2
 Utilization over the L          53.2%                         53.8%
@@ -43,7 +54,7 @@ Setup, worst                    +24.4 ps (func, SS)           +52.2 ps (func, SS
                                                               ``obs_in_data[29]``)
 Hold, worst                     +6.2 ps (shift, FF)           +6.7 ps (shift, FF), +7.5 ps
                                                               (func, FF)
-Insertion, skew, clk_core       271 ps, 22 ps                 267 ps, 24 ps
+Insertion, skew, clk_core       271 ps, 22 ps                 266 ps, 23 ps
 Insertion, skew, clk_half       364 ps, 33 ps                 361 ps, 30 ps
 Insertion, skew, clk_qtr        407 ps, 40 ps                 385 ps, 60 ps
 Clock slew at TT                41.0 ps                       36.4 ps
@@ -52,7 +63,7 @@ Static IR drop, VDD and VSS     1.81%, 1.79%                  2.27%, 1.54%
 SLVT share                      12.4%                         8.4%
 Routed wire                     718,031 um                    613,565 um
 Workload power at TT            84.8 mW                       75.5 mW
-Build time to the views         3 h 5 min                     2 h 18 min
+Build time to the views         3 h 5 min                     2 h 36 min (2 h 18 min in r36)
 =============================== ============================= =============================
 
 The insertion figures are the project's clock check at SS without derates,
@@ -61,8 +72,8 @@ and 60 ps. The clk_qtr skew includes its SRAMs, which are clocked 35 ps
 before their registers for their 50 ps input hold (r35). The stages of both
 builds ran at 8 threads, and one for the clock-tree stage.
 
-Power by group, from ``scripts/power_split.py`` on each release's sign-off
-folder, is given in the following table. The SRAM figures are estimates,
+Power by group, from ``scripts/power_split.py`` on the sign-off folders of
+r22 and r36, whose layout r39 repeats, is given in the following table. The SRAM figures are estimates,
 since the fakeram macros have no characterized power.
 
 ======================================== ============ ============
@@ -89,27 +100,34 @@ adds. The capture SRAMs keep their ungated clock.
 1.2 Sign-off
 ------------
 
-Run r36 ended as follows. Every check passed but ``electrical`` and
-``record``, which failed because ``signoff/pending`` still listed their items
-although they passed, and ``rebuilt``, open because ``views/`` held release
-1.2's views. The own checks passed, and ``make final-checks`` failed only
-because ``clock_tree`` and ``utilization`` passed while still listed.
+In run r39, ``make signoff RECORD=1`` ran ``signoff run signoff/iqmc.toml
+--record`` on the final layout, and the release run followed on the same
+build:
 
 .. code-block:: text
 
-   SIGNOFF FAIL iqmc (not signed off): 27 passed; failed: electrical, record; open: rebuilt; not applicable: frozen, antenna, levels, faults
+   make signoff:  SIGNOFF PASS iqmc: 29 passed; not applicable: frozen, antenna, levels, faults, record
+                  N/A record  16 figures were written to runs/signoff.csv, not compared
+   --release:     PASS  rebuilt      10 of 10 items passed, 0 s
+                  PASS  record       18 of 18 items passed, 0 s
+                  SIGNOFF PASS iqmc: 30 passed; not applicable: frozen, antenna, levels, faults
 
-``signoff/pending`` has been empty since commit f0bcb63, which also holds
-r36's views and ``runs/signoff.csv``. ``signoff run signoff/iqmc.toml
---release`` in r36's folder with that checkout gave SIGNOFF PASS (30 passed,
-``rebuilt`` and ``record`` included). The layout was built at 1cf2428, so
-this is not the release run of record.
+The recorded figures equal the committed ``runs/signoff.csv``. The RTL check
+proved every compare point. Every own check passes on the final layout:
+scan shift (16 chains, 4,568 flops), four-state, insertion delay and skew
+per domain in both modes, SLVT share (8.4%), utilization over the L (53.8%),
+the notch, no register clock pin on any of 188 branch nets, and the Liberty
+check (worst +2.10 ps at outputs in both models, ``ring_out_data[0]`` at SS;
+inputs within 0.01 ps). Every one of the 23 bad inputs of the own checks fails on its own finding
+(``make check-cases`` on r39's build), the Liberty check's
+``driver_table_output`` included: its 3.6 ps taken off the tables of
+``ring_out_data[4]`` leaves that arc 3.6 ps early at SS on this layout. ``signoff/pending`` holds no row. Sign-off's
+hold slack is +6.7 ps in shift and +7.5 ps in func at FF, and no endpoint of
+either mode lies under 6 ps at SS, TT or FF.
 
 1.3 Not run or not checked
 --------------------------
 
-- The release run: one ``make signoff RECORD=1`` from an empty folder at
-  the commit that holds r36's views, then ``signoff run --release``.
 - The earliest clk_qtr sinks, the SRAMs, came 16.6 ps (func) and 20.2 ps
   (shift) before the tree stage's estimate, against the 15 ps of agreement
   aimed at; every domain's insertion agreed within 13 ps (r36).
@@ -117,9 +135,17 @@ this is not the release run of record.
   divided clocks read about 60 ps late at FF (r38).
 - The max models have no func arc for ``scan_out[6]`` to ``scan_out[14]``,
   whose chains end on clk_half and clk_qtr (r38).
-- Unregistered merge fields alone survive the second bench (r32), and
-  control mutant 97 is proved equal to the RTL in functional mode only.
+- Unregistered merge fields alone survive the second bench (r32). Control
+  mutant 97 survives both benches and is proved equal to the RTL in func and
+  in scan mode by the commits after the release (r40); at b7947b1 the proof
+  covers func mode only.
+- With ``test_mode`` at 1 and ``scan_en`` at 0, which the specification
+  does not define as a mode, two valid pairs in a row fire the gearbox's
+  held-word assertion (r40).
 - The tie cells of spare groups keep their 26-pin nets within 6 um.
+- The worst setup path, the port ``obs_in_data[29]``, carries two HB4xp67
+  delay cells from the tree stage's hold repair, which leave it +81 ps of
+  hold at FF (r39).
 
 2 Contents of release 1.2
 =========================

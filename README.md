@@ -11,78 +11,71 @@ and loads new taps on one clk_core edge. Configuration and status ride an
 fakeram SRAMs, on an L-shaped outline whose northeast notch belongs to the
 feedback receiver.
 
-![Final layout](runs/final.png)
+![Final layout](runs/r39_final.png)
 
-The picture is the final layout of run r22, release 1.2 (built at commit
-71333e4): SRAMs by function, standard cells coloured by unit, the notch
-hatched, pins by interface along the edges. The routed wire picture of the
-same layout is `runs/routed.png`.
+The picture is the final layout of run r39, release 2.0 (built at commit
+b7947b1): SRAMs by function, standard cells coloured by unit, the notch
+hatched, pins by interface along the edges. Release 1.2's final layout is
+`runs/final.png` (r22) and its routed wires `runs/routed.png`.
 
-Release 1.2 is the signed-off release, built from commit 71333e4, and is
-rebuilt by `make signoff` in a checkout of that commit. The main branch now
-holds release 2.0, which recovers area and power in the estimator with the
-function at every port unchanged: a new RTL freeze, the outline derived
-again and the placed design (section "Release 2.0, first part" below), and
-its closure (section "Release 2.0, second part"). Run r36 built it from an
-empty folder at commit 1cf2428, and every check passed but the project's own
-list of open items, which was then out of date. Its views and sign-off
-record are committed (f0bcb63), `signoff/pending` is empty, and release 2.0
-is signed off once a build from an empty folder at that commit or a later
-one gives SIGNOFF PASS and `signoff run --release` passes on it. That run has
-not been made.
+Release 2.0 is the signed-off release, built from commit b7947b1. Run r39 was
+one uninterrupted `make signoff RECORD=1` at that commit in a new clone with
+an empty `build/`, and it ended in SIGNOFF PASS with every own check
+passing; `signoff run signoff/iqmc.toml --release` on the same build then
+gave SIGNOFF PASS (record `runs/r39_release_run.rst`). `make signoff` in a
+checkout of b7947b1 rebuilds it. Release 2.0 recovers area and power in the
+estimator with the function at every port unchanged, on a new RTL freeze
+(efbfb12) and a smaller outline. Release 1.2 stays buildable by `make
+signoff` in a checkout of commit 71333e4 (section "Release 1.2" below).
+The commits after b7947b1 extend the gearbox reset proof to scan mode (r40),
+let the slew-miss table follow the flow's margins, and add documents and
+run records; none changes a stage of the flow or a check that `make
+signoff` runs.
 
 ## Targets and results
 
-The figures below are those of release 1.2, whose RTL was frozen at commit
-50ed830. They come from run r22
-(record `runs/r22_clean_signoff.rst`, release notes `doc/release.rst`): one
-uninterrupted `make signoff RECORD=1` at commit 71333e4 in a new clone with
-no `build/` built every stage and the views, ran `signoff run
-signoff/iqmc.toml`, the own checks (`make final-checks`) and the worst-path
-report, and exited 0; `signoff run --release` followed on the same build.
-Its final layout equals that of run r20 (record `runs/r20_release_build.rst`),
-the respin's first build, byte for byte. Sign-off figures are those of
-`signoff run signoff/iqmc.toml` on the final layout, with extracted
-parasitics, worst over both modes and the SS, TT and FF corners; the own
-checks ran on the same layout (`make final-checks`).
+The figures below are those of release 2.0, from run r39 at commit b7947b1.
+Sign-off figures are those of `signoff run signoff/iqmc.toml` on the final
+layout, with extracted parasitics, worst over both modes and the SS, TT and
+FF corners; the own checks ran on the same layout (`make final-checks`).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| TX throughput | 1.0 sample per clk_core cycle | 1.0 | r22 sign-off, bench `test=workload` |
-| TX in to TX out latency | at most 8 cycles | 6 | r22 sign-off, bench `test=workload` |
-| Size | about 50,000 cells, 18 SRAMs | 65,528 cells after synthesis, 71,324 placed with 648 spare cells (NUM_TAPS = 3), 18 SRAMs | r22 |
-| Outline | at most 60,570 um2 | 208 x 291.2 um, 60,570 um2 | r22 sign-off |
-| Setup, every clock, mode and corner | slack of at least 0 | +24.4 ps (clk_core, func, SS, the filter's tap sum) | r22 sign-off |
-| Hold, every mode and corner | slack of at least 0 | +6.2 ps (shift, FF); +9.4 ps in func (FF); no endpoint under 6 ps in either mode at SS, TT or FF | r22 sign-off |
-| Utilization over the L | 53% at RTL freeze | 53.2% on the final layout | r22, `scripts/utilization.tcl` |
-| Insertion delay at clk_core sinks, slow corner | at most 350 ps | 271 ps (func), 273 ps (shift) | r22 layout, `scripts/clock_tree.tcl` as corrected in r30 |
-| Insertion delay at divided-clock sinks | at most 420 ps | 364 ps (half), 407 ps (qtr) in func; 288 and 334 ps in shift | r22 layout, `scripts/clock_tree.tcl` as corrected in r30 |
-| Skew within each domain | at most 80 ps | 22 (core), 33 (half), 40 (qtr), 5 ps (ring) | r22 layout, `scripts/clock_tree.tcl` as corrected in r30 |
-| Clock slew at TT | at most 60 ps | 41.0 ps | r22 sign-off |
-| Signal slew at SS | at most 0.32 ns | no pin over (worst 0.256 ns) | r22 sign-off |
-| Static IR drop | at most 3% per rail | 1.81% (VDD), 1.79% (VSS), both at a capture SRAM's supply pins | r22 sign-off |
-| Power, workload at TT | none given | 84.8 mW, of it 67.0 mW SRAMs: 45.0 mW the 2.5 mW per SRAM that sign-off adds, 22.0 mW fakeram Liberty (r24) | r22 sign-off |
-| DRC, routing, LVS | clean | DRC clean (stock-block classes only), 0 router markers, no short | r22 sign-off |
-| Final netlist against the RTL | proved | every register, output and macro input proved equal, none left to random cycles | r22 sign-off |
-| SLVT share | at most 28% of cells | 12.4% | r22, `scripts/slvt_share.tcl` |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | r22 sign-off |
-| Line and branch coverage | 90% | 99.8%, 99.2% | r22 sign-off |
-| Scan | 16 chains, no domain mixed | 16 chains of 4,604 flops flush on the final netlist | r22, `scripts/scan_shift_sim.tcl` |
-| Four-state run | no unknown control output after reset | none unknown | r22, `make check-fourstate` |
-| Notch | no cell, wire or strap of the block | none | r22, `scripts/notch.tcl` |
-| Register clock pins on a branch net | none (clock-tree stage) | none of 159 branch nets | r22, `scripts/clock_branches.tcl` |
-| Liberty models against the block | within 3 ps | 1.77 ps (clock to output of `ring_out_valid` at SS, in both the max and the min model, at the SDC's 5 fF); every input arc within 0.01 ps | r22, `scripts/liberty_check.tcl` |
+| TX throughput | 1.0 sample per clk_core cycle | 1.0 | r39 sign-off, bench `test=workload` |
+| TX in to TX out latency | at most 8 cycles | 6 | r39 sign-off, bench `test=workload` |
+| Size | about 50,000 cells, 18 SRAMs | 50,528 cells after synthesis, 53,102 placed with 480 spare cells, 18 SRAMs | r39 sign-off |
+| Outline | at most 55,553 um2 | 199.2 x 278.88 um, 55,553 um2, notch from (119.52, 139.44) um | r39 sign-off |
+| Setup, every clock, mode and corner | slack of at least 0 | +52.2 ps (clk_core, func, SS, port `obs_in_data[29]`) | r39 sign-off |
+| Hold, every mode and corner | slack of at least 0; +6 ps kept for the parent's flat timing | +6.7 ps (shift, FF); +7.5 ps in func (FF); +28.9 ps at SS; no endpoint under 6 ps | r39 sign-off |
+| Utilization over the L | 52% to 54% | 53.8% | r39, `scripts/utilization.tcl` |
+| Insertion delay at clk_core sinks, slow corner | at most 350 ps | 266 ps (func), 267 ps (shift) | r39, `scripts/clock_tree.tcl` |
+| Insertion delay at divided-clock sinks | at most 420 ps | 361 ps (half), 385 ps (qtr) in func; 284 and 310 ps in shift | r39, `scripts/clock_tree.tcl` |
+| Skew within each domain | at most 80 ps | 23 (core), 30 (half), 60 (qtr), 7 ps (ring) in both modes | r39, `scripts/clock_tree.tcl` |
+| Clock slew at TT | at most 60 ps | 36.4 ps | r39 sign-off |
+| Signal slew at SS | at most 0.32 ns | no pin over (worst 0.257 ns) | r39 sign-off |
+| Static IR drop | at most 3% per rail | 2.27% (VDD), 1.54% (VSS) | r39 sign-off |
+| Power, workload at TT | none given | 75.5 mW (estimate), of it 45.0 mW the 2.5 mW per SRAM that sign-off adds | r39 sign-off; split by `scripts/power_split.py` on r36 |
+| DRC, routing, LVS | clean | DRC clean (stock-block classes only), 0 router markers, LVS clean | r39 sign-off |
+| Final netlist against the RTL | proved | every compare point proved | r39 sign-off |
+| SLVT share | at most 28% of cells | 8.4% | r39, `scripts/slvt_share.tcl` |
+| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30 and 18 of 20 by the locked bench; 30 of 30 and 19 of 20 with the second bench | r39 sign-off |
+| Line and branch coverage | 90% | 99.2%, 98.5% | r39 sign-off |
+| Scan | 16 chains, no domain mixed | 16 chains of 4,568 flops flush on the final netlist | r39, `scripts/scan_shift_sim.tcl` |
+| Four-state run | no unknown control output after reset | none unknown | r39, `make check-fourstate` |
+| Notch | no cell, wire or strap of the block | none | r39, `scripts/notch.tcl` |
+| Register clock pins on a branch net | none (clock-tree stage) | none of 188 branch nets | r39, `scripts/clock_branches.tcl` |
+| Liberty models against the block | within 3 ps | 2.10 ps (clock to output of `ring_out_data[0]` at SS, in both the max and the min model); every input arc within 0.01 ps | r39, `scripts/liberty_check.tcl` |
 
-Release 1.2 is signed off. In run r22, `signoff run signoff/iqmc.toml
---record` gave SIGNOFF PASS (28 checks passed; lock, frozen, antenna, levels,
+Release 2.0 is signed off. In run r39, `signoff run signoff/iqmc.toml
+--record` gave SIGNOFF PASS (29 checks passed; frozen, antenna, levels,
 faults and record not applicable, each with its reason) and wrote the 16
-figures of `runs/signoff.csv`. The release run on the same build,
-`signoff run signoff/iqmc.toml --release`, gave SIGNOFF PASS (29
-checks passed, with the 16 recorded figures compared within 2%). Every own
-check on the final layout passes, every bad input of the own checks but one
-fails on its own finding (see Open), and `signoff/pending` holds no row.
-The commits from 71333e4 to d177982 change only documents and `runs/`; the
-later ones hold release 2.0.
+figures of `runs/signoff.csv`, equal to the committed ones. The release run
+on the same build, `signoff run signoff/iqmc.toml --release`, gave SIGNOFF
+PASS (30 checks passed, with the 16 recorded figures compared within
+2%). Every own check on the final layout passes, and every one of the 23
+bad inputs of the own checks fails on its own finding (`make check-cases` on
+r39's build), the Liberty check's `driver_table_output` included, which
+passed on release 1.2's layout. `signoff/pending` holds no row.
 
 ## Release 2.0, first part
 
@@ -138,14 +131,14 @@ Open in this part:
   18% (0.9% in all), and the flow does not take that placement (r37).
 - Mutant 97 of the control draw (the gearbox's `arm_q` reset to 1)
   survives both benches. It is proved equal to the RTL at the gearbox's
-  outputs, and so at every port, in functional mode from a start of zeros
-  (`make check-gearbox-proof`, r32); scan mode was not proved. The locked
-  bench alone leaves mutants 20, 23 and 26 of the draw `all` and 97 and 108
-  of the draw `control`; the second bench's clock monitors catch all but 97.
-  Of the second bench's own mutants, unregistered merge fields alone survive
-  every run, since no port or bound monitor can see them; the locked bench
-  alone, which cannot take a new test, misses the merge gate's merge_start
-  term once the RTL's assertion is taken out (r25, r32).
+  outputs, and so at every port, in func and in scan mode from a start of
+  zeros (`make check-gearbox-proof`, r32, r40), so no test can kill it. The
+  locked bench alone leaves mutants 20, 23 and 26 of the draw `all` and 97
+  and 108 of the draw `control`; the second bench's clock monitors catch
+  all but 97. Of the second bench's own mutants, unregistered merge fields
+  alone survive every run, since no port or bound monitor can see them; the
+  locked bench alone, which cannot take a new test, misses the merge gate's
+  merge_start term once the RTL's assertion is taken out (r25, r32).
 - The capture SRAMs keep their ungated clk_half, since the capture unit is
   outside this change; their clock pins drew 12.1 mW of release 1.2's
   power, of which gating to their enabled cycles would leave about 2.3 mW
@@ -187,65 +180,70 @@ figures before and after.
 | ECO route stopped twice on DRT-1231 | Wires cut by a router worker on a pin's strap away from its access points | Such nets lose their wires before the ECO's route | r34 |
 
 At the tree stage on the same placement, the fixes took clk_qtr from 447 to
-476 ps (r30's stage) to 342 to 393 ps in func and the func hold misses at FF
-from -30.9 to -8.1 ns, and the first hold sessions from 4,078 buffers to
-1,038 (r35, r36).
+476 ps (r30's stage) to 342 to 393 ps in func, the total func hold slack at
+FF before repair from -30.9 ns on 1,112 endpoints to -8.1 ns on 596, and
+the first hold sessions from 4,078 buffers to 1,038 (r35, r36).
 
-### Build from an empty folder (r36)
+### Release run (r39)
 
-Run r36 was one `make signoff RECORD=1` from an empty folder at commit
-1cf2428, in 2 h 47 min (record `runs/r36_release_build.rst`). Sign-off ended
-in SIGNOFF FAIL on the project's own list alone: `signoff/pending` still
-listed slew and the record, which passed, and `views/` still held release
-1.2's views, so `rebuilt` was open. Every other check passed, and so did
-every own check. With r36's views and record committed and the list emptied
-(f0bcb63), `signoff run --release` on r36's build passed every check (SIGNOFF
-PASS, 30 passed); since that build was made at 1cf2428, it is not the
-release run of record.
+Run r36 built the fixed flow from an empty folder at commit 1cf2428 and
+passed every check but the project's own list of open items, which was then
+out of date (record `runs/r36_release_build.rst`). Its views and sign-off
+record were committed and the list emptied (f0bcb63). Run r39 is the release
+run of record: one `make signoff RECORD=1` from an empty folder at commit
+b7947b1, then `signoff run --release` on the same build, both SIGNOFF PASS
+(record `runs/r39_release_run.rst`). Its final DEF equals r36's byte for
+byte, so r36's figures and tables hold for the release.
 
-![Release 2.0 final layout](runs/r36_final.png)
-
-| Figure | Limit | r30 | r36 |
+| Figure | Limit | r30 | r39 |
 |---|---|---|---|
 | Setup, worst over modes and corners | 0 | +79.3 ps | +52.2 ps |
 | Hold, worst; func at FF | +6 ps | +4.6 ps; +7.6 ps | +6.7 ps (shift, FF); +7.5 ps |
 | Pins over the slew limit at SS | 0 | 196 | 0 |
 | clk_qtr insertion and skew, func | 420 ps, 80 ps | 466 ps, 88 ps | 385 ps, 60 ps |
 | clk_qtr insertion and skew, shift | 420 ps, 80 ps | not measured | 310 ps, 60 ps |
-| clk_core, clk_half insertion, func | 350 ps, 420 ps | 263 ps, 360 ps | 267 ps, 361 ps |
+| clk_core, clk_half insertion, func | 350 ps, 420 ps | 263 ps, 360 ps | 266 ps, 361 ps |
 | Utilization over the L | 52% to 54% | 54.5% | 53.8% |
 | Cells placed, cell area | | 57,170, 7,531.1 um2 | 53,102, 7,225.5 um2 |
 | Hold buffers | | 5,170 | 1,512 |
 | Static IR drop, worst rail | 3% | 2.27% | 2.27% (VDD) |
 | SLVT share | 28% | | 8.4% |
 | Workload power at TT (estimate) | | 75.8 mW | 75.5 mW |
-| ECO route | | 69 min, 3 attempts | 26 min, 1 attempt |
+| ECO route | | 69 min, 3 attempts | 31 min, 1 attempt (26 min in r36) |
 
-The picture shows r36's final layout, built at 1cf2428. The tree stage's
-estimate of every domain's insertion agreed with the routed figure within
-13 ps, and its estimate of clk_qtr's earliest sinks, the SRAMs, was 16.6 ps
-(func) and 20.2 ps (shift) late (r36).
+The tree stage's estimate of every domain's insertion agreed with the
+routed figure within 13 ps, and its estimate of clk_qtr's earliest sinks,
+the SRAMs, was 16.6 ps (func) and 20.2 ps (shift) late (r36, r39). The
+worst setup path is the port `obs_in_data[29]`, where the tree stage's hold
+repair put two HB4xp67 delay cells whose last one drives the 33 um wire to
+the gearbox register. That path has +81 ps of hold at FF and lost 123 ps of
+setup at SS against r30's five BUFx2 (r39).
 
 ### Also closed
 
 - Control mutant 97 (the gearbox's `arm_q` reset to 1) is proved equal to
-  the RTL at the gearbox's outputs in every cycle, in functional mode from a
-  start of zeros, by PDR (`make check-gearbox-proof`, in CI, r32). Scan mode
-  was not proved.
+  the RTL at the gearbox's outputs in every cycle, in func and in scan mode,
+  from a start of zeros, by PDR with the configuration coming from the
+  register file and the ring node (`make check-gearbox-proof`, in CI, r40,
+  after b7947b1). No test can kill it at the ports.
 - The second bench's reset and idle checks end at the design's acceptance of
   the first ring request after a release, not at the bench's call, and a new
   check catches a refused ring read reaching its macro (r32).
-- The power split of 2.0 by group (`scripts/power_split.py`, r31): 75.8 mW
-  against 84.8 mW, of which 9.0 mW is saved in the clock pins of the ten
-  gated clk_qtr SRAMs, their tree and the merge's gated registers (estimate).
+- The power split of 2.0 by group (`scripts/power_split.py`, r31 on r30,
+  and on r36 in `doc/release.rst`): 75.5 mW against 84.8 mW, of which
+  7.55 mW is saved in the clock pins of the ten gated clk_qtr SRAMs
+  (estimate).
+- The global route's slew misses of the release layout by driver, fanout,
+  length and place (r39).
+- The Liberty check's bad input `driver_table_output`, listed since release
+  1.2 because it passed, fails on its own finding on the release layout, so
+  every bad input of the own checks fails (r39).
 
 ### Open
 
-- The release run of 2.0: one `make signoff RECORD=1` from an empty folder
-  at f0bcb63 or a later commit, then `signoff run --release`.
 - The tree stage's estimate of clk_qtr's SRAM branches is 16.6 ps (func)
   and 20.2 ps (shift) late against the routed figure, over the 15 ps aimed
-  at (r36).
+  at (r36, r39).
 - The global route repairs hold with both corners in one mode, where the
   divided clocks read about 60 ps late at FF, and 145 of its 298 hold paths
   were crossings already repaired (r36, r38). One mode a corner gives the
@@ -258,12 +256,19 @@ estimate of every domain's insertion agreed with the routed figure within
 - Of the second bench's own survivors, unregistered merge fields alone
   survive every run, since no port or bound monitor reaches them before
   the frozen macro is read (r32).
+- With `test_mode` at 1 and `scan_en` at 0, a state that the specification
+  does not define, two valid pairs in a row fire the gearbox's held-word
+  assertion, since `half_first` stays low with the dividers held. No bench
+  runs traffic in that state (r40).
 - The capture SRAMs' ungated clock pins draw 12.09 mW of the 75.5 mW
   (r31, r36, estimate).
 - The correlator's accumulators stay at the foot of the west column; the
   best placement beside the live macros gained 0.9% of bus length (r37).
 - `12_hold_fast` prints the resizer's estimate of its new nets, +10.0 ps,
   which no session on its database reproduces (r38).
+- The global route's slew repair still buffers 356 nets, most of them 100
+  to 200 um long in the west column between the SRAMs, whose placement
+  estimate is about half their routed slew (r39).
 
 ## Release 1.2
 
@@ -278,7 +283,60 @@ respin of the flow on the RTL, outline and floorplan of release 1.1, which
 it replaces. What it contains, its figures against every target and what
 was not run or checked are in `doc/release.rst`.
 
-## Status of release 1.2
+### Figures of release 1.2
+
+The figures below are those of release 1.2, whose RTL was frozen at commit
+50ed830. They come from run r22
+(record `runs/r22_clean_signoff.rst`, release notes `doc/release.rst`): one
+uninterrupted `make signoff RECORD=1` at commit 71333e4 in a new clone with
+no `build/` built every stage and the views, ran `signoff run
+signoff/iqmc.toml`, the own checks (`make final-checks`) and the worst-path
+report, and exited 0; `signoff run --release` followed on the same build.
+Its final layout equals that of run r20 (record `runs/r20_release_build.rst`),
+the respin's first build, byte for byte. Sign-off figures are those of
+`signoff run signoff/iqmc.toml` on the final layout, with extracted
+parasitics, worst over both modes and the SS, TT and FF corners; the own
+checks ran on the same layout (`make final-checks`).
+
+| Target | Required | Measured | Run |
+|---|---|---|---|
+| TX throughput | 1.0 sample per clk_core cycle | 1.0 | r22 sign-off, bench `test=workload` |
+| TX in to TX out latency | at most 8 cycles | 6 | r22 sign-off, bench `test=workload` |
+| Size | about 50,000 cells, 18 SRAMs | 65,528 cells after synthesis, 71,324 placed with 648 spare cells (NUM_TAPS = 3), 18 SRAMs | r22 |
+| Outline | at most 60,570 um2 | 208 x 291.2 um, 60,570 um2 | r22 sign-off |
+| Setup, every clock, mode and corner | slack of at least 0 | +24.4 ps (clk_core, func, SS, the filter's tap sum) | r22 sign-off |
+| Hold, every mode and corner | slack of at least 0 | +6.2 ps (shift, FF); +9.4 ps in func (FF); no endpoint under 6 ps in either mode at SS, TT or FF | r22 sign-off |
+| Utilization over the L | 53% at RTL freeze | 53.2% on the final layout | r22, `scripts/utilization.tcl` |
+| Insertion delay at clk_core sinks, slow corner | at most 350 ps | 271 ps (func), 273 ps (shift) | r22 layout, `scripts/clock_tree.tcl` as corrected in r30 |
+| Insertion delay at divided-clock sinks | at most 420 ps | 364 ps (half), 407 ps (qtr) in func; 288 and 334 ps in shift | r22 layout, `scripts/clock_tree.tcl` as corrected in r30 |
+| Skew within each domain | at most 80 ps | 22 (core), 33 (half), 40 (qtr), 5 ps (ring) | r22 layout, `scripts/clock_tree.tcl` as corrected in r30 |
+| Clock slew at TT | at most 60 ps | 41.0 ps | r22 sign-off |
+| Signal slew at SS | at most 0.32 ns | no pin over (worst 0.256 ns) | r22 sign-off |
+| Static IR drop | at most 3% per rail | 1.81% (VDD), 1.79% (VSS), both at a capture SRAM's supply pins | r22 sign-off |
+| Power, workload at TT | none given | 84.8 mW, of it 67.0 mW SRAMs: 45.0 mW the 2.5 mW per SRAM that sign-off adds, 22.0 mW fakeram Liberty (r24) | r22 sign-off |
+| DRC, routing, LVS | clean | DRC clean (stock-block classes only), 0 router markers, no short | r22 sign-off |
+| Final netlist against the RTL | proved | every register, output and macro input proved equal, none left to random cycles | r22 sign-off |
+| SLVT share | at most 28% of cells | 12.4% | r22, `scripts/slvt_share.tcl` |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | r22 sign-off |
+| Line and branch coverage | 90% | 99.8%, 99.2% | r22 sign-off |
+| Scan | 16 chains, no domain mixed | 16 chains of 4,604 flops flush on the final netlist | r22, `scripts/scan_shift_sim.tcl` |
+| Four-state run | no unknown control output after reset | none unknown | r22, `make check-fourstate` |
+| Notch | no cell, wire or strap of the block | none | r22, `scripts/notch.tcl` |
+| Register clock pins on a branch net | none (clock-tree stage) | none of 159 branch nets | r22, `scripts/clock_branches.tcl` |
+| Liberty models against the block | within 3 ps | 1.77 ps (clock to output of `ring_out_valid` at SS, in both the max and the min model, at the SDC's 5 fF); every input arc within 0.01 ps | r22, `scripts/liberty_check.tcl` |
+
+Release 1.2 is signed off. In run r22, `signoff run signoff/iqmc.toml
+--record` gave SIGNOFF PASS (28 checks passed; lock, frozen, antenna, levels,
+faults and record not applicable, each with its reason) and wrote the 16
+figures of `runs/signoff.csv`. The release run on the same build,
+`signoff run signoff/iqmc.toml --release`, gave SIGNOFF PASS (29
+checks passed, with the 16 recorded figures compared within 2%). Every own
+check on the final layout passes, every bad input of the own checks but one
+fails on its own finding (see Open), and `signoff/pending` holds no row.
+The commits from 71333e4 to d177982 change only documents and `runs/`; the
+later ones hold release 2.0.
+
+### Status of release 1.2
 
 Closed:
 
@@ -399,7 +457,7 @@ the design off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff run signoff/iqmc.toml --only lock,design,bench,coverage,mutants`, the four-state runs from reset and after shift, the flow through global placement with its checks, `signoff run --early` on the placed database, `scripts/check_placed.tcl`, the placed-design check's bad inputs, the power split's bad inputs and the gearbox reset proof with its bad input |
+| `make ci` | the test command: `signoff run signoff/iqmc.toml --only lock,design,bench,coverage,mutants`, the four-state runs from reset and after shift, the flow through global placement with its checks, `signoff run --early` on the placed database, `scripts/check_placed.tcl`, the placed-design check's bad inputs, the power split's bad inputs and the gearbox reset proof with its bad inputs |
 | `make model` | reference model self-tests and regeneration of `tests/cases/` |
 | `make bench`, `make function` | sign-off of the bench on the RTL; with coverage and mutants as CI runs them |
 | `make place` | synthesis and the project's stages through detailed placement into `build/iqmc/` |
@@ -409,7 +467,7 @@ the design off.
 | `make signoff` | rebuilds what is missing through GDS and the views, then runs `signoff run signoff/iqmc.toml`, the own checks on the final layout (`make final-checks`) and the worst-path report (`make worst-paths`); `RECORD=1` renews `runs/signoff.csv` |
 | `make checks`, `make check-cases`, `make check-placed-cases` | the own checks alone, and their bad inputs, each of which must fail |
 | `make check-products` | the product module against exact arithmetic in its three shapes (about 7 minutes) |
-| `make check-gearbox-proof` | the proof that control mutant 97 equals the RTL at the gearbox's outputs, and its bad input, which must be refuted |
+| `make check-gearbox-proof` | the proof that control mutant 97 equals the RTL at the gearbox's outputs in func and in scan mode, and its bad inputs, each of which must be refuted |
 | `make power-split POWER_FOLDER=...` | workload power of a sign-off folder by group |
 | `make synth-units` | the hierarchical synthesis, its count per unit and the estimator's count per register group |
 | `scripts/synth_repeat.sh coarse\|whole RUNS [THREADS]` | repeats a part of synthesis on the built one and reports each run's exit and netlist |
