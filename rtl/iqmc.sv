@@ -45,6 +45,7 @@ module iqmc #(
   logic rst_ring;
   logic rst_handshake_ring;
   logic rst_handshake_qtr;
+  logic rst_ring_qtr;
   logic core_reset_ring;
 
   iqmc_clkgen u_clkgen (
@@ -75,6 +76,7 @@ module iqmc #(
     .rst_ring           (rst_ring),
     .rst_handshake_ring (rst_handshake_ring),
     .rst_handshake_qtr  (rst_handshake_qtr),
+    .rst_ring_qtr       (rst_ring_qtr),
     .core_reset_ring    (core_reset_ring)
   );
 
@@ -704,11 +706,13 @@ module iqmc #(
   logic        ack_toggle;
   logic [2:0]  ack_status;
   logic [31:0] ack_rdata;
+  logic        store_toggle;
 
   iqmc_regs #(.NUM_TAPS(NUM_TAPS)) u_regs (
     .clk                  (clk_qtr_tree),
     .rst                  (rst_qtr),
     .rst_handshake        (rst_handshake_qtr),
+    .rst_ring             (rst_ring_qtr),
     .req_toggle           (req_toggle),
     .req_write            (req_write),
     .req_addr             (req_addr),
@@ -716,6 +720,8 @@ module iqmc #(
     .ack_toggle           (ack_toggle),
     .ack_status           (ack_status),
     .ack_rdata            (ack_rdata),
+    .store_toggle         (store_toggle),
+    .basis_sram_we        (basis_sram_we),
     .config_run           (config_run),
     .config_carrier_en    (config_carrier_en),
     .config_lag_first     (config_lag_first),
@@ -762,7 +768,8 @@ module iqmc #(
     .req_wdata      (req_wdata),
     .ack_toggle     (ack_toggle),
     .ack_status     (ack_status),
-    .ack_rdata      (ack_rdata)
+    .ack_rdata      (ack_rdata),
+    .store_toggle   (store_toggle)
   );
 
 endmodule

@@ -8,6 +8,7 @@ module iqmc_regs #(
   input  logic        clk,
   input  logic        rst,
   input  logic        rst_handshake,
+  input  logic        rst_ring,
   input  logic        req_toggle,
   input  logic        req_write,
   input  logic [15:0] req_addr,
@@ -15,6 +16,8 @@ module iqmc_regs #(
   output logic        ack_toggle,
   output logic [2:0]  ack_status,
   output logic [31:0] ack_rdata,
+  output logic        store_toggle,
+  input  logic        basis_sram_we,
   output logic        config_run,
   output logic [3:0]  config_carrier_en,
   output logic [5:0]  config_lag_first,
@@ -295,13 +298,22 @@ module iqmc_regs #(
   // Access sequence
   // --------------------------------------------------------------------------
 
+  // The clocks can stop and restart with an access half done, so nothing is
+  // issued or stored while the handshake reset is asserted.
+  logic access_issue;
+
+  assign access_valid = access_issue & ~rst_handshake;
+
   // The basis staging register holds the low half of a basis word until the
   // write to its high address.
   logic [31:0] basis_staging;
+  logic        staging_load;
+
+  assign staging_load = (access == ACCESS_MERGE) & access_done & (access_status == STATUS_OK)
+                      & local_write & is_basis & ~local_addr[0] & ~rst_handshake;
 
   always_ff @(posedge clk) begin
-    if (access == ACCESS_MERGE && access_done && access_status == STATUS_OK
-        && local_write && is_basis && !local_addr[0]) begin
+    if (staging_load) begin
       basis_staging <= local_wdata;
     end
   end
@@ -310,6 +322,19 @@ module iqmc_regs #(
   assign access_addr  = local_addr;
   assign access_wdata = {local_wdata, basis_staging};
 
+  // Store record
+  // Toggles on the edge that writes the staging register or the basis table,
+  // the two ring writes that a core reset keeps. Only a ring reset clears it,
+  // so the ring node can still read it when a core reset has cut the
+  // acknowledge short.
+  always_ff @(posedge clk) begin
+    if (rst_ring) begin
+      store_toggle <= 1'b0;
+    end else if (staging_load || basis_sram_we) begin
+      store_toggle <= ~store_toggle;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst_handshake) begin
       access       <= ACCESS_IDLE;
@@ -317,9 +342,9 @@ module iqmc_regs #(
       ack_toggle   <= 1'b0;
       ack_status   <= STATUS_OK;
       ack_rdata    <= 32'd0;
-      access_valid <= 1'b0;
+      access_issue <= 1'b0;
     end else begin
-      access_valid <= 1'b0;
+      access_issue <= 1'b0;
       case (access)
         ACCESS_IDLE: begin
           if (req_sync != req_seen) begin
@@ -334,7 +359,7 @@ module iqmc_regs #(
             ack_rdata  <= 32'd0;
             access     <= ACCESS_ACK;
           end else if (is_merge) begin
-            access_valid <= 1'b1;
+            access_issue <= 1'b1;
             access       <= ACCESS_MERGE;
           end else begin
             ack_status <= STATUS_OK;

@@ -17,7 +17,8 @@ module iqmc_ring_node (
   output logic [31:0] req_wdata,
   input  logic        ack_toggle,
   input  logic [2:0]  ack_status,
-  input  logic [31:0] ack_rdata
+  input  logic [31:0] ack_rdata,
+  input  logic        store_toggle
 );
 
   // --------------------------------------------------------------------------
@@ -35,11 +36,12 @@ module iqmc_ring_node (
     FRAME_DROP    = 2'd3
   } frame_t;
 
-  typedef enum logic [1:0] {
-    NODE_IDLE    = 2'd0,
-    NODE_RECEIVE = 2'd1,
-    NODE_WAIT    = 2'd2,
-    NODE_RESPOND = 2'd3
+  typedef enum logic [2:0] {
+    NODE_IDLE    = 3'd0,
+    NODE_RECEIVE = 3'd1,
+    NODE_WAIT    = 3'd2,
+    NODE_RESPOND = 3'd3,
+    NODE_SETTLE  = 3'd4
   } node_t;
 
   frame_t      frame;
@@ -49,6 +51,8 @@ module iqmc_ring_node (
   logic [2:0]  response_status;
   logic [31:0] response_data;
   logic        ack_sync;
+  logic        store_sync;
+  logic        store_seen;
 
   // --------------------------------------------------------------------------
   // Frame boundaries
@@ -163,6 +167,26 @@ module iqmc_ring_node (
     .q     (ack_sync)
   );
 
+  // Store record
+  // Kept through a core reset, unlike the acknowledge, and compared with its
+  // value at the issue. A ring reset during a core reset clears the qtr end
+  // only on the first clk_qtr edge after the release, about 4 ns after
+  // rst_core_n rises, which passes this synchronizer before core_reset falls.
+  iqmc_sync_bit u_sync_store (
+    .clk   (clk),
+    .rst_n (~rst),
+    .d     (store_toggle),
+    .q     (store_sync)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      store_seen <= 1'b0;
+    end else if (issue) begin
+      store_seen <= store_sync;
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Node sequence
   // --------------------------------------------------------------------------
@@ -199,14 +223,25 @@ module iqmc_ring_node (
 
         NODE_WAIT: begin
           if (core_reset) begin
-            response_status <= STATUS_RESET;
-            node            <= NODE_RESPOND;
+            node <= NODE_SETTLE;
           end else if (ack_sync == req_toggle) begin
             response_status <= ack_status;
             if (!req_write && ack_status == STATUS_OK) begin
               response_data <= ack_rdata;
             end
             node <= NODE_RESPOND;
+          end
+        end
+
+        // A core reset clears the acknowledge, so the store record decides.
+        // It is read three edges after the reset is seen, once the record
+        // taken at the last clk_qtr edge has passed the synchronizer.
+        NODE_SETTLE: begin
+          response_index <= response_index + 3'd1;
+          if (response_index == 3'd2) begin
+            response_status <= (store_sync != store_seen) ? STATUS_OK : STATUS_RESET;
+            response_index  <= 3'd0;
+            node            <= NODE_RESPOND;
           end
         end
 

@@ -17,6 +17,7 @@ module iqmc_rstgen (
   output logic rst_ring,
   output logic rst_handshake_ring,
   output logic rst_handshake_qtr,
+  output logic rst_ring_qtr,
   output logic core_reset_ring
 );
 
@@ -81,6 +82,15 @@ module iqmc_rstgen (
     .rst_n (either_reset_n),
     .d     (1'b0),
     .q     (rst_handshake_qtr)
+  );
+
+  // Clears only the record of stored ring writes, which must outlast a core
+  // reset until the ring node has read it.
+  iqmc_sync_bit #(.RESET_VALUE(1'b1)) u_sync_ring_qtr (
+    .clk   (clk_qtr_tree),
+    .rst_n (rst_ring_n),
+    .d     (1'b0),
+    .q     (rst_ring_qtr)
   );
 
   // --------------------------------------------------------------------------

@@ -57,8 +57,8 @@ reason = "scan flops are swapped after floorplan and stitched after global place
 # Register ring and the qtr domain (design specification, section 3.2)
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_regs.ack_toggle", "u_ring_node.req_toggle"]
-reason = "request and acknowledge toggles of the ring handshake, each through a two-flop synchronizer"
+from   = ["u_regs.ack_toggle", "u_ring_node.req_toggle", "u_regs.store_toggle"]
+reason = "request, acknowledge and store toggles of the ring handshake, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"

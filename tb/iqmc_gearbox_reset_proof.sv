@@ -25,7 +25,8 @@ module iqmc_gearbox_reset_proof #(
   input  logic        load_pending,
   input  logic        access_done,
   input  logic [2:0]  access_status,
-  input  logic [31:0] access_rdata
+  input  logic [31:0] access_rdata,
+  input  logic        basis_sram_we
 );
 
   // ==========================================================================
@@ -47,6 +48,7 @@ module iqmc_gearbox_reset_proof #(
   logic rst_ring;
   logic rst_handshake_ring;
   logic rst_handshake_qtr;
+  logic rst_ring_qtr;
   logic core_reset_ring;
 
   assign test_mode = TEST_MODE;
@@ -79,6 +81,7 @@ module iqmc_gearbox_reset_proof #(
     .rst_ring           (rst_ring),
     .rst_handshake_ring (rst_handshake_ring),
     .rst_handshake_qtr  (rst_handshake_qtr),
+    .rst_ring_qtr       (rst_ring_qtr),
     .core_reset_ring    (core_reset_ring)
   );
 
@@ -115,12 +118,14 @@ module iqmc_gearbox_reset_proof #(
   logic        ack_toggle;
   logic [2:0]  ack_status;
   logic [31:0] ack_rdata;
+  logic        store_toggle;
 
   // The script reads iqmc_regs with NUM_TAPS at 3, as the block has it.
   iqmc_regs u_regs (
     .clk                  (clk_qtr_tree),
     .rst                  (rst_qtr),
     .rst_handshake        (rst_handshake_qtr),
+    .rst_ring             (rst_ring_qtr),
     .req_toggle           (req_toggle),
     .req_write            (req_write),
     .req_addr             (req_addr),
@@ -128,6 +133,8 @@ module iqmc_gearbox_reset_proof #(
     .ack_toggle           (ack_toggle),
     .ack_status           (ack_status),
     .ack_rdata            (ack_rdata),
+    .store_toggle         (store_toggle),
+    .basis_sram_we        (basis_sram_we),
     .config_run           (config_run),
     .config_carrier_en    (config_carrier_en),
     .config_lag_first     (config_lag_first),
@@ -170,7 +177,8 @@ module iqmc_gearbox_reset_proof #(
     .req_wdata      (req_wdata),
     .ack_toggle     (ack_toggle),
     .ack_status     (ack_status),
-    .ack_rdata      (ack_rdata)
+    .ack_rdata      (ack_rdata),
+    .store_toggle   (store_toggle)
   );
 
   // ==========================================================================
