@@ -205,8 +205,8 @@ Reset      Minimum length               Resets
 ========== ============================ ===================================
 rst_core_n 36 clk_core cycles (32 ns)   filter, estimator, registers, taps,
                                         core end of the ring handshake
-rst_ring_n 3 clk_ring cycles (30 ns)    ring node, both ends of the ring
-                                        handshake
+rst_ring_n 3 clk_ring cycles (30 ns     ring node, both ends of the ring
+           at 100 MHz)                  handshake
 ========== ============================ ===================================
 
 The two resets are independent. They can be asserted alone or together and

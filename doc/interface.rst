@@ -141,7 +141,7 @@ never cuts an estimate short.
 The length of the estimator's phases is given as a bound, in clk_qtr cycles,
 in the following table. L is the lag of a pass, W the number of words copied
 in the freeze, and E the number of {carrier, lag} entries of the merge
-(enabled carriers times lags). Load and settle follow sections 4.7 and 3.2.
+(enabled carriers times lags). The settle phase follows section 4.7.
 
 ======= ==============================================
 Phase   At most
@@ -149,6 +149,7 @@ Phase   At most
 passes  (1,024 - 8L)/2 + 40 for each pass
 freeze  2W + 8
 merge   16E + 2 x NUM_TAPS + 24
+load    6
 ======= ==============================================
 
 4.2 Capture
@@ -318,7 +319,9 @@ new estimate follows with the configuration in force when it starts, even if
 RUN is cleared meanwhile. It starts once a pass or freeze copy that was
 running has drained, which takes at most 600 clk_qtr cycles. While it waits,
 STATUS.BUSY is 1 and STATUS.PHASE is 0. In phases 5 and 6 the write takes effect
-for the next estimate and the current one completes. Writes to the other
+for the next estimate and the current one completes. An abort write that lands
+in phase 4 after the merge has written the shadow taps leaves the new taps in
+the shadow, without a load. Writes to the other
 configuration registers take effect at the start of the next estimate.
 
 5 Register ring
@@ -356,7 +359,7 @@ Byte Bits Response
 0    6    copy of the request's write bit
 0    5:3  0
 0    2:0  STATUS code
-1-2  7:0  copy of the request's address
+1-2  7:0  copy of the request's address; a byte that the request lacks is 0
 3-6  7:0  read data[31:24] to data[7:0]; 0 for writes and errors
 ==== ==== ======================================================
 
@@ -388,8 +391,11 @@ answered with ERR_FRAME.
 
 While ``rst_core_n`` is low, and for up to 60 ns after it rises, a request
 executed here is answered with ERR_RESET. A request executed later is served
-normally. A request that is waiting for the core logic when ``rst_core_n``
-falls is answered with ERR_RESET. The ring never hangs on a core reset.
+normally. A request counts from its last byte. A request that is waiting for
+the core logic when ``rst_core_n`` falls is answered with ERR_RESET, unless it
+has already written the basis table or the staging register (section 6), which
+a core reset keeps. Such a write is answered with OK. The ring never hangs on
+a core reset.
 
 If ``rst_ring_n`` falls during an access, the access may or may not take
 effect, and no other register changes.
@@ -448,10 +454,12 @@ Address       Name          Type Fields (reset value)
 TAP[k] exists for k below NUM_TAPS; the other TAP addresses are unmapped.
 
 STATUS.BUSY is 1 from the start of an estimate until it completes, aborts or
-fails, and while a new estimate waits after an abort (section 4.8). STATUS.LOAD_PENDING is 1 from a load request until the filter has
-taken the taps. COUNTS.ESTIMATES counts completed estimates and wraps.
-COUNTS.RESTARTS counts the restarts of the current or last capture and stops
-at 65535. An EVENTS bit is set by its event and cleared by writing 1 to it.
+fails, and while a new estimate waits after an abort (section 4.8). STATUS.LOAD_PENDING is 1 from a load request, by a TAP_LOAD write or the load phase, until the
+filter has taken the taps. COUNTS.ESTIMATES counts completed estimates and
+wraps. COUNTS.RESTARTS counts the restarts of the current or last capture and
+stops at 65535. COUNTS.RESTARTS returns to 0 when a capture is armed. An
+EVENTS bit is set by its event and cleared by writing 1 to it. EVENTS.LOADED
+is set by the load phase of an estimate, not by a TAP_LOAD write.
 
 Writing TAP_LOAD with bit 0 at 1 loads the shadow taps and the shadow DC term
 into the filter (section 3.2). Reads of TAP[k] and DC return the shadow.
@@ -483,7 +491,7 @@ every clock tree carries ``scan_clk`` and the dividers are held.
 
 ``rst_core_n`` resets the filter, the estimator, the configuration and
 status registers, the shadow and active taps, and the core end of the ring
-handshake. It does not clear the SRAMs. ``rst_ring_n`` resets only the ring
+handshake. It does not clear the SRAMs or the basis staging register. ``rst_ring_n`` resets only the ring
 node and, through a synchronizer in each clock, both ends of the ring
 handshake. Each reset is asserted asynchronously at its synchronizers and released synchronously
 in each clock.
@@ -512,7 +520,8 @@ rst_core_n 36 clk_core    two clk_ring edges at the ring end of the
                           the release, since the dividers are held during
                           the reset and restart with it
 rst_ring_n 3 clk_ring     two clk_ring edges at the ring node and two
-           cycles (30 ns) clk_qtr edges at the core end of the handshake
+           cycles (30 ns  clk_qtr edges at the core end of the handshake
+           at 100 MHz)
 ========== ============== ================================================
 
 The clock gates of the estimator are forced open while their domain is in

@@ -119,8 +119,9 @@ rising edge of clk_half. The divider flops are ``u_div_half`` and
 iqmc_rstgen drives ``div_rst`` (1 while the core reset lasts, released one
 clk_core cycle before ``rst_core``, and 1 while ``test_mode`` is 1), ``rst_core``, ``rst_half``, ``rst_qtr``,
 ``rst_ring``, ``rst_handshake_ring`` (either reset, in clk_ring) and
-``rst_handshake_qtr`` (either reset, in clk_qtr), and ``core_reset_ring``
-(the core reset seen in clk_ring, held 60 ns past its release at most).
+``rst_handshake_qtr`` (either reset, in clk_qtr), ``rst_ring_qtr`` (the
+ring reset, in clk_qtr) and ``core_reset_ring`` (the core reset seen in
+clk_ring, held 60 ns past its release at most).
 
 5.2 Filter and tap load
 -----------------------
@@ -195,8 +196,13 @@ rules of the interface specification, section 5.3.
 
 The ring node and iqmc_regs exchange a request toggle (clk_ring), with the
 write bit, the address and the data held until the acknowledge, and an
-acknowledge toggle (clk_qtr) with the status and the read data held. Each
-toggle crosses through an ``iqmc_sync_bit``.
+acknowledge toggle (clk_qtr) with the status and the read data held. A third
+toggle, ``store_toggle`` (clk_qtr), changes on each edge that writes the basis
+table or the staging register. Only the ring reset clears it, so when a core
+reset cuts an access short the node compares it with its value at the request
+and answers OK or ERR_RESET by it. Each toggle crosses through an
+``iqmc_sync_bit``. No access is issued to the merge and nothing is stored while
+``rst_handshake_qtr`` is 1.
 
 6 Estimator arithmetic and clock gates
 ======================================
