@@ -126,8 +126,9 @@ built     = "build/views/iqmc_shift.sdc"
 # Second bench
 # ------------------------------------------------------------------------------
 
-# Ring accesses and core resets placed in each cycle of the passes and the merge
+# Ring accesses and core resets placed in each cycle of the passes and the merge,
+# and basis writes with a core reset close behind them
 [[extra_bench]]
 top      = "iqmc_gating_tb"
 files    = ["tb/iqmc_gating_tb.sv"]
-plusargs = ["+test=ring_pass", "+test=ring_merge", "+test=reset_pass"]
+plusargs = ["+test=ring_pass", "+test=ring_merge", "+test=reset_pass", "+test=basis_reset"]

@@ -1541,6 +1541,134 @@ module iqmc_gating_tb;
   endtask
 
   // ==========================================================================
+  // basis_reset
+  // ==========================================================================
+
+  localparam int  BASIS_POINTS       = 24;
+  localparam real BASIS_FIRST_OFFSET = 10.0;
+  localparam real BASIS_OFFSET_STEP  = 5.0;
+  localparam int  CORE_RESET_CYCLES  = 36;
+
+  int  basis_statuses [2][8];
+  real basis_last_refused [2];
+  real basis_first_served [2];
+
+  function automatic string half_name(input bit high);
+    return high ? "high" : "low";
+  endfunction
+
+  function automatic string status_name(input int status);
+    case (status)
+      ST_OK:    return "OK";
+      ST_BUSY:  return "ERR_BUSY";
+      ST_RESET: return "ERR_RESET";
+      default:  return $sformatf("status %0d", status);
+    endcase
+  endfunction
+
+  // rst_core_n falls 0.05 ns after the first clk_core edge at least offset ns past the clk_ring edge that takes the
+  // write's last byte, so that neither reset edge meets a clk_core edge, and rises exactly 36 cycles later
+  task automatic basis_write_across_reset(input logic [15:0] address, input logic [31:0] data, input real offset,
+                                          output int status, output real fall, output real rise);
+    real launch;
+    real last;
+    longint cycle;
+    launch = ring_fall_after($realtime + 10.0);
+    last = launch + 10.0 * 6 + RING_HALF;
+    fork
+      ring_access(1, address, data, launch);
+      begin
+        cycle = core_cycle + longint'($ceil((last + offset - core_edge_time) / core_period));
+        wait_core_edge(cycle);
+        rst_core_n = 1'b0;
+        fall = $realtime;
+        wait_core_edge(cycle + CORE_RESET_CYCLES);
+        rst_core_n = 1'b1;
+        rise = $realtime;
+      end
+    join
+    status = rs;
+    if (request_last != last) fail($sformatf("basis write of %04x missed its planned clk_ring edge", address));
+  endtask
+
+  // One point of the sweep on its own basis word, with the staging register at the word's low half beforehand
+  task automatic basis_reset_point(input bit high, input int word, input real offset);
+    logic [15:0] low_address;
+    logic [15:0] high_address;
+    logic [31:0] low_old;
+    logic [31:0] high_old;
+    logic [31:0] data;
+    logic [31:0] later;
+    int          status;
+    real         fall;
+    real         rise;
+    real         placed;
+    string       what;
+    low_address = ADDR_BASIS + 16'(2 * word);
+    high_address = low_address + 16'd1;
+
+    // Known word
+    low_old = rnd();
+    high_old = rnd();
+    wr(low_address, low_old);
+    wr(high_address, high_old);
+    expect_rd(low_address, low_old, "basis word written before a core reset");
+    expect_rd(high_address, high_old, "basis word written before a core reset");
+
+    // Half under test, with the reset behind it
+    data = rnd();
+    if (data == (high ? high_old : low_old)) data = ~data;
+    basis_write_across_reset(high ? high_address : low_address, data, offset, status, fall, rise);
+    placed = fall - request_last;
+    what = $sformatf("%s basis write of %04x answered %s, rst_core_n fell %0.2f ns after its last byte",
+                     half_name(high), high ? high_address : low_address, status_name(status), placed);
+    if (status != ST_OK && status != ST_RESET) fail(what);
+    basis_statuses[high][status]++;
+    if (status == ST_RESET && placed > basis_last_refused[high]) basis_last_refused[high] = placed;
+    if (status == ST_OK && placed < basis_first_served[high]) basis_first_served[high] = placed;
+    if (verbose) $display("basis_reset: %s", what);
+
+    // Normal service from 60 ns after the release
+    while ($realtime < rise + 60.0) @(negedge clk_ring);
+    if (high) begin
+      expect_rd(high_address, status == ST_OK ? data : high_old, what);
+      expect_rd(low_address, low_old, what);
+      return;
+    end
+    expect_rd(low_address, low_old, {what, ", low half before the next high write"});
+    expect_rd(high_address, high_old, {what, ", high half before the next high write"});
+
+    // The staging register shows only through the next high write
+    later = rnd();
+    wr(high_address, later);
+    expect_rd(low_address, status == ST_OK ? data : low_old,
+              {what, ", staging register seen through the next high write"});
+    expect_rd(high_address, later, {what, ", then a high write"});
+  endtask
+
+  task automatic run_basis_reset();
+    real offset;
+    for (int half = 1; half >= 0; half--) begin
+      basis_last_refused[half] = -1.0;
+      basis_first_served[half] = 1.0e9;
+      for (int i = 0; i < BASIS_POINTS; i++) begin
+        offset = BASIS_FIRST_OFFSET + BASIS_OFFSET_STEP * real'(i);
+        basis_reset_point(half[0], 64 * (half + 1) + i, offset);
+      end
+    end
+
+    for (int half = 1; half >= 0; half--) begin
+      $display("basis_reset: %s half, rst_core_n falling %0.0f to %0.0f ns after the last byte: %0d OK (from %0.2f ns), %0d ERR_RESET (up to %0.2f ns)",
+               half_name(half[0]), BASIS_FIRST_OFFSET, BASIS_FIRST_OFFSET + BASIS_OFFSET_STEP * (BASIS_POINTS - 1),
+               basis_statuses[half][ST_OK], basis_first_served[half], basis_statuses[half][ST_RESET],
+               basis_last_refused[half]);
+      if (basis_statuses[half][ST_OK] == 0 || basis_statuses[half][ST_RESET] == 0)
+        fail($sformatf("the sweep of the %s half saw %0d OK and %0d ERR_RESET, so it does not cross the reset window",
+                       half_name(half[0]), basis_statuses[half][ST_OK], basis_statuses[half][ST_RESET]));
+    end
+  endtask
+
+  // ==========================================================================
   // Clock gates and SRAM clocks
   // ==========================================================================
 
@@ -1799,10 +1927,11 @@ module iqmc_gating_tb;
     field_bits = num_taps <= 4 ? 16 : num_taps == 5 ? 12 : 10;
 
     case (test_name)
-      "ring_pass":  run_ring_pass();
-      "ring_merge": run_ring_merge();
-      "reset_pass": run_reset_pass();
-      default:      fail($sformatf("unknown run %s", test_name));
+      "ring_pass":   run_ring_pass();
+      "ring_merge":  run_ring_merge();
+      "reset_pass":  run_reset_pass();
+      "basis_reset": run_basis_reset();
+      default:       fail($sformatf("unknown run %s", test_name));
     endcase
 
     if (frame_lengths.size() != 0) fail("unexpected frame left on ring_out");
