@@ -56,4 +56,5 @@ r37 accumulators by live macros scan stitching +127.9   0        n/a  n/a      n
 r38 flow items open since 1.2   r30 databases  n/a      n/a      n/a  n/a      n/a see r30
 r39 release run of release 2.0  sign-off       +52.2    0        +6.7 0        0   53,102 + 18 SRAM
 r40 gearbox proof in both modes RTL proof      n/a      n/a      n/a  n/a      n/a n/a
+r41 basis writes, core reset    RTL simulation n/a      n/a      n/a  n/a      n/a n/a
 === =========================== ============== ======== ======== ==== ======== === ======================
