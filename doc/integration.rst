@@ -16,16 +16,16 @@ with 18 fakeram SRAMs, and runs at 1.125 GHz on clk_core. The four correctors
 share one register ring, daisy-chained through ``ring_in`` and ``ring_out``,
 and each is addressed by its HOP count from the ring master.
 
-These notes describe release 2.0, and every figure in them names the run
-that produced it. Release 2.0 was built and signed off at commit b7947b1 by
-run r39, one ``make signoff RECORD=1`` from an empty build folder followed
-by ``signoff run --release``, both SIGNOFF PASS. Run r36 had built the same
-flow at commit 1cf2428, and r39's final DEF equals r36's byte for byte, so
-the figures that name r36 hold for the release. The views committed in
-``views/`` are that layout's, with the max models' ``scan_out`` tables
-written again by the views stage as corrected in r38, and r39 proved them
-equal to the ones it built. The SRAM power split is that of run r30, the
-first route of release 2.0, as run r31 gives it.
+These notes describe release 2.1, and every figure in them names the run
+that produced it. Release 2.1 was built by run r42 from the RTL of commit
+f912642 and is not signed off: sign-off failed its clock slew at five
+register clock pins (67.2 ps against 60 ps at TT), and the project's clock
+check failed clk_qtr's skew (83.3 ps against 80 ps). The views committed in
+``views/`` are r42's. Release 2.0, signed off at commit b7947b1 by run r39
+(whose final DEF equals r36's), has the same outline, pins, grid and
+constraints. The figures below that name r36 or r39 are of release 2.0's
+layout and were not measured again on r42's. The SRAM power split is that
+of run r30, the first route of release 2.0, as run r31 gives it.
 
 2 Outline and placement
 =======================
@@ -418,8 +418,8 @@ Pin order                every pin with its edge, layer and centre, read
 
 The LEF, the pin order, the six Liberty models and the two SDC files of the
 release are also committed in ``views/``, and sign-off proves each equal to
-the one just built. The committed files are identical to those in r36's
-build folder.
+the one just built. The committed files are those of r42's build, where
+sign-off's ``rebuilt`` check passed on them.
 
 Each corner has a max model for setup and a min model for hold. The two hold
 the same arcs and differ only in their clock-to-output tables, which give the

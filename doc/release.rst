@@ -6,12 +6,106 @@
 Releases
 ========
 
-Release 2.0 is the current release, built and signed off at commit b7947b1
-(section 1). Release 1.2 (sections 2 to 6) stays buildable from commit
-71333e4. Release 1.1 is described in section 7, and release 1.0 in section
-8.
+Release 2.1 (section 1) is built and not signed off. Release 2.0 (section
+2) stays the signed-off release, buildable from commit b7947b1, and release 1.2 (sections 3
+to 7) from commit 71333e4. Release 1.1 is described in section 8, and
+release 1.0 in section 9.
 
-1 Release 2.0
+1 Release 2.1
+=============
+
+Release 2.1 changes the ring node's answer to a basis write that a core
+reset cuts short, and settles nine points of the interface specification as
+the design behaves. Outline, floorplan, constraints, limits and the rest of
+the function are those of release 2.0. Since the RTL changed, the layout was
+built again from synthesis (run r42, record ``runs/r42_release_run.rst``).
+The release contains what release 2.0 contains (section 2), with the views in
+``views/`` written from r42's layout.
+
+1.1 Changes against release 2.0
+-------------------------------
+
+The following table lists the changes.
+
+================== ==========================================================
+Part               Change
+================== ==========================================================
+RTL                ``iqmc_regs`` toggles ``store_toggle`` on each edge that
+                   writes the basis table or the staging register, and only
+                   the ring reset clears it (``u_sync_ring_qtr``). The ring
+                   node answers a core reset that cuts an access short by
+                   that record: OK where the write was stored, ERR_RESET
+                   where nothing was. Nothing is issued or stored while the
+                   handshake reset is asserted (r41).
+Second bench       ``test=basis_reset`` sweeps the fall of ``rst_core_n``
+                   across a basis write of each half in 5 ns steps and reads
+                   the word back. It fails on release 2.0's RTL (r41).
+Interface          Sections 4.1, 4.8, 5.1, 5.2, 6, 7.2 and 7.3 settle what a
+specification      reader could not; section 5.2 gives the new answer.
+Sign-off           The store toggle joins the synchronized crossings.
+configuration
+================== ==========================================================
+
+1.2 Figures against release 2.0
+-------------------------------
+
+The following table gives run r42's figures against release 2.0's (r39).
+Sign-off figures are worst over both modes and the SS, TT and FF corners.
+
+=============================== ============================= =============================
+Figure                          Release 2.0 (r39)             Release 2.1 (r42)
+=============================== ============================= =============================
+Cells after synthesis           50,528                        50,710
+Cells placed, cell area         53,102, 7,225.5 um^2          53,233, 7,249.7 um^2
+Utilization over the L          53.8%                         53.8%
+Setup, worst                    +52.2 ps (func, SS, port      +49.4 ps (func, SS, port
+                                ``obs_in_data[29]``)          ``obs_in_data[28]``)
+Hold, worst                     +6.7 ps (shift, FF), +7.5 ps  +6.3 ps (shift, FF), +7.3 ps
+                                (func, FF)                    (func, FF)
+Insertion, skew, clk_core       266 ps, 23 ps                 267 ps, 24 ps
+Insertion, skew, clk_half       361 ps, 30 ps                 358 ps, 31 ps
+Insertion, skew, clk_qtr        385 ps, 60 ps                 406 ps, 83 ps (limit 80)
+Clock slew at TT                36.4 ps                       67.2 ps (limit 60)
+Static IR drop, VDD and VSS     2.27%, 1.54%                  2.27%, 1.54%
+SLVT share                      8.4%                          7.9%
+Routed wire                     613,565 um                    613,643 um
+Workload power at TT            75.5 mW                       75.7 mW
+Scan flops                      4,568                         4,571
+=============================== ============================= =============================
+
+1.3 Sign-off
+------------
+
+``make signoff RECORD=1`` on r42's build gave SIGNOFF FAIL on one check:
+
+.. code-block:: text
+
+   FAIL  clocks       11 of 13 items passed, 787 s
+         fail slew/func/TT: 67.248 ps (at most 60), u_capture.write_data[60]$_DFF_P_/CLK; 5 of 4602 pins over
+   SIGNOFF FAIL iqmc (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, levels, faults, record
+
+``make final-checks`` on the same final database failed the clock check on
+clk_qtr's skew (83.3 ps against 80, from the response-table SRAM to
+``u_correlator.finish_step[0]``), and every other own check passed. Both
+misses stand in ``signoff/pending``. The views in ``views/`` and
+``runs/signoff.csv`` are r42's.
+
+1.4 Not run or not checked
+--------------------------
+
+- ``signoff run --release`` and ``make check-cases`` were not run on r42's
+  layout.
+- ``flow/clock_slew.tcl``, which splits a clock branch whose wire alone
+  takes a register's clock slew over the limit, is not yet a stage of the
+  flow, and its first trial on r42's database is in its record.
+- ``test=basis_reset`` tries each offset at one clk_ring to clk_qtr phase
+  and starts 10 ns after the last byte, and the clearing of the store
+  record by a ring reset during a core reset is not simulated (r41).
+- Every item of section 2.3 stands. Those measured on release 2.0's layout
+  were not measured again.
+
+
+2 Release 2.0
 =============
 
 Release 2.0 recovers area and power in the estimator with the function at
@@ -36,7 +130,7 @@ and its ``runs/signoff.csv`` were committed at f0bcb63, and b7947b1 adds
 only documents to that. r39's final DEF equals r36's byte for byte, so its
 views equal the committed ones and every figure below holds for both runs.
 
-1.1 Figures against release 1.2
+2.1 Figures against release 1.2
 -------------------------------
 
 The following table gives run r39's figures against release 1.2's (r22).
@@ -97,7 +191,7 @@ The requirements' allowance of 2.5 mW while an SRAM is enabled comes to
 3.9 mW on the workload (estimate, r31), against the 45.0 mW that sign-off
 adds. The capture SRAMs keep their ungated clock.
 
-1.2 Sign-off
+2.2 Sign-off
 ------------
 
 In run r39, ``make signoff RECORD=1`` ran ``signoff run signoff/iqmc.toml
@@ -125,7 +219,7 @@ inputs within 0.01 ps). Every one of the 23 bad inputs of the own checks fails o
 hold slack is +6.7 ps in shift and +7.5 ps in func at FF, and no endpoint of
 either mode lies under 6 ps at SS, TT or FF.
 
-1.3 Not run or not checked
+2.3 Not run or not checked
 --------------------------
 
 - The earliest clk_qtr sinks, the SRAMs, came 16.6 ps (func) and 20.2 ps
@@ -147,7 +241,7 @@ either mode lies under 6 ps at SS, TT or FF.
   delay cells from the tree stage's hold repair, which leave it +81 ps of
   hold at FF (r39).
 
-2 Contents of release 1.2
+3 Contents of release 1.2
 =========================
 
 Release 1.2 is the block ``iqmc`` as built and signed off at commit 71333e4
@@ -170,7 +264,7 @@ layout is new. It contains:
 - the design specification, interface specification, units document,
   integration notes and review table (``doc/``).
 
-3 How it was built
+4 How it was built
 ==================
 
 Commit 71333e4 was cloned into a new folder with no ``build/``, and ``make
@@ -193,7 +287,7 @@ guide the same. Two earlier runs from an empty folder did not finish: one
 was killed for memory in its detailed route, since the first build's
 sign-off ran beside it, and one stopped with the session that ran it.
 
-4 Figures against the targets
+5 Figures against the targets
 =============================
 
 The following table gives the figures of run r22 against every target.
@@ -244,7 +338,7 @@ The block is about 30% over its planned size of about 50,000 cells at the
 smallest allowed NUM_TAPS (r01); the requirement gives the size as an
 estimate, and sign-off's size check passes.
 
-5 Sign-off
+6 Sign-off
 ==========
 
 In run r22, ``make signoff RECORD=1`` ran ``signoff run signoff/iqmc.toml
@@ -273,7 +367,7 @@ inside the 3 ps margin, and passes. ``signoff/pending`` holds no row.
 Sign-off's hold slack is +6.2 ps in shift and +9.4 ps in func at FF, and no
 endpoint of either mode lies under 6 ps at SS, TT or FF.
 
-6 Changes against release 1.1
+7 Changes against release 1.1
 =============================
 
 - Hold is repaired one corner and mode a session after the clock tree
@@ -297,11 +391,11 @@ endpoint of either mode lies under 6 ps at SS, TT or FF.
 - The synthesis stamp names no path of the checkout, so a clone in another
   folder rebuilds the same databases.
 
-7 Release 1.1
+8 Release 1.1
 =============
 
 Release 1.1 is the current release. Release 1.0, which it replaces, is
-described in section 7.
+described in section 9.
 
 Release 1.1 is the block ``iqmc`` as built from an empty build folder at
 commit 6b2925b and signed off at commit 53db3cb (run r17, record
@@ -462,7 +556,7 @@ Changes against release 1.0
   to, so that a rebuild from empty equals the committed files.
 - ``signoff/pending`` holds no row.
 
-8 Release 1.0
+9 Release 1.0
 =============
 
 Release 1.0 was the r16 layout with the views and notes of commit 7916612
@@ -474,14 +568,14 @@ checks) and the release run SIGNOFF PASS (29), but the project's Liberty
 check failed by 0.58 ps on the clock-to-output arc above, and ``make
 signoff`` exited 1. Release 1.1 replaces it; its layout is the same.
 
-9 Not run or not checked
-========================
+10 Not run or not checked
+=========================
 
 The following were not run or not checked for release 1.2, or were run
 with a limit that the sign-off states:
 
 - One uninterrupted ``make signoff RECORD=1`` from an empty folder did not
-  complete (section 3), so ``runs/signoff.csv`` was not renewed and
+  complete (section 4), so ``runs/signoff.csv`` was not renewed and
   ``signoff run --release`` was not run on this layout.
 - The lock comparison is not applicable in a clone, which has no locked
   files beside it. ``signoff run signoff/iqmc.toml --only lock`` passed in
@@ -514,7 +608,7 @@ with a limit that the sign-off states:
   ``scan_out[15]`` leave out the clock insertion (integration notes,
   section 10); they must not be used to time ``scan_out``.
 - The Liberty check's bad input ``driver_table_output`` passes on this
-  layout (section 5), so ``make check-cases`` fails.
+  layout (section 6), so ``make check-cases`` fails.
 - Mutant survivors 20, 94 and 100 of the default draw and 3, 8, 99 and 105
   of the second draw are not caught at the ports in a zero-delay
   simulation.

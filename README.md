@@ -11,28 +11,124 @@ and loads new taps on one clk_core edge. Configuration and status ride an
 fakeram SRAMs, on an L-shaped outline whose northeast notch belongs to the
 feedback receiver.
 
-![Final layout](runs/r39_final.png)
+![Final layout](runs/r42_final.png)
 
-The picture is the final layout of run r39, release 2.0 (built at commit
-b7947b1): SRAMs by function, standard cells coloured by unit, the notch
-hatched, pins by interface along the edges. Release 1.2's final layout is
-`runs/final.png` (r22) and its routed wires `runs/routed.png`.
+The picture is the final layout of run r42, release 2.1 (built from the RTL
+of commit f912642): SRAMs by function, standard cells coloured by unit, the
+notch hatched, pins by interface along the edges. Release 2.0's final layout
+is `runs/r39_final.png`, and release 1.2's `runs/final.png` (r22).
 
-Release 2.0 is the signed-off release, built from commit b7947b1. Run r39 was
-one uninterrupted `make signoff RECORD=1` at that commit in a new clone with
-an empty `build/`, and it ended in SIGNOFF PASS with every own check
-passing; `signoff run signoff/iqmc.toml --release` on the same build then
-gave SIGNOFF PASS (record `runs/r39_release_run.rst`). `make signoff` in a
-checkout of b7947b1 rebuilds it. Release 2.0 recovers area and power in the
-estimator with the function at every port unchanged, on a new RTL freeze
-(efbfb12) and a smaller outline. Release 1.2 stays buildable by `make
-signoff` in a checkout of commit 71333e4 (section "Release 1.2" below).
-The commits after b7947b1 extend the gearbox reset proof to scan mode (r40),
-let the slew-miss table follow the flow's margins, and add documents and
-run records; none changes a stage of the flow or a check that `make
-signoff` runs.
+Release 2.1 changes the ring node's answer to a basis write that a core
+reset cuts short. ERR_RESET now always means that nothing was written, and a
+write that the core stored is answered OK (r41). The interface specification
+settles nine points that it left open, as the design behaves. Outline,
+floorplan, constraints, limits and the rest of the function are those of
+release 2.0. Its layout was built again from synthesis (run r42).
 
-## Targets and results
+Release 2.1 is not signed off. On r42's layout, `make signoff RECORD=1`
+gave SIGNOFF FAIL on one check, `clocks`: five capture registers' clock pins
+read 67.2 ps of slew at TT against the 60 ps limit, at the far end of one
+leaf wire of the clk_half tree. Every other check passed. The miss stands in
+`signoff/pending`. `flow/clock_slew.tcl` is written to split such a branch
+with a buffer, and it is not yet a stage of the flow (section "Release 2.1"
+below). Release 2.0 stays the signed-off release, buildable by `make
+signoff` in a checkout of commit b7947b1, and release 1.2 in one of 71333e4.
+
+## Release 2.1
+
+### Change
+
+A core reset keeps the SRAMs and the basis staging register, so a basis
+write that the core has stored outlives it, while ERR_RESET tells the ring
+master that the access had no effect (interface specification, sections 5.1
+and 7.2). Release 2.0's ring node answered ERR_RESET as soon as it saw the
+core reset, even for a write already stored whose acknowledge was still in
+its synchronizer or was cut off by the reset. In release 2.1 `iqmc_regs`
+toggles a store record on the clk_qtr edge that writes the basis table or
+the staging register, and only the ring reset clears it. When a core reset
+cuts an access short, the ring node reads that record three clk_ring edges
+later and answers OK if it changed and ERR_RESET if not. Nothing is issued
+to the merge or stored while the handshake reset is asserted, so an access
+left half done when the dividers stop is not stored at their restart.
+
+The second bench's run `test=basis_reset` sweeps the fall of `rst_core_n`
+from 10 to 125 ns after the last byte of a basis write, in 5 ns steps, for
+each half, and reads the word back after the reset. On release 2.0's RTL it
+fails where the write was stored but answered ERR_RESET (high half 25 to
+56 ns, low half 35 to 55 ns). On 2.1's it passes, and its two bad inputs in
+`tests/cases/gating_bench` fail it (r41). `make function`, the four-state
+runs and the gearbox reset proof pass on the new RTL, and CI passed on a new
+clone of 6d1cf29 in 1,709 s.
+
+### Layout and sign-off (r42)
+
+Commit f912642 was built from an empty folder, and the later commits, which
+change no stage's input, were merged into that clone before sign-off
+(record `runs/r42_release_run.rst`). The figures below come from that
+layout. Sign-off figures are those of `signoff run signoff/iqmc.toml` with
+extracted parasitics, worst over both modes and the SS, TT and FF corners,
+and the own checks ran on the same layout (`make final-checks`).
+
+`make signoff RECORD=1` gave SIGNOFF FAIL, with 28 checks passed and
+`clocks` failed (frozen, antenna, levels, faults and record not
+applicable), and wrote `runs/signoff.csv`. Its own checks did not run,
+because a first trial of `flow/clock_slew.tcl`, joined to the flow in that
+clone while sign-off ran, stopped them. `make final-checks` ran afterwards
+on the same final database, rebuilt byte for byte from unchanged inputs. Of them the clock
+check failed on clk_qtr's skew, and the rest passed. `signoff run --release`
+and `make check-cases` were not run on this layout.
+
+| Target | Required | Measured | Run |
+|---|---|---|---|
+| TX throughput | 1.0 sample per clk_core cycle | 1.0 | r42 sign-off, bench `test=workload` |
+| TX in to TX out latency | at most 8 cycles | 6 | r42 sign-off, bench `test=workload` |
+| Size | about 50,000 cells, 18 SRAMs | 50,710 cells after synthesis, 53,233 placed, 18 SRAMs | r42 sign-off |
+| Outline | at most 55,553 um2 | 199.2 x 278.88 um, 55,553 um2, notch from (119.52, 139.44) um | r42 sign-off |
+| Setup, every clock, mode and corner | slack of at least 0 | +49.4 ps (clk_core, func, SS, port `obs_in_data[28]`) | r42 sign-off |
+| Hold, every mode and corner | slack of at least 0; +6 ps kept for the parent's flat timing | +6.3 ps (shift, FF); +7.3 ps in func (FF); +17.7 ps at SS | r42 sign-off |
+| Utilization over the L | 52% to 54% | 53.8% | r42, `scripts/utilization.tcl` |
+| Insertion delay at clk_core sinks, slow corner | at most 350 ps | 267 ps (func), 268 ps (shift) | r42, `scripts/clock_tree.tcl` |
+| Insertion delay at divided-clock sinks | at most 420 ps | 358 ps (half), 406 ps (qtr) in func; 282 and 331 ps in shift | r42, `scripts/clock_tree.tcl` |
+| Skew within each domain | at most 80 ps | 24 (core), 31 (half), 5 ps (ring); **83.3 ps (qtr), missed**, in both modes | r42, `scripts/clock_tree.tcl` |
+| Clock slew at TT | at most 60 ps | **67.2 ps at 5 of 4,602 register clock pins, missed** | r42 sign-off |
+| Signal slew at SS | at most 0.32 ns | no pin over (worst 0.267 ns) | r42 sign-off |
+| Static IR drop | at most 3% per rail | 2.27% (VDD), 1.54% (VSS) | r42 sign-off |
+| Power, workload at TT | none given | 75.7 mW (estimate) | r42 sign-off |
+| DRC, routing, LVS | clean | DRC clean (stock-block classes only), 0 router markers, LVS clean | r42 sign-off |
+| Final netlist against the RTL | proved | every compare point proved | r42 sign-off |
+| SLVT share | at most 28% of cells | 7.9% | r42, `scripts/slvt_share.tcl` |
+| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30 and 18 of 20 by the locked bench; 30 of 30 and 19 of 20 with the second bench | r42 sign-off |
+| Line and branch coverage | 90% | 99.1%, 98.4% | r42 sign-off |
+| Scan | 16 chains, no domain mixed | 16 chains of 4,571 flops flush on the final netlist | r42, `scripts/scan_shift_sim.tcl` |
+| Four-state run | no unknown control output after reset | none unknown | r42, `make check-fourstate` |
+| Notch | no cell, wire or strap of the block | none | r42, `scripts/notch.tcl` |
+| Register clock pins on a branch net | none (clock-tree stage) | none of 184 branch nets | r42, `scripts/clock_branches.tcl` |
+| Liberty models against the block | within 3 ps | +1.97 ps (latest and earliest output, `tx_out_data[28]` at SS); every input arc within 0.01 ps | r42, `scripts/liberty_check.tcl` |
+
+### Open
+
+- The clock slew miss above (`signoff/pending`). The five pins sit about
+  70 um of wire from their BUFx12, whose own output slew is 16 ps at TT.
+  `flow/clock_slew.tcl` takes register clock pins over 60 ps at SS, where
+  these read 70.3 to 70.7 ps and no other register exceeds 60 ps, and hands
+  them to a BUFx12 halfway along the branch. Its first run on r42's database
+  placed the buffer at (164.65, 104.17) um, and its detailed route had not
+  converged when this was written (record r42). It is not yet a stage of
+  the flow.
+- clk_qtr's skew is 83.3 ps against 80 ps (`signoff/pending`). Its
+  earliest sink, the response-table SRAM, came 18.5 ps before the tree
+  stage's estimate, the SRAM-branch miss listed since release 2.0, and its
+  latest register 13 ps after. The tree stage's estimate was 51.5 ps.
+- `test=basis_reset` runs its clocks at one phase, so each offset is tried
+  at one clk_ring to clk_qtr phase, and its sweep starts 10 ns after the
+  last byte. A ring reset during a core reset clears the store record at
+  the first clk_qtr edge after the release; that this settles before the
+  next request is argued from the synchronizers' depths and not simulated
+  (r41).
+- Every open item of release 2.0 below stands. Those measured on 2.0's
+  layout (r36, r39) were not measured again on r42's.
+
+## Release 2.0, targets and results
 
 The figures below are those of release 2.0, from run r39 at commit b7947b1.
 Sign-off figures are those of `signoff run signoff/iqmc.toml` on the final
