@@ -97,7 +97,9 @@ misses stand in ``signoff/pending``. The views in ``views/`` and
   layout.
 - ``flow/clock_slew.tcl``, which splits a clock branch whose wire alone
   takes a register's clock slew over the limit, is not yet a stage of the
-  flow, and its first trial on r42's database is in its record.
+  flow. Its trial on r42's database cleared sign-off's clock slew
+  (``--only clocks``), and the full sign-off has not run on that trial
+  (r42).
 - ``test=basis_reset`` tries each offset at one clk_ring to clk_qtr phase
   and starts 10 ns after the last byte, and the clearing of the store
   record by a ring reset during a core reset is not simulated (r41).

@@ -101,10 +101,29 @@ and routes them again. On r42's database it took the five pins:
 Two earlier starts stopped on the script's own faults: the SRAMs' clock
 pins were taken as registers, and the resizer numbers the buffer and net
 names that it is given. The third start legalized the buffer and
-routed both nets again. Its detailed route, which reworks the whole die
-incrementally, took about 20 minutes a pass and came down from 105 markers
-to 16 after its second pass; it was still running when this record was
-written, and the slew of the five pins after it is not known.
+routed both nets again in 53 minutes, since its detailed route reworks the
+whole die incrementally (105 markers after the first pass, 16 after the
+third, then none):
+
+.. code-block:: text
+
+   clock_slew: u_capture.write_data[60]$_DFF_P_/CLK now 19.3 ps
+   clock_slew: hold at their registers 15.0 ps after
+   drc_markers                     0
+   clk_core        51.9          0.0        0        5.6        0
+
+The fill stage was then run on it in the same clone, with the stage joined
+there by hand. On that database the project's clock check read clk_half
+328 to 376 ps with 47.5 ps of skew (31 ps before), since the five registers
+are now its latest sinks, and clk_qtr's 83.2 ps was unchanged.
+``signoff run signoff/iqmc.toml --only clocks`` on that final database
+passed every clock item, slew at TT included, and failed only because
+``signoff/pending`` still lists the slew row:
+
+.. code-block:: text
+
+   FAIL  clocks       13 of 14 items passed, 606 s
+         fail pending/slew/*: nothing fails under the pending row iqmc:clocks:slew/*: remove the row
 
 The stage is not joined to the flow, so ``make`` still builds r42's layout.
 
@@ -114,6 +133,8 @@ Not run or not checked
 - ``signoff run --release`` and ``make check-cases`` were not run on this
   layout.
 - Both misses stand in ``signoff/pending``.
+- Only the clocks check ran on the trial's final database. Its timing,
+  views and other checks were not run, and nothing of it was committed.
 - The flow's final report read clk_qtr hold +4.2 ps at FF with both corners
   loaded, where sign-off gave +7.3 ps in func; the difference was not
   traced.

@@ -112,9 +112,12 @@ and `make check-cases` were not run on this layout.
   `flow/clock_slew.tcl` takes register clock pins over 60 ps at SS, where
   these read 70.3 to 70.7 ps and no other register exceeds 60 ps, and hands
   them to a BUFx12 halfway along the branch. Its first run on r42's database
-  placed the buffer at (164.65, 104.17) um, and its detailed route had not
-  converged when this was written (record r42). It is not yet a stage of
-  the flow.
+  placed the buffer at (164.65, 104.17) um and routed both nets with no
+  marker in 53 minutes, which took the five pins to 19.3 ps at SS. On that
+  trial's final database sign-off's `clocks` check passed every item, slew
+  included, and clk_half's skew rose from 31 to 47.5 ps (record r42). The
+  script is not yet a stage of the flow, so `make` builds the layout with
+  the miss, and the full sign-off has not run on the trial.
 - clk_qtr's skew is 83.3 ps against 80 ps (`signoff/pending`). Its
   earliest sink, the response-table SRAM, came 18.5 ps before the tree
   stage's estimate, the SRAM-branch miss listed since release 2.0, and its
