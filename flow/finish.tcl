@@ -5,7 +5,7 @@
 source flow/setup.tcl
 source flow/route_report.tcl
 set ::clock_tree_built 1
-load_stage 13_vt_func
+load_stage 13_clock_eco
 
 set block [ord::get_db_block]
 

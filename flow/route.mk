@@ -95,13 +95,20 @@ $(IQMC_BUILD)/13_vt_func.hash: $(IQMC_ROUTE_SETUP) flow/vt_eco.tcl $(IQMC_BUILD)
 $(IQMC_BUILD)/13_vt_func.odb: $(IQMC_BUILD)/13_vt_func.hash $(IQMC_BUILD)/13_vt_eco.odb
 	$(call run_stage,vt_eco,13_vt_func,13_vt_func,IQMC_FROM=13_vt_eco IQMC_MODE=func)
 
+# Clock branches on routed wires: SRAMs too far ahead of their domain, and
+# register clock pins over the slew limit
+$(IQMC_BUILD)/13_clock_eco.hash: $(IQMC_ROUTE_SETUP) flow/clock_eco.tcl $(IQMC_BUILD)/13_vt_func.hash FORCE
+	$(call stamp)
+$(IQMC_BUILD)/13_clock_eco.odb: $(IQMC_BUILD)/13_clock_eco.hash $(IQMC_BUILD)/13_vt_func.odb
+	$(call run_stage,clock_eco,13_clock_eco)
+
 # ------------------------------------------------------------------------------
 # Fill, final database and GDS
 # ------------------------------------------------------------------------------
 
-$(IQMC_BUILD)/6_final.hash: $(IQMC_ROUTE_SETUP) flow/finish.tcl $(IQMC_BUILD)/13_vt_func.hash FORCE
+$(IQMC_BUILD)/6_final.hash: $(IQMC_ROUTE_SETUP) flow/finish.tcl $(IQMC_BUILD)/13_clock_eco.hash FORCE
 	$(call stamp)
-$(IQMC_BUILD)/6_final.odb: $(IQMC_BUILD)/6_final.hash $(IQMC_BUILD)/13_vt_func.odb
+$(IQMC_BUILD)/6_final.odb: $(IQMC_BUILD)/6_final.hash $(IQMC_BUILD)/13_clock_eco.odb
 	$(call run_stage,finish,6_final)
 
 # The technology file names its LEFs relative to the DEF's folder; streamed from
