@@ -192,7 +192,28 @@ proc hold_at {pins} {
 
 # Such a pin sits at the end of a long resistive branch, not behind a weak
 # driver. A buffer halfway between the driver and the pins' centre splits the
-# wire and adds about one buffer delay to their latency.
+# wire and adds about one buffer delay to their latency. The registers left on
+# the leaf would then share a branch net with that buffer, which the tree's
+# rule forbids (flow/clock_branches.tcl; r43 left three there), so they get a
+# buffer of their own at their centre, and both parts of the leaf are one
+# buffer deeper.
+source flow/clock_branches.tcl
+
+proc new_buffer {block before buffers} {
+    set new {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $before [$inst getName]] && [$inst getName] ni $buffers} {
+            lappend new [$inst getName]
+        }
+    }
+    if {[llength $new] != 1} {
+        error "clock_eco: [llength $new] new cells after a buffer insertion"
+    }
+    set name [lindex $new 0]
+    [[[$block findInst $name] findITerm Y] getNet] setSigType CLOCK
+    return $name
+}
+
 set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
 global_route -start_incremental
 set before [dict create]
@@ -201,6 +222,7 @@ foreach inst [$block getInsts] {
 }
 set count 0
 set buffers {}
+set near_branches [dict create]
 dict for {name pins} $branches {
     set net [$block findNet $name]
     set driver [$net getFirstOutput]
@@ -221,19 +243,41 @@ dict for {name pins} $branches {
         -buffer_name clock_slew_buffer_$count -net_name clock_slew_net_$count
     # The resizer numbers the names that it is given, so the buffer is found
     # as the one new cell
-    set new {}
-    foreach inst [$block getInsts] {
-        if {![dict exists $before [$inst getName]] && [$inst getName] ni $buffers} {
-            lappend new [$inst getName]
-        }
-    }
-    if {[llength $new] != 1} {
-        error "clock_eco: [llength $new] new cells after the insertion of buffer $count"
-    }
-    lappend buffers [lindex $new 0]
-    [[[$block findInst [lindex $new 0]] findITerm Y] getNet] setSigType CLOCK
+    lappend buffers [new_buffer $block $before $buffers]
     puts [format "clock_eco: buffer %d at (%.2f, %.2f) um for %d pins of %s" $count $x $y [llength $pins] $name]
+
+    set near {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+        if {![regexp {^(DFF|SDF|DHL|DLL)} [[[$iterm getInst] getMaster] getName]]} continue
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+        lappend near [get_pins "[[$iterm getInst] getName]/CLK"]
+    }
+    if {[llength $near]} {
+        set x [expr {$sum_x / [llength $near] / 1000.0}]
+        set y [expr {$sum_y / [llength $near] / 1000.0}]
+        puts [format "clock_eco: hold at the %d registers left on the leaf %.1f ps before" [llength $near] [hold_at $near]]
+        insert_buffer -buffer_cell BUFx12_ASAP7_75t_SL -load_pins $near -location [list $x $y] \
+            -buffer_name clock_slew_near_$count -net_name clock_slew_near_net_$count
+        lappend buffers [new_buffer $block $before $buffers]
+        dict set near_branches $name $near
+        puts [format "clock_eco: buffer %d near at (%.2f, %.2f) um for the %d registers left on %s" \
+            $count $x $y [llength $near] $name]
+    }
     incr count
+}
+
+set stranded [clock_branch_sinks $block]
+if {[llength $stranded]} {
+    foreach item $stranded {
+        lassign $item iterm net
+        puts "clock_eco: [[$iterm getInst] getName]/CLK hangs on the branch [$net getName]"
+    }
+    error "clock_eco: [llength $stranded] register clock pins on branch nets"
 }
 
 if {$count == 0} {
@@ -299,6 +343,12 @@ dict for {name pins} $branches {
         puts [format "clock_eco: %s now %.1f ps" [get_full_name $pin] [get_property $pin slew_max]]
     }
     puts [format "clock_eco: hold at their registers %.1f ps after" [hold_at $pins]]
+}
+dict for {name pins} $near_branches {
+    foreach pin $pins {
+        puts [format "clock_eco: %s, left on the leaf, now %.1f ps" [get_full_name $pin] [get_property $pin slew_max]]
+    }
+    puts [format "clock_eco: hold at the registers left on the leaf %.1f ps after" [hold_at $pins]]
 }
 report_sram_leads $block after
 report_route_stage 13_clock_eco $figures
