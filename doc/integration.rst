@@ -17,14 +17,13 @@ share one register ring, daisy-chained through ``ring_in`` and ``ring_out``,
 and each is addressed by its HOP count from the ring master.
 
 These notes describe release 2.1, and every figure in them names the run
-that produced it. Release 2.1 was built by run r42 from the RTL of commit
-f912642 and is not signed off: sign-off failed its clock slew at five
-register clock pins (67.2 ps against 60 ps at TT), and the project's clock
-check failed clk_qtr's skew (83.3 ps against 80 ps). The views committed in
-``views/`` are r42's. Release 2.0, signed off at commit b7947b1 by run r39
+that produced it. Release 2.1 is signed off: its layout was built by run r42
+from the RTL of commit f912642 and finished by the flow's clock stage on the
+routed database in run r43 (commit b89c36c), and the views committed in
+``views/`` are r43's. Release 2.0, signed off at commit b7947b1 by run r39
 (whose final DEF equals r36's), has the same outline, pins, grid and
 constraints. The figures below that name r36 or r39 are of release 2.0's
-layout and were not measured again on r42's. The SRAM power split is that
+layout and were not measured again on r43's. The SRAM power split is that
 of run r30, the first route of release 2.0, as run r31 gives it.
 
 2 Outline and placement
@@ -418,7 +417,7 @@ Pin order                every pin with its edge, layer and centre, read
 
 The LEF, the pin order, the six Liberty models and the two SDC files of the
 release are also committed in ``views/``, and sign-off proves each equal to
-the one just built. The committed files are those of r42's build, where
+the one just built. The committed files are those of r43's build, where
 sign-off's ``rebuilt`` check passed on them.
 
 Each corner has a max model for setup and a min model for hold. The two hold

@@ -6,10 +6,10 @@
 Releases
 ========
 
-Release 2.1 (section 1) is built and not signed off. Release 2.0 (section
-2) stays the signed-off release, buildable from commit b7947b1, and release 1.2 (sections 3
-to 7) from commit 71333e4. Release 1.1 is described in section 8, and
-release 1.0 in section 9.
+Release 2.1 (section 1) is signed off at commit b89c36c (run r43).
+Release 2.0 (section 2) is buildable from commit b7947b1, and release 1.2
+(sections 3 to 7) from commit 71333e4. Release 1.1 is described in section
+8, and release 1.0 in section 9.
 
 1 Release 2.1
 =============
@@ -18,9 +18,11 @@ Release 2.1 changes the ring node's answer to a basis write that a core
 reset cuts short, and settles nine points of the interface specification as
 the design behaves. Outline, floorplan, constraints, limits and the rest of
 the function are those of release 2.0. Since the RTL changed, the layout was
-built again from synthesis (run r42, record ``runs/r42_release_run.rst``).
-The release contains what release 2.0 contains (section 2), with the views in
-``views/`` written from r42's layout.
+built again from synthesis (run r42, record ``runs/r42_release_run.rst``),
+and the flow's clock stage on the routed database finished it (run r43,
+record ``runs/r43_clock_eco.rst``). The release contains what release 2.0
+contains (section 2), with the views in ``views/`` written from r43's
+layout.
 
 1.1 Changes against release 2.0
 -------------------------------
@@ -44,62 +46,78 @@ Interface          Sections 4.1, 4.8, 5.1, 5.2, 6, 7.2 and 7.3 settle what a
 specification      reader could not; section 5.2 gives the new answer.
 Sign-off           The store toggle joins the synchronized crossings.
 configuration
+Flow               Stage ``13_clock_eco`` (``flow/clock_eco.tcl``) after the
+                   threshold swaps: an SRAM more than 72.4 ps ahead of its
+                   domain's latest register has its own clock branch taken
+                   to slower thresholds while 10 ps of hold stays at its
+                   inputs, and a register clock pin over 60 ps of slew at
+                   SS gets a buffer halfway along its leaf wire, the
+                   registers left on that leaf another (r43).
 ================== ==========================================================
 
 1.2 Figures against release 2.0
 -------------------------------
 
-The following table gives run r42's figures against release 2.0's (r39).
+The following table gives run r43's figures against release 2.0's (r39).
 Sign-off figures are worst over both modes and the SS, TT and FF corners.
 
 =============================== ============================= =============================
-Figure                          Release 2.0 (r39)             Release 2.1 (r42)
+Figure                          Release 2.0 (r39)             Release 2.1 (r43)
 =============================== ============================= =============================
 Cells after synthesis           50,528                        50,710
-Cells placed, cell area         53,102, 7,225.5 um^2          53,233, 7,249.7 um^2
+Cells placed, cell area         53,102, 7,225.5 um^2          53,235, 7,250.1 um^2
 Utilization over the L          53.8%                         53.8%
-Setup, worst                    +52.2 ps (func, SS, port      +49.4 ps (func, SS, port
+Setup, worst                    +52.2 ps (func, SS, port      +49.5 ps (func, SS, port
                                 ``obs_in_data[29]``)          ``obs_in_data[28]``)
-Hold, worst                     +6.7 ps (shift, FF), +7.5 ps  +6.3 ps (shift, FF), +7.3 ps
+Hold, worst                     +6.7 ps (shift, FF), +7.5 ps  +6.4 ps (shift, FF), +7.3 ps
                                 (func, FF)                    (func, FF)
 Insertion, skew, clk_core       266 ps, 23 ps                 267 ps, 24 ps
-Insertion, skew, clk_half       361 ps, 30 ps                 358 ps, 31 ps
-Insertion, skew, clk_qtr        385 ps, 60 ps                 406 ps, 83 ps (limit 80)
-Clock slew at TT                36.4 ps                       67.2 ps (limit 60)
+Insertion, skew, clk_half       361 ps, 30 ps                 372 ps, 44 ps
+Insertion, skew, clk_qtr        385 ps, 60 ps                 406 ps, 70 ps
+Clock slew at TT                36.4 ps                       32.4 ps
 Static IR drop, VDD and VSS     2.27%, 1.54%                  2.27%, 1.54%
 SLVT share                      8.4%                          7.9%
-Routed wire                     613,565 um                    613,643 um
+Routed wire                     613,565 um                    613,664 um
 Workload power at TT            75.5 mW                       75.7 mW
 Scan flops                      4,568                         4,571
 =============================== ============================= =============================
 
+The insertion and skew figures are the project's clock check at SS without
+derates, in func. In release 2.1 the clock stage has slowed the branches of
+three clk_qtr SRAMs and split one clk_half leaf (section 1.1).
+
 1.3 Sign-off
 ------------
 
-``make signoff RECORD=1`` on r42's build gave SIGNOFF FAIL on one check:
+``make signoff RECORD=1`` on r43's build gave SIGNOFF PASS, and the release
+run followed on the same build, with r43's views and ``runs/signoff.csv`` in
+the checkout:
 
 .. code-block:: text
 
-   FAIL  clocks       11 of 13 items passed, 787 s
-         fail slew/func/TT: 67.248 ps (at most 60), u_capture.write_data[60]$_DFF_P_/CLK; 5 of 4602 pins over
-   SIGNOFF FAIL iqmc (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, levels, faults, record
+   make signoff:  SIGNOFF PASS iqmc: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   --release:     PASS  rebuilt      10 of 10 items passed, 1 s
+                  PASS  record       18 of 18 items passed, 0 s
+                  SIGNOFF PASS iqmc: 30 passed; not applicable: frozen, antenna, levels, faults
 
-``make final-checks`` on the same final database failed the clock check on
-clk_qtr's skew (83.3 ps against 80, from the response-table SRAM to
-``u_correlator.finish_step[0]``), and every other own check passed. Both
-misses stand in ``signoff/pending``. The views in ``views/`` and
-``runs/signoff.csv`` are r42's.
+Every own check passes on the final layout: scan shift (16 chains, 4,571
+flops), four-state, insertion delay and skew per domain in both modes, SLVT
+share (7.9%), utilization over the L (53.8%), the notch, no register clock
+pin on any of 185 branch nets, and the Liberty check (worst +1.97 ps at outputs, ``tx_out_data[28]`` at SS; inputs within 0.01 ps).
+``signoff/pending`` holds no row. The views in ``views/`` and
+``runs/signoff.csv`` are r43's.
 
 1.4 Not run or not checked
 --------------------------
 
-- ``signoff run --release`` and ``make check-cases`` were not run on r42's
-  layout.
-- ``flow/clock_slew.tcl``, which splits a clock branch whose wire alone
-  takes a register's clock slew over the limit, is not yet a stage of the
-  flow. Its trial on r42's database cleared sign-off's clock slew
-  (``--only clocks``), and the full sign-off has not run on that trial
-  (r42).
+- No build from an empty folder has run through ``13_clock_eco``: r43 ran
+  it in r42's build folder, whose earlier stages its inputs leave unchanged.
+  An empty-folder build beside it matched r42's synthesis and its placement, tree and
+  hold databases byte for byte, and its global-route database differed in binary content
+  with an equal log and report; it was stopped in the detailed route (r43).
+- ``make check-cases`` ran on the final database of r43's first build, which
+  lacks one buffer of the final layout; only the clock-branch check's bad
+  input ran again on the final database (r43).
 - ``test=basis_reset`` tries each offset at one clk_ring to clk_qtr phase
   and starts 10 ns after the last byte, and the clearing of the store
   record by a ring reset during a core reset is not simulated (r41).

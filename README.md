@@ -11,28 +11,27 @@ and loads new taps on one clk_core edge. Configuration and status ride an
 fakeram SRAMs, on an L-shaped outline whose northeast notch belongs to the
 feedback receiver.
 
-![Final layout](runs/r42_final.png)
+![Final layout](runs/r43_final.png)
 
-The picture is the final layout of run r42, release 2.1 (built from the RTL
-of commit f912642): SRAMs by function, standard cells coloured by unit, the
-notch hatched, pins by interface along the edges. Release 2.0's final layout
-is `runs/r39_final.png`, and release 1.2's `runs/final.png` (r22).
+The picture is the final layout of run r43, release 2.1: SRAMs by function,
+standard cells coloured by unit, the notch hatched, pins by interface along
+the edges. Release 2.0's final layout is `runs/r39_final.png`, and release
+1.2's `runs/final.png` (r22).
 
 Release 2.1 changes the ring node's answer to a basis write that a core
 reset cuts short. ERR_RESET now always means that nothing was written, and a
 write that the core stored is answered OK (r41). The interface specification
 settles nine points that it left open, as the design behaves. Outline,
 floorplan, constraints, limits and the rest of the function are those of
-release 2.0. Its layout was built again from synthesis (run r42).
+release 2.0. The layout was built again from synthesis (r42), and a flow
+stage on the routed database, `13_clock_eco`, mends the two clock misses
+that this layout had (r43).
 
-Release 2.1 is not signed off. On r42's layout, `make signoff RECORD=1`
-gave SIGNOFF FAIL on one check, `clocks`: five capture registers' clock pins
-read 67.2 ps of slew at TT against the 60 ps limit, at the far end of one
-leaf wire of the clk_half tree. Every other check passed. The miss stands in
-`signoff/pending`. `flow/clock_slew.tcl` is written to split such a branch
-with a buffer, and it is not yet a stage of the flow (section "Release 2.1"
-below). Release 2.0 stays the signed-off release, buildable by `make
-signoff` in a checkout of commit b7947b1, and release 1.2 in one of 71333e4.
+Release 2.1 is signed off. On r43's layout, built at commit b89c36c,
+`make signoff RECORD=1` gave SIGNOFF PASS and every own check passed, and
+`signoff run signoff/iqmc.toml --release` gave SIGNOFF PASS (30 checks passed, the 16 recorded figures compared).
+`signoff/pending` holds no row. Release 2.0 is buildable by `make signoff`
+in a checkout of commit b7947b1, and release 1.2 in one of 71333e4.
 
 ## Release 2.1
 
@@ -41,15 +40,13 @@ signoff` in a checkout of commit b7947b1, and release 1.2 in one of 71333e4.
 A core reset keeps the SRAMs and the basis staging register, so a basis
 write that the core has stored outlives it, while ERR_RESET tells the ring
 master that the access had no effect (interface specification, sections 5.1
-and 7.2). Release 2.0's ring node answered ERR_RESET as soon as it saw the
-core reset, even for a write already stored whose acknowledge was still in
-its synchronizer or was cut off by the reset. In release 2.1 `iqmc_regs`
-toggles a store record on the clk_qtr edge that writes the basis table or
-the staging register, and only the ring reset clears it. When a core reset
-cuts an access short, the ring node reads that record three clk_ring edges
-later and answers OK if it changed and ERR_RESET if not. Nothing is issued
-to the merge or stored while the handshake reset is asserted, so an access
-left half done when the dividers stop is not stored at their restart.
+and 7.2). In release 2.1 `iqmc_regs` toggles a store record on the clk_qtr
+edge that writes the basis table or the staging register, and only the ring
+reset clears it. When a core reset cuts an access short, the ring node reads
+that record three clk_ring edges later and answers OK if it changed and
+ERR_RESET if not. Nothing is issued to the merge or stored while the
+handshake reset is asserted, so an access left half done when the dividers
+stop is not stored at their restart.
 
 The second bench's run `test=basis_reset` sweeps the fall of `rst_core_n`
 from 10 to 125 ns after the last byte of a basis write, in 5 ns steps, for
@@ -57,71 +54,92 @@ each half, and reads the word back after the reset. On release 2.0's RTL it
 fails where the write was stored but answered ERR_RESET (high half 25 to
 56 ns, low half 35 to 55 ns). On 2.1's it passes, and its two bad inputs in
 `tests/cases/gating_bench` fail it (r41). `make function`, the four-state
-runs and the gearbox reset proof pass on the new RTL, and CI passed on a new
-clone of 6d1cf29 in 1,709 s.
+runs and the gearbox reset proof pass on the new RTL.
 
-### Layout and sign-off (r42)
+### Clock stage on the routed database
 
-Commit f912642 was built from an empty folder, and the later commits, which
-change no stage's input, were merged into that clone before sign-off
-(record `runs/r42_release_run.rst`). The figures below come from that
-layout. Sign-off figures are those of `signoff run signoff/iqmc.toml` with
-extracted parasitics, worst over both modes and the SS, TT and FF corners,
-and the own checks ran on the same layout (`make final-checks`).
+`flow/clock_eco.tcl` runs between the threshold swaps and the final
+database, on the routed wires:
 
-`make signoff RECORD=1` gave SIGNOFF FAIL, with 28 checks passed and
-`clocks` failed (frozen, antenna, levels, faults and record not
-applicable), and wrote `runs/signoff.csv`. Its own checks did not run,
-because a first trial of `flow/clock_slew.tcl`, joined to the flow in that
-clone while sign-off ran, stopped them. `make final-checks` ran afterwards
-on the same final database, rebuilt byte for byte from unchanged inputs. Of them the clock
-check failed on clk_qtr's skew, and the rest passed. `signoff run --release`
-and `make check-cases` were not run on this layout.
+- An SRAM more than 72.4 ps ahead of its domain's latest register (76 ps
+  with the constraints' derate) has the cells of its own clock branch taken
+  to a slower threshold, nearest its pin first, while at least 10 ps of
+  hold stays at its inputs. Threshold twins share outline and pins, so no
+  wire changes. The tree stage places SRAM trees on estimated wires, and
+  routed, the response-table SRAM came 18.5 ps earlier than that estimate.
+  On r42's database this swapped four cells on the branches of the response
+  table, `u_corr_frozen_0` and `u_corr_frozen_3`.
+- A register clock pin over 60 ps of slew at SS gets a BUFx12 halfway along
+  its leaf wire, and the registers left on that leaf get one at their
+  centre. On r42's database this took the five capture registers at the far
+  end of a 70 um clk_half leaf wire.
+
+### Layout and sign-off (r43)
+
+Run r42 built commit f912642 from an empty folder (record
+`runs/r42_release_run.rst`). Run r43 merged the later commits into that
+build's clone and ran `make signoff RECORD=1` at commit b89c36c, which
+ran `13_clock_eco` and the stages after it; every earlier stage's inputs are
+unchanged, so the stamps kept them (record `runs/r43_clock_eco.rst`). The
+figures below come from that layout. Sign-off figures are those of `signoff
+run signoff/iqmc.toml` with extracted parasitics, worst over both modes and
+the SS, TT and FF corners, and the own checks ran on the same layout (`make
+final-checks`).
+
+`make signoff RECORD=1` gave SIGNOFF PASS (29 checks passed; frozen,
+antenna, levels, faults and record not applicable) and wrote
+`runs/signoff.csv`, and every own check on the final layout passed. `signoff
+run signoff/iqmc.toml --release` on the same build gave SIGNOFF PASS (30 checks passed, the 16 recorded figures compared).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| TX throughput | 1.0 sample per clk_core cycle | 1.0 | r42 sign-off, bench `test=workload` |
-| TX in to TX out latency | at most 8 cycles | 6 | r42 sign-off, bench `test=workload` |
-| Size | about 50,000 cells, 18 SRAMs | 50,710 cells after synthesis, 53,233 placed, 18 SRAMs | r42 sign-off |
-| Outline | at most 55,553 um2 | 199.2 x 278.88 um, 55,553 um2, notch from (119.52, 139.44) um | r42 sign-off |
-| Setup, every clock, mode and corner | slack of at least 0 | +49.4 ps (clk_core, func, SS, port `obs_in_data[28]`) | r42 sign-off |
-| Hold, every mode and corner | slack of at least 0; +6 ps kept for the parent's flat timing | +6.3 ps (shift, FF); +7.3 ps in func (FF); +17.7 ps at SS | r42 sign-off |
-| Utilization over the L | 52% to 54% | 53.8% | r42, `scripts/utilization.tcl` |
-| Insertion delay at clk_core sinks, slow corner | at most 350 ps | 267 ps (func), 268 ps (shift) | r42, `scripts/clock_tree.tcl` |
-| Insertion delay at divided-clock sinks | at most 420 ps | 358 ps (half), 406 ps (qtr) in func; 282 and 331 ps in shift | r42, `scripts/clock_tree.tcl` |
-| Skew within each domain | at most 80 ps | 24 (core), 31 (half), 5 ps (ring); **83.3 ps (qtr), missed**, in both modes | r42, `scripts/clock_tree.tcl` |
-| Clock slew at TT | at most 60 ps | **67.2 ps at 5 of 4,602 register clock pins, missed** | r42 sign-off |
-| Signal slew at SS | at most 0.32 ns | no pin over (worst 0.267 ns) | r42 sign-off |
-| Static IR drop | at most 3% per rail | 2.27% (VDD), 1.54% (VSS) | r42 sign-off |
-| Power, workload at TT | none given | 75.7 mW (estimate) | r42 sign-off |
-| DRC, routing, LVS | clean | DRC clean (stock-block classes only), 0 router markers, LVS clean | r42 sign-off |
-| Final netlist against the RTL | proved | every compare point proved | r42 sign-off |
-| SLVT share | at most 28% of cells | 7.9% | r42, `scripts/slvt_share.tcl` |
-| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30 and 18 of 20 by the locked bench; 30 of 30 and 19 of 20 with the second bench | r42 sign-off |
-| Line and branch coverage | 90% | 99.1%, 98.4% | r42 sign-off |
-| Scan | 16 chains, no domain mixed | 16 chains of 4,571 flops flush on the final netlist | r42, `scripts/scan_shift_sim.tcl` |
-| Four-state run | no unknown control output after reset | none unknown | r42, `make check-fourstate` |
-| Notch | no cell, wire or strap of the block | none | r42, `scripts/notch.tcl` |
-| Register clock pins on a branch net | none (clock-tree stage) | none of 184 branch nets | r42, `scripts/clock_branches.tcl` |
-| Liberty models against the block | within 3 ps | +1.97 ps (latest and earliest output, `tx_out_data[28]` at SS); every input arc within 0.01 ps | r42, `scripts/liberty_check.tcl` |
+| TX throughput | 1.0 sample per clk_core cycle | 1.0 | r43 sign-off, bench `test=workload` |
+| TX in to TX out latency | at most 8 cycles | 6 | r43 sign-off, bench `test=workload` |
+| Size | about 50,000 cells, 18 SRAMs | 50,710 cells after synthesis, 53,235 placed, 18 SRAMs | r43 sign-off |
+| Outline | at most 55,553 um2 | 199.2 x 278.88 um, 55,553 um2, notch from (119.52, 139.44) um | r43 sign-off |
+| Setup, every clock, mode and corner | slack of at least 0 | +49.5 ps (clk_core, func, SS, port `obs_in_data[28]`) | r43 sign-off |
+| Hold, every mode and corner | slack of at least 0; +6 ps kept for the parent's flat timing | +6.4 ps (shift, FF); +7.3 ps in func (FF); +18.0 ps at SS | r43 sign-off |
+| Utilization over the L | 52% to 54% | 53.8% | r43, `scripts/utilization.tcl` |
+| Insertion delay at clk_core sinks, slow corner | at most 350 ps | 267 ps (func), 268 ps (shift) | r43, `scripts/clock_tree.tcl` |
+| Insertion delay at divided-clock sinks | at most 420 ps | 372 ps (half), 406 ps (qtr) in func; 295 and 331 ps in shift | r43, `scripts/clock_tree.tcl` |
+| Skew within each domain | at most 80 ps | 24 (core), 44 (half), 70 (qtr), 5 ps (ring) in both modes | r43, `scripts/clock_tree.tcl` |
+| Clock slew at TT | at most 60 ps | 32.4 ps (`u_capture.replay_obs[15]`) | r43 sign-off |
+| Signal slew at SS | at most 0.32 ns | no pin over (worst 0.267 ns) | r43 sign-off |
+| Static IR drop | at most 3% per rail | 2.27% (VDD), 1.54% (VSS) | r43 sign-off |
+| Power, workload at TT | none given | 75.7 mW (estimate) | r43 sign-off |
+| DRC, routing, LVS | clean | DRC clean (stock-block classes only), 0 router markers, LVS clean | r43 sign-off |
+| Final netlist against the RTL | proved | every compare point proved | r43 sign-off |
+| SLVT share | at most 28% of cells | 7.9% | r43, `scripts/slvt_share.tcl` |
+| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30 and 18 of 20 by the locked bench; 30 of 30 and 19 of 20 with the second bench | r43 sign-off |
+| Line and branch coverage | 90% | 99.1%, 98.4% | r43 sign-off |
+| Scan | 16 chains, no domain mixed | 16 chains of 4,571 flops flush on the final netlist | r43, `scripts/scan_shift_sim.tcl` |
+| Four-state run | no unknown control output after reset | none unknown | r43, `make check-fourstate` |
+| Notch | no cell, wire or strap of the block | none | r43, `scripts/notch.tcl` |
+| Register clock pins on a branch net | none (clock-tree stage) | none of 185 branch nets | r43, `scripts/clock_branches.tcl` |
+| Liberty models against the block | within 3 ps | +1.97 ps (latest and earliest output, `tx_out_data[28]` at SS); every input arc within 0.01 ps | r43, `scripts/liberty_check.tcl` |
+
+`make check-cases` ran on the final database of r43's first build, which
+lacks the second buffer of the final layout, and each of its 24 bad inputs
+failed on its own finding. On that database the clock-branch check failed
+without its bad input too, so that one bad input ran again on the final
+database, where it fails alone (record `runs/r43_clock_eco.rst`). CI passed
+on a fresh clone of b89c36c in 35 minutes.
 
 ### Open
 
-- The clock slew miss above (`signoff/pending`). The five pins sit about
-  70 um of wire from their BUFx12, whose own output slew is 16 ps at TT.
-  `flow/clock_slew.tcl` takes register clock pins over 60 ps at SS, where
-  these read 70.3 to 70.7 ps and no other register exceeds 60 ps, and hands
-  them to a BUFx12 halfway along the branch. Its first run on r42's database
-  placed the buffer at (164.65, 104.17) um and routed both nets with no
-  marker in 53 minutes, which took the five pins to 19.3 ps at SS. On that
-  trial's final database sign-off's `clocks` check passed every item, slew
-  included, and clk_half's skew rose from 31 to 47.5 ps (record r42). The
-  script is not yet a stage of the flow, so `make` builds the layout with
-  the miss, and the full sign-off has not run on the trial.
-- clk_qtr's skew is 83.3 ps against 80 ps (`signoff/pending`). Its
-  earliest sink, the response-table SRAM, came 18.5 ps before the tree
-  stage's estimate, the SRAM-branch miss listed since release 2.0, and its
-  latest register 13 ps after. The tree stage's estimate was 51.5 ps.
+- No build from an empty folder has run through the clock stage. One
+  started beside r43 equalled r42's synthesis and its placement, tree and
+  hold databases byte for byte; its global-route database differed from r42's in binary
+  content with the same log and report, and it was stopped in the detailed
+  route (r43).
+- The tree stage still places the clk_qtr SRAM trees from estimated wires,
+  up to 18.5 ps early once routed; the clock stage mends the result on the
+  routed database, not the estimate.
+- `make check-cases` ran on the final database of r43's first build, which
+  lacks one buffer of the final layout (r43).
+- `flow/clock_eco.tcl` repeats the lock, legalize and unlock loop of
+  `flow/eco.tcl` and `flow/spares.tcl`. It was left as it is, since any
+  change to the file runs the stage and the sign-off again.
 - `test=basis_reset` runs its clocks at one phase, so each offset is tried
   at one clk_ring to clk_qtr phase, and its sweep starts 10 ns after the
   last byte. A ring reset during a core reset clears the store record at
@@ -129,7 +147,7 @@ and `make check-cases` were not run on this layout.
   next request is argued from the synchronizers' depths and not simulated
   (r41).
 - Every open item of release 2.0 below stands. Those measured on 2.0's
-  layout (r36, r39) were not measured again on r42's.
+  layout (r36, r39) were not measured again on r43's.
 
 ## Release 2.0, targets and results
 
