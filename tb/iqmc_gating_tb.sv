@@ -1544,14 +1544,31 @@ module iqmc_gating_tb;
   // basis_reset
   // ==========================================================================
 
-  localparam int  BASIS_POINTS       = 24;
-  localparam real BASIS_FIRST_OFFSET = 10.0;
+  // Each offset of the fall is tried at every eighth of the clk_qtr cycle for the last byte's clk_ring edge
+  localparam int  BASIS_POINTS       = 26;
+  localparam real BASIS_FIRST_OFFSET = 0.0;
   localparam real BASIS_OFFSET_STEP  = 5.0;
+  localparam int  BASIS_PHASES       = 8;
   localparam int  CORE_RESET_CYCLES  = 36;
 
   int  basis_statuses [2][8];
   real basis_last_refused [2];
   real basis_first_served [2];
+  int  basis_phase_statuses [2][BASIS_PHASES][8];
+  real basis_phase_last_refused [2][BASIS_PHASES];
+  real basis_phase_first_served [2][BASIS_PHASES];
+
+  // The dividers restart at a fixed clk_core count after rst_core_n rises, so the clk_qtr phase of a time is its
+  // distance from the last rise, in clk_qtr cycles
+  real core_last_rise = -1.0;
+
+  always @(posedge rst_core_n) core_last_rise = $realtime;
+
+  function automatic int qtr_slot(input real time_ns);
+    real cycles;
+    cycles = (time_ns - core_last_rise) / qtr_period();
+    return int'($floor((cycles - $floor(cycles)) * real'(BASIS_PHASES))) % BASIS_PHASES;
+  endfunction
 
   function automatic string half_name(input bit high);
     return high ? "high" : "low";
@@ -1567,14 +1584,24 @@ module iqmc_gating_tb;
   endfunction
 
   // rst_core_n falls 0.05 ns after the first clk_core edge at least offset ns past the clk_ring edge that takes the
-  // write's last byte, so that neither reset edge meets a clk_core edge, and rises exactly 36 cycles later
+  // write's last byte, so that neither reset edge meets a clk_core edge, and rises exactly 36 cycles later. The
+  // write starts on the first clk_ring edge whose last byte falls in the given eighth of the clk_qtr cycle.
   task automatic basis_write_across_reset(input logic [15:0] address, input logic [31:0] data, input real offset,
-                                          output int status, output real fall, output real rise);
+                                          input int slot, output int status, output real fall, output real rise);
     real launch;
     real last;
     longint cycle;
+    int tries;
+    if (core_last_rise < 0.0) fail("basis write planned before the first core reset was released");
     launch = ring_fall_after($realtime + 10.0);
     last = launch + 10.0 * 6 + RING_HALF;
+    tries = 0;
+    while (qtr_slot(last) != slot) begin
+      tries++;
+      if (tries == 16) fail($sformatf("no clk_ring edge in 16 puts a last byte in eighth %0d of the clk_qtr cycle", slot));
+      launch += 2.0 * RING_HALF;
+      last += 2.0 * RING_HALF;
+    end
     fork
       ring_access(1, address, data, launch);
       begin
@@ -1592,7 +1619,7 @@ module iqmc_gating_tb;
   endtask
 
   // One point of the sweep on its own basis word, with the staging register at the word's low half beforehand
-  task automatic basis_reset_point(input bit high, input int word, input real offset);
+  task automatic basis_reset_point(input bit high, input int word, input real offset, input int slot);
     logic [15:0] low_address;
     logic [15:0] high_address;
     logic [31:0] low_old;
@@ -1618,14 +1645,17 @@ module iqmc_gating_tb;
     // Half under test, with the reset behind it
     data = rnd();
     if (data == (high ? high_old : low_old)) data = ~data;
-    basis_write_across_reset(high ? high_address : low_address, data, offset, status, fall, rise);
+    basis_write_across_reset(high ? high_address : low_address, data, offset, slot, status, fall, rise);
     placed = fall - request_last;
-    what = $sformatf("%s basis write of %04x answered %s, rst_core_n fell %0.2f ns after its last byte",
-                     half_name(high), high ? high_address : low_address, status_name(status), placed);
+    what = $sformatf("%s basis write of %04x answered %s, last byte in eighth %0d of the clk_qtr cycle, rst_core_n fell %0.2f ns after it",
+                     half_name(high), high ? high_address : low_address, status_name(status), slot, placed);
     if (status != ST_OK && status != ST_RESET) fail(what);
     basis_statuses[high][status]++;
+    basis_phase_statuses[high][slot][status]++;
     if (status == ST_RESET && placed > basis_last_refused[high]) basis_last_refused[high] = placed;
     if (status == ST_OK && placed < basis_first_served[high]) basis_first_served[high] = placed;
+    if (status == ST_RESET && placed > basis_phase_last_refused[high][slot]) basis_phase_last_refused[high][slot] = placed;
+    if (status == ST_OK && placed < basis_phase_first_served[high][slot]) basis_phase_first_served[high][slot] = placed;
     if (verbose) $display("basis_reset: %s", what);
 
     // Normal service from 60 ns after the release
@@ -1648,20 +1678,33 @@ module iqmc_gating_tb;
 
   task automatic run_basis_reset();
     real offset;
+    int  point;
     for (int half = 1; half >= 0; half--) begin
       basis_last_refused[half] = -1.0;
       basis_first_served[half] = 1.0e9;
+      for (int slot = 0; slot < BASIS_PHASES; slot++) begin
+        basis_phase_last_refused[half][slot] = -1.0;
+        basis_phase_first_served[half][slot] = 1.0e9;
+      end
+      point = 0;
       for (int i = 0; i < BASIS_POINTS; i++) begin
         offset = BASIS_FIRST_OFFSET + BASIS_OFFSET_STEP * real'(i);
-        basis_reset_point(half[0], 64 * (half + 1) + i, offset);
+        for (int slot = 0; slot < BASIS_PHASES; slot++) begin
+          basis_reset_point(half[0], (64 * (half + 1) + point) % 256, offset, slot);
+          point++;
+        end
       end
     end
 
     for (int half = 1; half >= 0; half--) begin
-      $display("basis_reset: %s half, rst_core_n falling %0.0f to %0.0f ns after the last byte: %0d OK (from %0.2f ns), %0d ERR_RESET (up to %0.2f ns)",
+      $display("basis_reset: %s half, rst_core_n falling %0.0f to %0.0f ns after the last byte, at %0d clk_qtr phases each: %0d OK (from %0.2f ns), %0d ERR_RESET (up to %0.2f ns)",
                half_name(half[0]), BASIS_FIRST_OFFSET, BASIS_FIRST_OFFSET + BASIS_OFFSET_STEP * (BASIS_POINTS - 1),
-               basis_statuses[half][ST_OK], basis_first_served[half], basis_statuses[half][ST_RESET],
+               BASIS_PHASES, basis_statuses[half][ST_OK], basis_first_served[half], basis_statuses[half][ST_RESET],
                basis_last_refused[half]);
+      for (int slot = 0; slot < BASIS_PHASES; slot++)
+        $display("basis_reset: %s half, last byte in eighth %0d of the clk_qtr cycle: %0d OK (from %0.2f ns), %0d ERR_RESET (up to %0.2f ns)",
+                 half_name(half[0]), slot, basis_phase_statuses[half][slot][ST_OK], basis_phase_first_served[half][slot],
+                 basis_phase_statuses[half][slot][ST_RESET], basis_phase_last_refused[half][slot]);
       if (basis_statuses[half][ST_OK] == 0 || basis_statuses[half][ST_RESET] == 0)
         fail($sformatf("the sweep of the %s half saw %0d OK and %0d ERR_RESET, so it does not cross the reset window",
                        half_name(half[0]), basis_statuses[half][ST_OK], basis_statuses[half][ST_RESET]));
