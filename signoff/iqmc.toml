@@ -127,8 +127,10 @@ built     = "build/views/iqmc_shift.sdc"
 # ------------------------------------------------------------------------------
 
 # Ring accesses and core resets placed in each cycle of the passes and the merge,
-# and basis writes with a core reset close behind them
+# basis writes with a core reset close behind them, and basis writes after a
+# ring reset nested in a core reset
 [[extra_bench]]
 top      = "iqmc_gating_tb"
 files    = ["tb/iqmc_gating_tb.sv"]
-plusargs = ["+test=ring_pass", "+test=ring_merge", "+test=reset_pass", "+test=basis_reset"]
+plusargs = ["+test=ring_pass", "+test=ring_merge", "+test=reset_pass", "+test=basis_reset",
+            "+test=ring_in_core_reset"]

@@ -1712,6 +1712,167 @@ module iqmc_gating_tb;
   endtask
 
   // ==========================================================================
+  // ring_in_core_reset
+  // ==========================================================================
+
+  // A ring reset inside a core reset reaches the clk_qtr end of the handshake, and the store record there, only at
+  // the first clk_qtr edge after the core release, while the ring node is already out of its reset. A basis write
+  // soon after, cut short by a second core reset, must still be answered OK only if it was stored. Each point sets
+  // the store record to a given value, nests a ring reset of 30 ns in a core reset, releases the core a gap after
+  // the ring, and writes one half of a basis word, with or without a second core reset behind its last byte.
+
+  localparam int  NEST_GAPS     = 7;     // core release 5 to 125 ns after the ring release
+  localparam real NEST_GAP_STEP = 20.0;
+  localparam int  NEST_LAUNCHES = 4;     // first byte on one of the first four clk_ring edges the node accepts
+  localparam int  NEST_OFFSETS  = 8;     // second fall 0 to 60 ns after the last byte, or none
+  localparam real NEST_OFFSET_STEP = 10.0;
+
+  int  nest_statuses [2][2][8];
+  real nest_first_served [2];
+  real nest_last_refused [2];
+  int  nest_unreset_points = 0;
+  int  nest_second_resets [2];
+  int  cut_epochs = 0;
+
+  task automatic nest_point(input bit high, input bit record, input int word, input real gap, input int launch_index,
+                            input int offset_index);
+    logic [15:0] low_address;
+    logic [15:0] high_address;
+    logic [31:0] low_old;
+    logic [31:0] high_old;
+    logic [31:0] data;
+    logic [31:0] later;
+    real         ring_release;
+    real         core_release;
+    real         launch;
+    real         last;
+    real         after;
+    real         second_rise;
+    longint      cycle;
+    bit          second;
+    int          status;
+    string       what;
+    low_address = ADDR_BASIS + 16'(2 * word);
+    high_address = low_address + 16'd1;
+    second = offset_index < NEST_OFFSETS - 1;
+    if (verbose) $display("ring_in_core_reset: %s half, store record %0d, gap %0.0f ns, launch %0d, offset %0d at %0.3f ns",
+                          half_name(high), record, gap, launch_index, offset_index, $realtime);
+
+    // Known word, and the store record at the given value: one more low write flips it and leaves the staging
+    // register as it was
+    low_old = rnd();
+    high_old = rnd();
+    wr(low_address, low_old);
+    wr(high_address, high_old);
+    expect_rd(low_address, low_old, "basis word written before a ring reset inside a core reset");
+    expect_rd(high_address, high_old, "basis word written before a ring reset inside a core reset");
+    if (dut.store_toggle !== record) wr(low_address, low_old);
+    if (dut.store_toggle !== record) fail("a basis write did not flip the store record");
+
+    // Ring reset inside the core reset, and the write from the fourth clk_ring edge after the ring release on,
+    // beside the core release
+    wait_core_edge(core_cycle + 1);
+    rst_core_n = 1'b0;
+    #(ring_fall_after($realtime + 5.0) - $realtime);
+    rst_ring_n = 1'b0;
+    #(3.0 * 2.0 * RING_HALF);
+    rst_ring_n = 1'b1;
+    ring_release = $realtime;
+    launch = ring_fall_after(ring_release + 30.0 + 2.0 * RING_HALF * real'(launch_index));
+    last = launch + 10.0 * 6 + RING_HALF;
+    data = rnd();
+    if (data == (high ? high_old : low_old)) data = ~data;
+    // A second reset that would fall within 36 cycles of the core release is left out: the write then ends
+    // inside the first one or just after it
+    if (last + NEST_OFFSET_STEP * real'(offset_index) < ring_release + gap + 2.0 + core_period * real'(CORE_RESET_CYCLES))
+      second = 0;
+    fork
+      ring_access(1, high ? high_address : low_address, data, launch);
+      begin
+        cycle = core_cycle + longint'($ceil((ring_release + gap - core_edge_time) / core_period));
+        wait_core_edge(cycle);
+        if (dut.store_toggle !== record) fail("the store record changed while the clk_qtr end was held in reset");
+        rst_core_n = 1'b1;
+        core_release = $realtime;
+        second_rise = core_release;
+        if (second) begin
+          cycle = core_cycle + longint'($ceil((last + NEST_OFFSET_STEP * real'(offset_index) - core_edge_time) / core_period));
+          if (cycle < core_cycle + CORE_RESET_CYCLES) fail("second core reset planned too close to the first");
+          wait_core_edge(cycle);
+          // The first reset's epoch ends with no served request: the monitors are told so
+          if (access_awaited) cut_epochs++;
+          rst_core_n = 1'b0;
+          wait_core_edge(cycle + CORE_RESET_CYCLES);
+          rst_core_n = 1'b1;
+          second_rise = $realtime;
+        end
+      end
+    join
+    status = rs;
+    nest_unreset_points += record;
+    nest_second_resets[high] += second;
+    if (request_last < last - 0.01 || request_last > last + 0.01)
+      fail($sformatf("basis write of %04x missed its planned clk_ring edge (last byte %0.3f ns, planned %0.3f ns)", address_of(high, word), request_last, last));
+    after = last - core_release;
+    what = $sformatf("%s basis write answered %s, store record %0d, core release %0.0f ns after the ring release, last byte %0.2f ns after the core release, %s",
+                     half_name(high), status_name(status), record, core_release - ring_release, after,
+                     second ? $sformatf("second core reset %0.0f ns after it", NEST_OFFSET_STEP * real'(offset_index))
+                            : "no second core reset");
+    if (verbose) $display("ring_in_core_reset: %s (old %08x %08x, new %08x)", what, high_old, low_old, data);
+    if (status != ST_OK && status != ST_RESET) fail(what);
+    if (!second && after > 60.0 && status != ST_OK) fail({what, ": a request 60 ns after the core release must be served"});
+    nest_statuses[high][record][status]++;
+    if (status == ST_OK && after < nest_first_served[high]) nest_first_served[high] = after;
+    if (status == ST_RESET && after > nest_last_refused[high]) nest_last_refused[high] = after;
+
+    // The word after the resets, the low half through the next high write
+    while ($realtime < second_rise + 60.0) @(negedge clk_ring);
+    if (high) begin
+      expect_rd(high_address, status == ST_OK ? data : high_old, what);
+      expect_rd(low_address, low_old, what);
+      return;
+    end
+    expect_rd(low_address, low_old, {what, ", low half before the next high write"});
+    expect_rd(high_address, high_old, {what, ", high half before the next high write"});
+    later = rnd();
+    wr(high_address, later);
+    expect_rd(low_address, status == ST_OK ? data : low_old, {what, ", staging register seen through the next high write"});
+    expect_rd(high_address, later, {what, ", then a high write"});
+  endtask
+
+  function automatic logic [15:0] address_of(input bit high, input int word);
+    return ADDR_BASIS + 16'(2 * word) + 16'(high);
+  endfunction
+
+  task automatic run_ring_in_core_reset();
+    int point;
+    point = 0;
+    for (int half = 1; half >= 0; half--) begin
+      nest_first_served[half] = 1.0e9;
+      nest_last_refused[half] = -1.0e9;
+      for (int record = 0; record < 2; record++)
+        for (int g = 0; g < NEST_GAPS; g++)
+          for (int l = 0; l < NEST_LAUNCHES; l++)
+            for (int o = 0; o < NEST_OFFSETS; o++) begin
+              nest_point(half[0], record[0], point % 256, 5.0 + NEST_GAP_STEP * real'(g), l, o);
+              point++;
+            end
+    end
+    for (int half = 1; half >= 0; half--) begin
+      $display("ring_in_core_reset: %s half, %0d points, %0d with a second core reset: store record 0: %0d OK, %0d ERR_RESET; store record 1: %0d OK, %0d ERR_RESET; last byte of a write answered OK from %0.2f ns after the core release, of one answered ERR_RESET up to %0.2f ns",
+               half_name(half[0]), 2 * NEST_GAPS * NEST_LAUNCHES * NEST_OFFSETS, nest_second_resets[half], nest_statuses[half][0][ST_OK],
+               nest_statuses[half][0][ST_RESET], nest_statuses[half][1][ST_OK], nest_statuses[half][1][ST_RESET],
+               nest_first_served[half], nest_last_refused[half]);
+      for (int record = 0; record < 2; record++)
+        if (nest_statuses[half][record][ST_OK] == 0 || nest_statuses[half][record][ST_RESET] == 0)
+          fail($sformatf("the %s half with store record %0d saw %0d OK and %0d ERR_RESET, so it does not cross the reset window",
+                         half_name(half[0]), record, nest_statuses[half][record][ST_OK],
+                         nest_statuses[half][record][ST_RESET]));
+    end
+    if (nest_unreset_points == 0) fail("no point held a store record of 1 across the ring reset");
+  endtask
+
+  // ==========================================================================
   // Clock gates and SRAM clocks
   // ==========================================================================
 
@@ -1742,12 +1903,14 @@ module iqmc_gating_tb;
   int       idle_windows = 0;
   longint   idle_edges = 0;
 
-  // Reset window
+  // Reset window. A gate edge that a request pending at the fall made before it belongs to the core's work on
+  // that request, whatever the reset then makes of the answer, so it is not judged.
   always @(negedge rst_core_n) begin
     reset_window = 1;
     release_edges = 0;
     idle_awaited = 1;
     access_awaited = 1;
+    idle_edge_path = "";
     core_resets++;
     reset_fall = $realtime;
   end
@@ -1926,11 +2089,13 @@ module iqmc_gating_tb;
     if (shared_bound[MACRO_FROZEN] != 4 || shared_bound[MACRO_RESPONSE] != 1 || shared_bound[MACRO_BASIS] != 1)
       fail($sformatf("%0d frozen, %0d response and %0d basis SRAMs monitored for refused reads, 4, 1 and 1 expected",
                      shared_bound[MACRO_FROZEN], shared_bound[MACRO_RESPONSE], shared_bound[MACRO_BASIS]));
-    if (first_accesses != core_resets + 1)
-      fail($sformatf("%0d served first requests after %0d core resets and the power-up", first_accesses, core_resets));
-    if (idle_windows + idle_skipped != first_accesses)
-      fail($sformatf("%0d idle windows checked and %0d skipped after %0d first served requests", idle_windows,
-                     idle_skipped, first_accesses));
+    // A cut epoch is a core reset followed by another before any request was served (ring_in_core_reset)
+    if (first_accesses + cut_epochs != core_resets + 1)
+      fail($sformatf("%0d served first requests after %0d core resets and the power-up, %0d epochs cut by a second core reset",
+                     first_accesses, core_resets, cut_epochs));
+    if (idle_windows + idle_skipped != first_accesses + cut_epochs)
+      fail($sformatf("%0d idle windows checked and %0d skipped after %0d first served requests and %0d cut epochs",
+                     idle_windows, idle_skipped, first_accesses, cut_epochs));
     $display("%s: edges through all %0d clock gates and at all %0d gated SRAMs before the first served request after every core reset (%0d in the run), %0d at each capture SRAM",
              test_name, gates_bound, gated_srams_bound, first_accesses, capture_rises[0]);
     $display("%s: no edge through the %0d estimator gates in %0d idle windows, %0d clk_core cycles in all, %0d skipped by a served request taken within %0d cycles of a release",
@@ -1951,7 +2116,7 @@ module iqmc_gating_tb;
     prng = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B);
     if (prng == 0) prng = 1;
     void'(rnd());
-    limit_ns = 8.0e5;
+    limit_ns = test_name == "basis_reset" ? 1.5e6 : test_name == "ring_in_core_reset" ? 4.0e6 : 8.0e5;
 
     // Power-up: both resets for longer than their minimum, core released on an aligned edge
     #100.0;
@@ -1974,6 +2139,7 @@ module iqmc_gating_tb;
       "ring_merge":  run_ring_merge();
       "reset_pass":  run_reset_pass();
       "basis_reset": run_basis_reset();
+      "ring_in_core_reset": run_ring_in_core_reset();
       default:       fail($sformatf("unknown run %s", test_name));
     endcase
 
