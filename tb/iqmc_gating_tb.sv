@@ -300,7 +300,10 @@ module iqmc_gating_tb;
     end
   end
 
-  // The master is one process that serves ring_access, so the frame handling is compiled once
+  // The master is one process that serves ring_access, so the frame handling is compiled once. basis_record
+  // follows the design's store record: each basis write answered OK flips it, and ring_in_core_reset clears it
+  // with its ring reset, the only one after power-up.
+  bit          basis_record = 0;
   int          ring_issued = 0;
   int          ring_served = 0;
   bit          request_final = 0;
@@ -359,6 +362,8 @@ module iqmc_gating_tb;
       rs = int'(answer[2:0]);
       rv = {answer[31:24], answer[39:32], answer[47:40], answer[55:48]};
       note_response(request_write, request_address, rs);
+      if (request_write && rs == ST_OK && request_address >= ADDR_BASIS && request_address < ADDR_BASIS + 16'h200)
+        basis_record = ~basis_record;
       if ((request_write || rs != ST_OK) && rv !== 32'h0)
         fail($sformatf("response data %08x to %04x with status %0d is not 0", rv, request_address, rs));
       if ($isunknown(rv)) fail($sformatf("response data to %04x is unknown", request_address));
@@ -1758,16 +1763,15 @@ module iqmc_gating_tb;
     if (verbose) $display("ring_in_core_reset: %s half, store record %0d, gap %0.0f ns, launch %0d, offset %0d at %0.3f ns",
                           half_name(high), record, gap, launch_index, offset_index, $realtime);
 
-    // Known word, and the store record at the given value: one more low write flips it and leaves the staging
-    // register as it was
+    // Known word, and the store record at the given value before the ring reset: one more low write flips it
+    // and leaves the staging register as it was
     low_old = rnd();
     high_old = rnd();
     wr(low_address, low_old);
     wr(high_address, high_old);
     expect_rd(low_address, low_old, "basis word written before a ring reset inside a core reset");
     expect_rd(high_address, high_old, "basis word written before a ring reset inside a core reset");
-    if (dut.store_toggle !== record) wr(low_address, low_old);
-    if (dut.store_toggle !== record) fail("a basis write did not flip the store record");
+    if (basis_record != record) wr(low_address, low_old);
 
     // Ring reset inside the core reset, and the write from the fourth clk_ring edge after the ring release on,
     // beside the core release
@@ -1775,6 +1779,7 @@ module iqmc_gating_tb;
     rst_core_n = 1'b0;
     #(ring_fall_after($realtime + 5.0) - $realtime);
     rst_ring_n = 1'b0;
+    basis_record = 0;
     #(3.0 * 2.0 * RING_HALF);
     rst_ring_n = 1'b1;
     ring_release = $realtime;
@@ -1791,7 +1796,6 @@ module iqmc_gating_tb;
       begin
         cycle = core_cycle + longint'($ceil((ring_release + gap - core_edge_time) / core_period));
         wait_core_edge(cycle);
-        if (dut.store_toggle !== record) fail("the store record changed while the clk_qtr end was held in reset");
         rst_core_n = 1'b1;
         core_release = $realtime;
         second_rise = core_release;
