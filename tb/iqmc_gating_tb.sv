@@ -1623,6 +1623,38 @@ module iqmc_gating_tb;
     if (request_last != last) fail($sformatf("basis write of %04x missed its planned clk_ring edge", address));
   endtask
 
+  // A known word at a basis address pair, which also leaves the staging register at its low half
+  task automatic basis_known_word(input logic [15:0] low_address, output logic [31:0] low_old,
+                                  output logic [31:0] high_old, input string what);
+    low_old = rnd();
+    high_old = rnd();
+    wr(low_address, low_old);
+    wr(low_address + 16'd1, high_old);
+    expect_rd(low_address, low_old, what);
+    expect_rd(low_address + 16'd1, high_old, what);
+  endtask
+
+  // The word after a write of one half with new data: the new half if stored, the old one if not. The staging
+  // register shows only through the next high write.
+  task automatic basis_word_after(input bit high, input logic [15:0] low_address, input logic [31:0] low_old,
+                                  input logic [31:0] high_old, input logic [31:0] data, input bit stored,
+                                  input string what);
+    logic [15:0] high_address;
+    logic [31:0] later;
+    high_address = low_address + 16'd1;
+    if (high) begin
+      expect_rd(high_address, stored ? data : high_old, what);
+      expect_rd(low_address, low_old, what);
+      return;
+    end
+    expect_rd(low_address, low_old, {what, ", low half before the next high write"});
+    expect_rd(high_address, high_old, {what, ", high half before the next high write"});
+    later = rnd();
+    wr(high_address, later);
+    expect_rd(low_address, stored ? data : low_old, {what, ", staging register seen through the next high write"});
+    expect_rd(high_address, later, {what, ", then a high write"});
+  endtask
+
   // One point of the sweep on its own basis word, with the staging register at the word's low half beforehand
   task automatic basis_reset_point(input bit high, input int word, input real offset, input int slot);
     logic [15:0] low_address;
@@ -1630,7 +1662,6 @@ module iqmc_gating_tb;
     logic [31:0] low_old;
     logic [31:0] high_old;
     logic [31:0] data;
-    logic [31:0] later;
     int          status;
     real         fall;
     real         rise;
@@ -1639,13 +1670,7 @@ module iqmc_gating_tb;
     low_address = ADDR_BASIS + 16'(2 * word);
     high_address = low_address + 16'd1;
 
-    // Known word
-    low_old = rnd();
-    high_old = rnd();
-    wr(low_address, low_old);
-    wr(high_address, high_old);
-    expect_rd(low_address, low_old, "basis word written before a core reset");
-    expect_rd(high_address, high_old, "basis word written before a core reset");
+    basis_known_word(low_address, low_old, high_old, "basis word written before a core reset");
 
     // Half under test, with the reset behind it
     data = rnd();
@@ -1665,20 +1690,7 @@ module iqmc_gating_tb;
 
     // Normal service from 60 ns after the release
     while ($realtime < rise + 60.0) @(negedge clk_ring);
-    if (high) begin
-      expect_rd(high_address, status == ST_OK ? data : high_old, what);
-      expect_rd(low_address, low_old, what);
-      return;
-    end
-    expect_rd(low_address, low_old, {what, ", low half before the next high write"});
-    expect_rd(high_address, high_old, {what, ", high half before the next high write"});
-
-    // The staging register shows only through the next high write
-    later = rnd();
-    wr(high_address, later);
-    expect_rd(low_address, status == ST_OK ? data : low_old,
-              {what, ", staging register seen through the next high write"});
-    expect_rd(high_address, later, {what, ", then a high write"});
+    basis_word_after(high, low_address, low_old, high_old, data, status == ST_OK, what);
   endtask
 
   task automatic run_basis_reset();
@@ -1746,7 +1758,6 @@ module iqmc_gating_tb;
     logic [31:0] low_old;
     logic [31:0] high_old;
     logic [31:0] data;
-    logic [31:0] later;
     real         ring_release;
     real         core_release;
     real         launch;
@@ -1765,12 +1776,7 @@ module iqmc_gating_tb;
 
     // Known word, and the store record at the given value before the ring reset: one more low write flips it
     // and leaves the staging register as it was
-    low_old = rnd();
-    high_old = rnd();
-    wr(low_address, low_old);
-    wr(high_address, high_old);
-    expect_rd(low_address, low_old, "basis word written before a ring reset inside a core reset");
-    expect_rd(high_address, high_old, "basis word written before a ring reset inside a core reset");
+    basis_known_word(low_address, low_old, high_old, "basis word written before a ring reset inside a core reset");
     if (basis_record != record) wr(low_address, low_old);
 
     // Ring reset inside the core reset, and the write from the fourth clk_ring edge after the ring release on,
@@ -1829,19 +1835,9 @@ module iqmc_gating_tb;
     if (status == ST_OK && after < nest_first_served[high]) nest_first_served[high] = after;
     if (status == ST_RESET && after > nest_last_refused[high]) nest_last_refused[high] = after;
 
-    // The word after the resets, the low half through the next high write
+    // The word after the resets
     while ($realtime < second_rise + 60.0) @(negedge clk_ring);
-    if (high) begin
-      expect_rd(high_address, status == ST_OK ? data : high_old, what);
-      expect_rd(low_address, low_old, what);
-      return;
-    end
-    expect_rd(low_address, low_old, {what, ", low half before the next high write"});
-    expect_rd(high_address, high_old, {what, ", high half before the next high write"});
-    later = rnd();
-    wr(high_address, later);
-    expect_rd(low_address, status == ST_OK ? data : low_old, {what, ", staging register seen through the next high write"});
-    expect_rd(high_address, later, {what, ", then a high write"});
+    basis_word_after(high, low_address, low_old, high_old, data, status == ST_OK, what);
   endtask
 
   function automatic logic [15:0] address_of(input bit high, input int word);
