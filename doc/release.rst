@@ -40,8 +40,13 @@ RTL                ``iqmc_regs`` toggles ``store_toggle`` on each edge that
                    where nothing was. Nothing is issued or stored while the
                    handshake reset is asserted (r41).
 Second bench       ``test=basis_reset`` sweeps the fall of ``rst_core_n``
-                   across a basis write of each half in 5 ns steps and reads
-                   the word back. It fails on release 2.0's RTL (r41).
+                   across a basis write of each half in 5 ns steps, with the
+                   last byte in each eighth of the clk_qtr cycle, and reads
+                   the word back. It fails on release 2.0's RTL (r41, r44).
+                   ``test=ring_in_core_reset`` nests a ring reset in a core
+                   reset and cuts a basis write after the release short with
+                   a second core reset; it fails if the store record's clear
+                   comes eight clk_qtr edges late (r44).
 Interface          Sections 4.1, 4.8, 5.1, 5.2, 6, 7.2 and 7.3 settle what a
 specification      reader could not; section 5.2 gives the new answer.
 Sign-off           The store toggle joins the synchronized crossings.
@@ -104,8 +109,9 @@ Every own check passes on the final layout: scan shift (16 chains, 4,571
 flops), four-state, insertion delay and skew per domain in both modes, SLVT
 share (7.9%), utilization over the L (53.8%), the notch, no register clock
 pin on any of 185 branch nets, and the Liberty check (worst +1.97 ps at outputs, ``tx_out_data[28]`` at SS; inputs within 0.01 ps).
-``signoff/pending`` holds no row. The views in ``views/`` and
-``runs/signoff.csv`` are r43's.
+``make check-cases`` on r43's final database saw each of its 24 bad inputs
+fail on its own finding (r44). ``signoff/pending`` holds no row. The views
+in ``views/`` and ``runs/signoff.csv`` are r43's.
 
 1.4 Not run or not checked
 --------------------------
@@ -115,12 +121,10 @@ pin on any of 185 branch nets, and the Liberty check (worst +1.97 ps at outputs,
   An empty-folder build beside it matched r42's synthesis and its placement, tree and
   hold databases byte for byte, and its global-route database differed in binary content
   with an equal log and report; it was stopped in the detailed route (r43).
-- ``make check-cases`` ran on the final database of r43's first build, which
-  lacks one buffer of the final layout; only the clock-branch check's bad
-  input ran again on the final database (r43).
-- ``test=basis_reset`` tries each offset at one clk_ring to clk_qtr phase
-  and starts 10 ns after the last byte, and the clearing of the store
-  record by a ring reset during a core reset is not simulated (r41).
+- The second bench's reset runs measure the clk_qtr phase from the last
+  rise of ``rst_core_n``, and ``test=ring_in_core_reset`` holds the ring
+  reset at its minimum of 30 ns, 5 to 15 ns after the core reset falls
+  (r44). The bad inputs in ``tests/cases/gating_bench`` are run by hand.
 - Every item of section 2.3 stands. Those measured on release 2.0's layout
   were not measured again.
 

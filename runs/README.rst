@@ -59,4 +59,5 @@ r40 gearbox proof in both modes RTL proof      n/a      n/a      n/a  n/a      n
 r41 basis writes, core reset    RTL simulation n/a      n/a      n/a  n/a      n/a n/a
 r42 release build of 2.1        sign-off       +49.4    0        +6.3 0        0   53,233 + 18 SRAM
 r43 clock stage, release 2.1    sign-off       +49.5    0        +6.4 0        0   53,235 + 18 SRAM
+r44 reset runs, second bench    RTL simulation n/a      n/a      n/a  n/a      n/a n/a
 === =========================== ============== ======== ======== ==== ======== === ======================

@@ -49,12 +49,17 @@ handshake reset is asserted, so an access left half done when the dividers
 stop is not stored at their restart.
 
 The second bench's run `test=basis_reset` sweeps the fall of `rst_core_n`
-from 10 to 125 ns after the last byte of a basis write, in 5 ns steps, for
-each half, and reads the word back after the reset. On release 2.0's RTL it
-fails where the write was stored but answered ERR_RESET (high half 25 to
-56 ns, low half 35 to 55 ns). On 2.1's it passes, and its two bad inputs in
-`tests/cases/gating_bench` fail it (r41). `make function`, the four-state
-runs and the gearbox reset proof pass on the new RTL.
+from 0 to 125 ns after the last byte of a basis write, in 5 ns steps, with
+the last byte in each eighth of the clk_qtr cycle, for each half, and reads
+the word back after the reset. On release 2.0's RTL it fails where the
+write was stored but answered ERR_RESET (r41, r44). Its run
+`test=ring_in_core_reset` nests a ring reset in a core reset, with the
+store record at 0 and at 1, and cuts a basis write soon after the release
+short with a second core reset; it fails if the record's clear comes eight
+clk_qtr edges later than it does, and passes with up to seven (r44). On
+2.1's RTL both pass. Of the bad inputs in `tests/cases/gating_bench`, two
+fail both runs and `store_clear_late.patch` fails the nested one. `make function`, the four-state runs
+and the gearbox reset proof pass on the new RTL.
 
 ### Clock stage on the routed database
 
@@ -118,12 +123,8 @@ run signoff/iqmc.toml --release` on the same build gave SIGNOFF PASS (30 checks 
 | Register clock pins on a branch net | none (clock-tree stage) | none of 185 branch nets | r43, `scripts/clock_branches.tcl` |
 | Liberty models against the block | within 3 ps | +1.97 ps (latest and earliest output, `tx_out_data[28]` at SS); every input arc within 0.01 ps | r43, `scripts/liberty_check.tcl` |
 
-`make check-cases` ran on the final database of r43's first build, which
-lacks the second buffer of the final layout, and each of its 24 bad inputs
-failed on its own finding. On that database the clock-branch check failed
-without its bad input too, so that one bad input ran again on the final
-database, where it fails alone (record `runs/r43_clock_eco.rst`). CI passed
-on a fresh clone of b89c36c in 35 minutes.
+`make check-cases` ran on r43's final database, and each of its 24 bad
+inputs failed on its own finding (r44).
 
 ### Open
 
@@ -135,17 +136,14 @@ on a fresh clone of b89c36c in 35 minutes.
 - The tree stage still places the clk_qtr SRAM trees from estimated wires,
   up to 18.5 ps early once routed; the clock stage mends the result on the
   routed database, not the estimate.
-- `make check-cases` ran on the final database of r43's first build, which
-  lacks one buffer of the final layout (r43).
 - `flow/clock_eco.tcl` repeats the lock, legalize and unlock loop of
   `flow/eco.tcl` and `flow/spares.tcl`. It was left as it is, since any
   change to the file runs the stage and the sign-off again.
-- `test=basis_reset` runs its clocks at one phase, so each offset is tried
-  at one clk_ring to clk_qtr phase, and its sweep starts 10 ns after the
-  last byte. A ring reset during a core reset clears the store record at
-  the first clk_qtr edge after the release; that this settles before the
-  next request is argued from the synchronizers' depths and not simulated
-  (r41).
+- The second bench's reset runs measure the clk_qtr phase from the last
+  rise of `rst_core_n`, not from the design's clk_qtr, and
+  `test=ring_in_core_reset` holds the ring reset at its minimum of 30 ns,
+  5 to 15 ns after the core reset falls (r44).
+- `tests/cases/gating_bench` is run by hand, outside make and CI (r44).
 - Every open item of release 2.0 below stands. Those measured on 2.0's
   layout (r36, r39) were not measured again on r43's.
 
