@@ -110,17 +110,18 @@ flops), four-state, insertion delay and skew per domain in both modes, SLVT
 share (7.9%), utilization over the L (53.8%), the notch, no register clock
 pin on any of 185 branch nets, and the Liberty check (worst +1.97 ps at outputs, ``tx_out_data[28]`` at SS; inputs within 0.01 ps).
 ``make check-cases`` on r43's final database saw each of its 24 bad inputs
-fail on its own finding (r44). ``signoff/pending`` holds no row. The views
+fail on its own finding (r44). Run r45 built the release again from an
+empty folder at commit 161309a (record ``runs/r45_empty_folder.rst``): its
+final DEF and every view equal r43's, and its GDS differs only in the dates
+of its records. ``make signoff`` there gave SIGNOFF PASS (29 checks passed, the 16 recorded figures compared). ``signoff/pending`` holds no row. The views
 in ``views/`` and ``runs/signoff.csv`` are r43's.
 
 1.4 Not run or not checked
 --------------------------
 
-- No build from an empty folder has run through ``13_clock_eco``: r43 ran
-  it in r42's build folder, whose earlier stages its inputs leave unchanged.
-  An empty-folder build beside it matched r42's synthesis and its placement, tree and
-  hold databases byte for byte, and its global-route database differed in binary content
-  with an equal log and report; it was stopped in the detailed route (r43).
+- From global route on, the databases of the empty-folder build r45 differ
+  from r43's in their bytes while the DEF written from each is equal; the
+  difference was not traced (r45).
 - The second bench's reset runs measure the clk_qtr phase from the last
   rise of ``rst_core_n``, and ``test=ring_in_core_reset`` holds the ring
   reset at its minimum of 30 ns, 5 to 15 ns after the core reset falls

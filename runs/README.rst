@@ -60,4 +60,5 @@ r41 basis writes, core reset    RTL simulation n/a      n/a      n/a  n/a      n
 r42 release build of 2.1        sign-off       +49.4    0        +6.3 0        0   53,233 + 18 SRAM
 r43 clock stage, release 2.1    sign-off       +49.5    0        +6.4 0        0   53,235 + 18 SRAM
 r44 reset runs, second bench    RTL simulation n/a      n/a      n/a  n/a      n/a n/a
+r45 release 2.1, empty folder   sign-off       +49.5    0        +6.4 0        0   53,235 + 18 SRAM
 === =========================== ============== ======== ======== ==== ======== === ======================

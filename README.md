@@ -30,7 +30,10 @@ that this layout had (r43).
 Release 2.1 is signed off. On r43's layout, built at commit b89c36c,
 `make signoff RECORD=1` gave SIGNOFF PASS and every own check passed, and
 `signoff run signoff/iqmc.toml --release` gave SIGNOFF PASS (30 checks passed, the 16 recorded figures compared).
-`signoff/pending` holds no row. Release 2.0 is buildable by `make signoff`
+`signoff/pending` holds no row. Run r45 built the release again from an
+empty folder at commit 161309a: its final DEF and every view equal r43's,
+and its GDS differs only in the dates of its records. `make signoff` there gave SIGNOFF PASS (29 checks passed, the 16 recorded figures of `runs/signoff.csv` compared; lock not applicable outside this checkout).
+Release 2.0 is buildable by `make signoff`
 in a checkout of commit b7947b1, and release 1.2 in one of 71333e4.
 
 ## Release 2.1
@@ -124,15 +127,14 @@ run signoff/iqmc.toml --release` on the same build gave SIGNOFF PASS (30 checks 
 | Liberty models against the block | within 3 ps | +1.97 ps (latest and earliest output, `tx_out_data[28]` at SS); every input arc within 0.01 ps | r43, `scripts/liberty_check.tcl` |
 
 `make check-cases` ran on r43's final database, and each of its 24 bad
-inputs failed on its own finding (r44).
+inputs failed on its own finding (r44). CI passed on a fresh clone of
+7b11c6b with an empty HOME in 31 minutes.
 
 ### Open
 
-- No build from an empty folder has run through the clock stage. One
-  started beside r43 equalled r42's synthesis and its placement, tree and
-  hold databases byte for byte; its global-route database differed from r42's in binary
-  content with the same log and report, and it was stopped in the detailed
-  route (r43).
+- From global route on, each database of the empty-folder build r45
+  differs from r43's in its bytes while the DEF written from it is equal;
+  the difference was not traced (r45).
 - The tree stage still places the clk_qtr SRAM trees from estimated wires,
   up to 18.5 ps early once routed; the clock stage mends the result on the
   routed database, not the estimate.
