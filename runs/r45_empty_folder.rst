@@ -83,9 +83,20 @@ SIGNOFF PASS in 2,196 s; the record check compared the 16 figures with
    SIGNOFF PASS iqmc: 29 passed; not applicable: lock, frozen, antenna, levels, faults
 
 The clone lies outside this checkout's folder, so the lock check had
-nothing to compare. The own checks that ``make signoff`` runs after sign-off
-(``make final-checks``, ``make worst-paths``) were still running when this
-record was written, and their result is not given here.
+nothing to compare. ``make final-checks`` and ``make worst-paths`` followed
+inside ``make signoff``, which exited 0, with r43's figures:
+
+.. code-block:: text
+
+   clock_tree: PASS func PASS insertion/skew ps core 267/24, half 372/44, qtr 406/70, ring 268/5, ...
+   slvt_share: PASS 7.9% SLVT of 53235 cells (LVT 10674, RVT 38380, SLVT 4181, other 0), limit 28%
+   utilization: PASS 53.8% over the L (57744 cells 7382 um2, 18 macros 16311 um2, L core 44010 um2), ...
+   clock_branches: PASS no register clock pin on any of 185 branch nets
+   scan_shift_sim: PASS 16 chains, 4571 flops (6_final)
+   worst_paths: PASS func FF: hold clk_core +10.2, hold clk_half +10.0, hold clk_qtr +7.3, hold clk_ring +13.4 ps
+   worst_paths: PASS shift FF: hold scan_clk +6.4 ps
+
+The four-state, notch and Liberty checks passed too.
 
 Not run or not checked
 ======================

@@ -32,7 +32,7 @@ Release 2.1 is signed off. On r43's layout, built at commit b89c36c,
 `signoff run signoff/iqmc.toml --release` gave SIGNOFF PASS (30 checks passed, the 16 recorded figures compared).
 `signoff/pending` holds no row. Run r45 built the release again from an
 empty folder at commit 161309a: its final DEF and every view equal r43's,
-and its GDS differs only in the dates of its records. `make signoff` there gave SIGNOFF PASS (29 checks passed, the 16 recorded figures of `runs/signoff.csv` compared; lock not applicable outside this checkout).
+and its GDS differs only in the dates of its records. `make signoff` there gave SIGNOFF PASS (29 checks passed, the 16 recorded figures of `runs/signoff.csv` compared; lock not applicable outside this checkout), and every own check passed.
 Release 2.0 is buildable by `make signoff`
 in a checkout of commit b7947b1, and release 1.2 in one of 71333e4.
 
